@@ -23,6 +23,7 @@ SCAN_INPUTS = $(COMMON) flow/scan.tcl constraints/func.sdc
 CTS_INPUTS = $(COMMON) flow/cts.tcl constraints/func.sdc
 GLOBAL_ROUTE_INPUTS = $(COMMON) flow/global_route.tcl constraints/func.sdc
 DETAILED_ROUTE_INPUTS = $(COMMON) flow/detailed_route.tcl constraints/func.sdc
+ECO_INPUTS = $(COMMON) flow/eco.tcl constraints/func.sdc
 FINAL_INPUTS = $(COMMON) flow/final.tcl constraints/func.sdc
 
 # $(call stage,NAME,INPUTS,UPSTREAM,OUTPUT,COMMAND)
@@ -43,7 +44,7 @@ define stage
 endef
 
 # STAGES
-.PHONY: synth floorplan pdn global_place place scan cts global_route detailed_route final gds views signoff image ci floorplan-check floorplan-check-fails scan-shift scan-shift-fails model clean
+.PHONY: synth floorplan pdn global_place place scan cts global_route detailed_route eco final gds views signoff image ci floorplan-check floorplan-check-fails scan-shift scan-shift-fails model clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),,$(BUILD)/synth.v,$(YOSYS) -c flow/synth.tcl)
@@ -72,8 +73,11 @@ global_route: cts
 detailed_route: global_route
 	$(call stage,detailed_route,$(DETAILED_ROUTE_INPUTS),global_route,$(BUILD)/detailed_route.odb,$(OPENROAD) flow/detailed_route.tcl)
 
-final: detailed_route
-	$(call stage,final,$(FINAL_INPUTS),detailed_route,$(BUILD)/final.odb,$(OPENROAD) flow/final.tcl)
+eco: detailed_route
+	$(call stage,eco,$(ECO_INPUTS),detailed_route,$(BUILD)/eco.odb,$(OPENROAD) flow/eco.tcl)
+
+final: eco
+	$(call stage,final,$(FINAL_INPUTS),eco,$(BUILD)/final.odb,$(OPENROAD) flow/final.tcl)
 
 # GDS
 # The layout technology lists the LEFs by absolute path, so the DEF may be streamed from any folder.

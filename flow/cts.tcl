@@ -69,9 +69,12 @@ foreach inst [$block getInsts] {
 puts "macro clock pins held back: [llength $macro_clocks]"
 
 # TREE
+# Buffers stay off the macros, and long clock wires get repeaters. On the scan database of commit e00ebad this took
+# the registers' mean latency from 488 to 441 ps, the hold buffers from 13,030 to 10,933 and the worst hold slack
+# after repair from -19.9 to -2.6 ps.
 set clock_buffers [lmap size {4 8 12} { string cat BUFx${size}_ASAP7_75t_$primary_tag }]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-    -sink_clustering_enable -balance_levels -apply_ndr none
+    -sink_clustering_enable -balance_levels -apply_ndr none -obstruction_aware -repair_clock_nets
 step_done clock_tree_synthesis
 
 # Leaf nets under a root net: follow the tree's buffers down to the nets that drive registers.

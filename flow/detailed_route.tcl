@@ -11,7 +11,7 @@ detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer
 step_done detailed_route
 
 # ANTENNAS
-# A second antenna pass on the routed wires, then a short reroute of what the diodes touched.
+# The diodes were placed at global routing. This counts what is left on the routed wires; it repairs nothing.
 tee -variable antenna_log {check_antennas -report_file $build_dir/antenna.rpt}
 write_db $build_dir/detailed_route.odb
 

@@ -11,45 +11,75 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $route_layers -] -clock [join $trunk_layers -]
 
 # CAPACITY
-# The reserved tracks and the power straps already take a quarter of M6 and M7 as obstructions.
-foreach {layer adjustment} $route_adjustments {
+# The reserved tracks are left out of the M6 and M7 track patterns and the straps are obstructions, so the router
+# already counts a quarter less capacity there and those layers get no further adjustment. The lower layers keep 15%
+# for pin access. With 25% on M2 to M5 and 10% on M6 and M7, the clock-tree database of commit 58395d8 left 2,504
+# overflowing edges after 10 rounds, most on M6 and M7; with these figures it left none. The tree of commit e00ebad
+# left 583 after 10 rounds and none after 13.
+foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.0} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# TRUNK RULE
+# The router drops the trunk rule of a clock net wherever a round leaves overflow (GRT-0273) and then starts its
+# rounds again; on that database it was still doing so after 1 h 45 min. The trunk nets are therefore routed at the
+# default width here, held to the trunk layers, and take their rule back before detailed routing.
+set block [ord::get_db_block]
+set trunk_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend trunk_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
+puts "trunk nets routed at default width: [llength $trunk_nets]"
+if {![llength $trunk_nets]} {
+    error "the clock-tree database has no trunk nets"
+}
+
 # GLOBAL ROUTE
-# The router gets 10 rounds to remove overflow, and 10 again each time it drops the trunk rule of some clock nets.
-# What is left is kept and reported.
+# The router gets 30 rounds to remove overflow. What is left is kept and reported.
 proc routed_overflow {log} {
     if {![regexp -line {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+ / +[0-9]+ / +([0-9]+)} $log -> overflow]} {
         error "no congestion report in the global route log"
     }
     return $overflow
 }
-tee -variable route_log [list global_route -congestion_iterations 10 -allow_congestion \
+tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $build_dir/global_route_congestion.rpt -verbose]
 set first_overflow [routed_overflow $route_log]
 step_done global_route
 
 # REPAIR ON ROUTED PARASITICS
+# Repair inside an incremental global route stopped on the tree of commit e00ebad with an edge usage of 65535
+# (GRT-0229), a counter run below zero. Repair therefore works on the parasitics of the first route, and the
+# design is routed again from the start afterwards.
 estimate_parasitics -global_routing
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
-tee -variable route_log [list global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build_dir/global_route_congestion_repair.rpt]
-set last_overflow "not reported"
-regexp -line {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+ / +[0-9]+ / +([0-9]+)} $route_log -> last_overflow
 step_done repair_timing
+tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $build_dir/global_route_congestion_repair.rpt]
+set last_overflow [routed_overflow $route_log]
+step_done global_route_again
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 step_done repair_antennas
+
+# The trunk nets take their rule back for detailed routing.
+foreach entry $trunk_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+}
+step_done trunk_rule
 
 write_db $build_dir/global_route.odb
 
@@ -58,6 +88,6 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
     > $build_dir/global_route_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     >> $build_dir/global_route_paths.rpt
-write_stage_report global_route [dict create \
+write_stage_report global_route [dict create trunk_nets [llength $trunk_nets] \
     worst_hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] \
     overflow_before_repair $first_overflow overflow $last_overflow]

@@ -1,0 +1,101 @@
+source flow/common.tcl
+
+# TIMING ECO ON THE ROUTED DATABASE
+# Setup and hold are repaired on extracted parasitics at both corners. Only the nets whose pins were added, removed or
+# moved lose their wires; everything else keeps its detailed route.
+read_corner_libraries
+read_db $build_dir/detailed_route.odb
+keep_repair_cells
+set_cell_padding
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $route_layers -] -clock [join $trunk_layers -]
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_before.spef
+read_spef -corner slow $build_dir/eco_before.spef
+read_spef -corner fast $build_dir/eco_before.spef
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+puts [format "before the ECO: setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
+step_done extraction
+
+# Pins of each signal net, with their places, so that the changed nets can be found after repair.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set entries {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entries [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend entries [list [$bterm getName]]
+        }
+        dict set pins [$net getName] [lsort $entries]
+    }
+    return $pins
+}
+
+set repaired_cells 0
+if {$setup_before < 0 || $hold_before < 0} {
+    set pins_before [net_pins]
+    set cells_before [llength [$block getInsts]]
+
+    # Unchanged cells stay where they are; only new and resized cells are legalized.
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    repair_timing -setup -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin_ns
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    step_done repair_timing
+
+    # Nets whose pins changed lose their wires and are routed again.
+    set pins_after [net_pins]
+    set rerouted 0
+    dict for {name entries} $pins_after {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $entries} {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr rerouted
+        }
+    }
+    set repaired_cells [expr {[llength [$block getInsts]] - $cells_before}]
+    puts "ECO: $repaired_cells cells added, $rerouted nets routed again"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers end] \
+        -droute_end_iter $route_end_iteration -output_drc $build_dir/eco_drc.rpt -verbose 1
+    step_done detailed_route
+}
+write_db $build_dir/eco.odb
+
+set drc_count 0
+if {[file exists $build_dir/eco_drc.rpt]} {
+    set drc_count [regexp -all -line {^violation type} [exec cat $build_dir/eco_drc.rpt]]
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_after.spef
+read_spef -corner slow $build_dir/eco_after.spef
+read_spef -corner fast $build_dir/eco_after.spef
+write_stage_report eco [dict create \
+    setup_before_ps [format %.1f [expr {$setup_before * 1e12}]] \
+    hold_before_ps [format %.1f [expr {$hold_before * 1e12}]] \
+    cells_added $repaired_cells drc_count $drc_count \
+    worst_hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]]
