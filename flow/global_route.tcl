@@ -61,9 +61,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -skip_pin_swap
+step_done repair_setup
+
+# Hold repair on global-route parasitics inserted no buffer in 23 minutes on 1,025 endpoints, against 10,933 buffers
+# in under 5 minutes on placement parasitics in the clock-tree stage. Hold is therefore repaired here on placement
+# parasitics, and again by the ECO stage on extracted ones.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
-step_done repair_timing
+step_done repair_hold
 tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $build_dir/global_route_congestion_repair.rpt]
 set last_overflow [routed_overflow $route_log]
