@@ -345,6 +345,19 @@ module dcoh_tb;
     end
   end
 
+  // BACK-INVALIDATES AT THE PORT
+  typedef struct {
+    host_line_t addr;
+    logic [5:0] id;
+    longint unsigned cycle;
+  } bi_seen_t;
+
+  bi_seen_t bi_seen [$];
+
+  always @(posedge clk) begin
+    if (rst_n && dev_bi_valid && dev_bi_ready) bi_seen.push_back('{dev_bi_addr, dev_bi_id, cycle});
+  end
+
   // RANDOM TRAFFIC
   bit random_stop = '0;
   host_line_t random_device_lines [$];
@@ -1701,6 +1714,21 @@ module dcoh_tb;
         fail("host accesses did not flip both pages to host bias");
       held_back_invalidates();
       stopped_flip_line_reads();
+
+      // Host writes in each cycle around the reuse of an entry that two stopped reads wait on
+      drain();
+      for (int i = 0; i < 12; i++) preload_bias(page_of_line(range0_line(790 + i, 0)), 1'b1);
+      bias_invalidate();
+      link_idle_pct = 0;
+      rwd_gap_pct = 0;
+      device_valid_delay_max = 0;
+      device_bi_ready_pct = 100;
+      device_bi_delay_min = 60;
+      device_bi_delay_max = 60;
+      memory_req_ready_pct = 100;
+      memory_wdata_ready_pct = 100;
+      for (int offset = 0; offset < 12; offset++) stopped_reads_reused_entry(56 + offset, 790 + offset);
+      environment_defaults();
     endtask
 
     // Back-invalidates of a flip held at dev_bi until its queue is full, then let through one to four at a time, so
@@ -1757,6 +1785,81 @@ module dcoh_tb;
       wait_host(second, 8000);
       wait_host(other, 8000);
       environment_defaults();
+      wait_idle();
+      wait_flips();
+    endtask
+
+    // Two reads of a flip line stop on its entry. Device reads that wait for GO hold all but two general entries, which
+    // keeps the stopped reads from going round again. A host write is then sent in a chosen cycle after the
+    // back-invalidate of a later line with the same id, one of the last lines of the flip, so that no line takes the id
+    // after it. The write reaches the compare around the cycle in which that line's entry retires, and must be answered
+    // whether it meets the line or not.
+    static task automatic stopped_reads_reused_entry(int offset, int page_number);
+      host_line_t held [GENERAL_POOL];
+      logic [7:0] reads [GENERAL_POOL];
+      logic [15:0] starter, first, second, write;
+      logic [27:0] page;
+      logic [5:0] stopped_id;
+      host_line_t blocking_line, target;
+      longint unsigned target_cycle;
+      int holders, seen, page_lines;
+      bit found;
+      page = page_of_line(range0_line(page_number, 0));
+      blocking_line = range0_line(page_number, 44);
+      holders = GENERAL_POOL - 2;
+      for (int i = 0; i < holders; i++) begin
+        held[i] = host_memory_line(3100 + 64 * (page_number % 64) + i);
+        host_hold_go[held[i]] = 1'b1;
+      end
+
+      // One holder comes later, since the two reads need three free entries to be issued back to back.
+      for (int i = 0; i < holders - 1; i++) reads[i] = device_issue(DEV_READ_SHARED, held[i]);
+      for (int i = 0; i < holders - 1; i++) while (!device_requests[reads[i]].forwarded) @(posedge clk);
+
+      // Flip started by a read of line 63, then the two reads while line 44 waits for its answer
+      bi_seen.delete();
+      starter = host_read(range0_line(page_number, 63));
+      while (!invalidated_lines.exists(page) || !invalidated_lines[page][44]) @(posedge clk);
+      first = host_read(blocking_line);
+      second = host_read(blocking_line, SNP_INV);
+      found = 1'b0;
+      foreach (bi_seen[i])
+        if (bi_seen[i].addr == blocking_line) begin
+          stopped_id = bi_seen[i].id;
+          found = 1'b1;
+        end
+      if (!found) bench_error("back-invalidate of the blocking line not seen at the port");
+      while (!host_requests[second].sent) @(posedge clk);
+      wait_cycles(4);
+      reads[holders - 1] = device_issue(DEV_READ_SHARED, held[holders - 1]);
+
+      // The page sees the starter's back-invalidate and then one for each of its 64 lines.
+      seen = 0;
+      page_lines = 0;
+      found = 1'b0;
+      target = blocking_line;
+      target_cycle = cycle;
+      while (!found && page_lines < 65) begin
+        for (; seen < bi_seen.size() && !found; seen++) begin
+          if (page_of_line(bi_seen[seen].addr) != page) continue;
+          page_lines++;
+          target = bi_seen[seen].addr;
+          target_cycle = bi_seen[seen].cycle;
+          found = bi_seen[seen].id == stopped_id && page_lines > 1 + 64 - WALKER_POOL;
+        end
+        if (!found) @(posedge clk);
+      end
+      if (!found) $display("note: no late line of the flip of page %h had back-invalidate id %0d", page, stopped_id);
+      m2s_rwd_not_before = target_cycle + 64'(offset);
+      write = host_write(target, random_line());
+      while (cycle < m2s_rwd_not_before + 200) @(posedge clk);
+      m2s_rwd_not_before = 0;
+      host_hold_go.delete();
+      wait_host(starter);
+      wait_host(first);
+      wait_host(second);
+      wait_host(write);
+      for (int i = 0; i < holders; i++) wait_device(reads[i]);
       wait_idle();
       wait_flips();
     endtask
