@@ -359,7 +359,9 @@ together sit behind one clock gate per group of 32 bits or more, because the
 kit has no flop with an enable and each enabled bit would otherwise cost a
 multiplexer. Port registers are never gated. The netlist then has 102,970
 cells with 24,584 flops and 111,862 cells after placement (the run record of the
-placement after the timing fixes), still twice the planned 50,000.
+placement after the timing fixes), still twice the planned 50,000. The frozen
+RTL, whose port registers take an enable instead of a clock gate, synthesizes
+to 104,912 cells.
 
 Floorplan
 ---------
@@ -380,6 +382,31 @@ placement after the timing fixes). The outline is fixed at RTL freeze.
   obstructions on M1 to M7.
 - Every fourth M6 and M7 track is blocked from the floorplan on, and the power
   straps on M6 and M7 sit in the free bands between them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e00ebad. After freeze an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
+The outline follows from the frozen netlist (``make floorplan``, floorplan
+report of the flow run on that commit). Synthesis gives 104,912 cells with
+24,584 flops. After the scan swap the cells cover 16,212.9 um2, their padding
+of one site on each side of every cell with five or more signal pins another
+1,016.4 um2, and the 12 macros with their halos 10,437.8 um2, so the block
+needs 27,667.1 um2. At the 52% starting utilization that is a core of
+53,206 um2. With a 2.16 um margin on every side and the die 1.4 times as tall as
+wide, the die width W solves 1.4 W\ :sup:`2` - 2 x 2.16 x 2.4 W + 4 x 2.16\ :sup:`2`
+= 53,206, which gives W = 198.65 um and a core 1,014 rows tall. The row count is
+rounded to the nearest one of 4 modulo 8, 1,012 rows, so that the flipped north
+macros have their pins on M4 tracks, and the width then to whole sites:
+
+=================== ========================================
+Die                 198.234 x 277.560 um, 55,021.8 um2
+Core                193.914 x 273.240 um, 52,985.1 um2
+Starting use        27,667.1 / 52,985.1 = 52.2%
+Aspect              277.560 / 198.234 = 1.400
+=================== ========================================
 
 Power grid
 ----------
@@ -407,7 +434,8 @@ Clock tree
 ----------
 
 The tree builder makes the tree of ``clk`` and ``ring_clk`` with every gated
-net, and estimates clock wires on M5. It puts the 194 clock gates on a tree of
+net, and estimates clock wires on M5. Its buffers stay off the macros, and
+long clock wires get repeaters. It puts the 190 clock gates on a tree of
 their own and the free registers on another, so after the build each gate
 whose registers arrive early against the free ones on average gets delay
 buffers in front of it, one for each 20 ps. Clock gates are first moved to the
@@ -418,7 +446,10 @@ middle of their registers.
   clocks each SRAM about 25 ps ahead of the registers at the fast corner, so
   its many inputs need fewer hold buffers against the SRAM's 50 ps hold time.
 - Nets above the leaf buffers carry a rule of twice the width and spacing and
-  are routed on M6 and M7 only.
+  are routed on M6 and M7 only. The global router drops such a rule wherever it
+  meets overflow and then starts its rounds again, so these nets are routed
+  globally at the default width on M6 and M7 and take the rule back for
+  detailed routing.
 - Port delays count from the mean arrival at the registers, which the
   constraints measure again once the tree is built. Setup and hold are then
   repaired at both corners.
@@ -426,9 +457,17 @@ middle of their registers.
 Routing
 -------
 
-Signals route on M2 to M7, with M1 for cell pins, and the capacity of M2 to M5
-is derated by a quarter for the router, M6 and M7 by a tenth. North pins start east of the inbound
-line buffers, because pins above them overflowed the macros' west channel (the
-run record of the global route congestion). Detailed routing, antenna repair,
-decap and filler cells, extraction and the GDS stream follow as flow stages.
+Signals route on M2 to M7, with M1 for cell pins. The router derates M2 to M5
+by 15% for pin access. M6 and M7 get no derating, because the reserved tracks
+are left out of their track patterns and the straps are obstructions, so the
+router already counts a quarter less there. North pins start east of the
+inbound line buffers, because pins above them overflowed the macros' west
+channel (the run record of the global route congestion).
+
+Setup is repaired on the parasitics of the first global route and hold on
+placement parasitics, and the design is then routed globally again. Antenna
+diodes are placed on the global route. After detailed routing, the ECO stage
+repairs setup and hold at both corners on extracted parasitics and routes
+again only the nets whose pins changed. Decap and filler cells, extraction and
+the GDS stream follow.
 

@@ -72,7 +72,7 @@ repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 step_done repair_hold
 tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion \
-    -congestion_report_file $build_dir/global_route_congestion_repair.rpt]
+    -congestion_report_file $build_dir/global_route_congestion_repair.rpt -verbose]
 set last_overflow [routed_overflow $route_log]
 step_done global_route_again
 
