@@ -6,8 +6,7 @@ set_routing_layers -signal [join $route_layers -] -clock [join $trunk_layers -]
 
 # DETAILED ROUTE
 # The router takes its guides from the global route kept in the database.
-detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers end] \
-    -droute_end_iter $route_end_iteration -output_drc $build_dir/detailed_route_drc.rpt -verbose 1
+detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/detailed_route_drc.rpt -verbose 1
 step_done detailed_route
 
 # ANTENNAS

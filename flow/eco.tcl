@@ -80,8 +80,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     set repaired_cells [expr {[llength [$block getInsts]] - $cells_before}]
     puts "ECO: $repaired_cells cells added, $rerouted nets routed again"
     global_route -end_incremental
-    detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers end] \
-        -droute_end_iter $route_end_iteration -output_drc $build_dir/eco_drc.rpt -verbose 1
+    detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/eco_drc.rpt -verbose 1
     step_done detailed_route
 }
 write_db $build_dir/eco.odb

@@ -76,20 +76,9 @@ tee -variable route_log [list global_route -congestion_iterations 30 -allow_cong
 set last_overflow [routed_overflow $route_log]
 step_done global_route_again
 
-# ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
-step_done repair_antennas
 
-# The trunk nets take their rule back for detailed routing.
-foreach entry $trunk_nets {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
-}
-step_done trunk_rule
-
-write_db $build_dir/global_route.odb
-
+# TIMING ON THE ROUTE
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $build_dir/global_route_paths.rpt
@@ -98,3 +87,12 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 write_stage_report global_route [dict create trunk_nets [llength $trunk_nets] \
     worst_hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] \
     overflow_before_repair $first_overflow overflow $last_overflow]
+
+# The kit has no antenna diode (GRT-0246), so nothing is repaired here. The detailed-route stage counts what is left.
+
+# The trunk nets take their rule back for detailed routing.
+foreach entry $trunk_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+}
+write_db $build_dir/global_route.odb
