@@ -97,3 +97,19 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 13,637 edges, then 2,536 with the pins moved and no trunk rule
      - not run
      - 20,112 and 20,400
+   * - clock_tree_obstruction_aware (43b8992 and 11ad635, RTL e00ebad)
+     - clock tree with setup and hold repair at both corners
+     - 0.0 (estimated)
+     - 0.0 (estimated)
+     - -19.9 ps with 13,030 hold buffers, then -2.6 ps with 10,933
+     - 0.099 (global placement)
+     - not run
+     - 20,576, then 20,422
+   * - global_route_clean (091d7af, 4f9c1c6)
+     - global route, repair, second global route
+     - -224.0 before repair, 0.4 after setup repair, -190.4 on the second route (route parasitics)
+     - -25,019 before repair, -14,347 on the second route
+     - -95.5 ps before repair (route parasitics), 634 hold buffers, -25.0 ps on the second route
+     - 0 on the first route, 858 edges on the second
+     - not run
+     - 20,581
