@@ -143,6 +143,47 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "scan lockup latch where a chain passes from clk to ring_clk"
 
+# Fields that the interface fixes or ignores. The tracker has 24 entries, so a CQID needs only its low 5 bits, and
+# request tags and back-invalidate ids never reach their top bit.
+[[allow]]
+what = "constant_output"
+names = ["cxl_s2m_ndr_meta_field", "cxl_s2m_ndr_meta_value", "cxl_s2m_drs_meta_field", "cxl_s2m_drs_meta_value"]
+reason = "MetaField is always No-Op and MetaValue always zero (interface, CXL.mem S2M)"
+
+[[allow]]
+what = "constant_output"
+names = ["cxl_s2m_drs_opcode", "cxl_s2m_ndr_opcode[2]"]
+reason = "DRS is always MemData, and Cmp, Cmp-S and Cmp-E share a zero top opcode bit"
+
+[[allow]]
+what = "constant_output"
+names = ["cxl_d2h_req_cqid[5]", "cxl_d2h_req_cqid[6]", "cxl_d2h_req_cqid[7]", "cxl_d2h_req_cqid[8]", "cxl_d2h_req_cqid[9]",
+         "cxl_d2h_req_cqid[10]", "cxl_d2h_req_cqid[11]"]
+reason = "the CQID is the tracker entry, below 24"
+
+[[allow]]
+what = "constant_output"
+names = ["cxl_d2h_req_opcode[4]", "dev_rsp_opcode[1]", "mem_req_tag[6]", "dev_bi_id[5]"]
+reason = "no opcode that the block sends, no read tag and no back-invalidate id sets this bit"
+
+[[allow]]
+what = "constant_output"
+names = ["cxl_d2h_data_poison"]
+reason = "device data sent to the host is never poisoned; the device fabric has no poison on its write data"
+
+[[allow]]
+what = "unread_input"
+names = ["cxl_m2s_req_meta_field", "cxl_m2s_req_meta_value", "cxl_m2s_rwd_meta_field", "cxl_m2s_rwd_meta_value",
+         "cxl_m2s_rwd_snp_type"]
+reason = "ignored fields (interface, CXL.mem M2S)"
+
+[[allow]]
+what = "unread_input"
+names = ["cxl_h2d_rsp_cqid[6]", "cxl_h2d_rsp_cqid[7]", "cxl_h2d_rsp_cqid[8]", "cxl_h2d_rsp_cqid[9]", "cxl_h2d_rsp_cqid[10]",
+         "cxl_h2d_rsp_cqid[11]", "cxl_h2d_data_cqid[6]", "cxl_h2d_data_cqid[7]", "cxl_h2d_data_cqid[8]",
+         "cxl_h2d_data_cqid[9]", "cxl_h2d_data_cqid[10]", "cxl_h2d_data_cqid[11]"]
+reason = "the host returns the CQID that the block sent, whose upper bits are zero"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -153,10 +194,18 @@ reason = "both resets are asynchronous at the port and pass reset_sync"
 # The core reset state that config_regs sends to the ring is its own reset register.
 [[crossing]]
 scheme = "synchroniser"
-from = ["access_request*", "access_ack*", "registers.rst_q*"]
+from = ["access_request*", "access_ack*", "core_in_reset*"]
 reason = "the ring request, its acknowledge and the core reset state each enter the other domain through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
-from = ["access_write*", "access_index*", "access_data*", "access_read_data*"]
+from = ["access_write*", "access_index*", "access_data*", "access_read_data*", "access_bad_index*"]
 reason = "held stable from before the request rises until the acknowledge falls, and taken under the synchronized request or acknowledge"
+
+# The last flop of chain 15 is a ring_clk register; scan_out carries nothing in the functional mode.
+[[crossing]]
+scheme = "other"
+from = ["ring.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "scan_out is read only in the shift mode, where both clocks are one 100 MHz test clock"
