@@ -113,3 +113,11 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on the first route, 858 edges on the second
      - not run
      - 20,581
+   * - detailed_route_first (4f9c1c6)
+     - detailed route, stopped in round 6 of 64 after 2 hours
+     - not timed
+     - not timed
+     - not timed
+     - 858 edges (its global route)
+     - 93,846 after round 0, 11,240 after round 5
+     - 20,581
