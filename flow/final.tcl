@@ -5,8 +5,15 @@ read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 
 # FILL
-# Decaps first, then plain fillers in what is left.
-filler_placement [lmap master $fill_masters { string cat ${master}_ASAP7_75t_$primary_tag }]
+# Decaps first, then plain fillers in what is left. The placer wants fillers of every threshold flavour in the
+# design (DPL-0050), since each flavour has its own implant.
+set fillers {}
+foreach flavour $repair_vt_flavours {
+    foreach master $fill_masters {
+        lappend fillers ${master}_ASAP7_75t_[dict get $vt_tags $flavour]
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 step_done fill
