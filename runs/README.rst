@@ -121,3 +121,11 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 858 edges (its global route)
      - 93,846 after round 0, 11,240 after round 5
      - 20,581
+   * - detailed_route_first, trial route of one round (4f9c1c6, by hand)
+     - one round of detailed routing, fill, extraction, GDS
+     - -292.4 (extracted)
+     - -21,534 (extracted)
+     - -21.5 ps worst, -1,549 ps total (extracted)
+     - 858 edges (its global route)
+     - 93,846
+     - 20,581 without fill

@@ -47,10 +47,72 @@ Diagnosis
   on the trunk layer. The trunk rule's double width is the likely source, and
   this has not been checked.
 
+Trial route of one round
+------------------------
+
+To have a routed database for the first look at extracted timing, the rule
+scripts and a sign-off run, the router was then run by hand with one round
+(``-droute_end_iter 1``, ``FLOW_THREADS=14``) on the same database. It ended
+with the same 93,846 violations in 17.5 minutes, and writing its reports and
+database took another 17. Its report counts 25,455 violation entries. The
+final stage was run on it by hand, reading this database in place of the ECO
+stage's (fill, extraction, timing at both corners), and the GDS was streamed.
+None of these is a flow result: the make stages keep no record of them.
+
+.. image:: detailed_route_first.png
+
+=========================================== =========== ================
+Figure                                      Target      Trial route
+=========================================== =========== ================
+Worst setup slack, extracted, SS            0           -292.4 ps
+Setup TNS                                               -21.5 ns
+Worst hold slack, extracted, both corners   0           -21.5 ps
+Hold TNS                                                -1.5 ns
+Clock latency at the registers                          135 to 337 ps
+Core clock skew, flops and SRAM clock pins  80 ps       202.3 ps
+Core clock skew, flops only                             113.6 ps
+Port registers around their mean            25 ps       57.5 ps
+SLVT share                                  35%         1.13%
+Trunk nets with wire off M6 and M7          0           545 (2,953.75 um)
+Padding violations                          0           0
+Wires and vias on reserved tracks           0           0
+=========================================== =========== ================
+
+Timing is from the final stage's report and the skew from
+``scripts/target_clock_skew.tcl`` on ``final.odb``; the rule figures are from
+``make rules`` on the trial route. The extracted clock latency is about 100 ps
+below the estimate of the clock-tree stage, which takes every clock wire at
+M5's resistance. The router takes trunk nets off M6 and M7 near their pins and
+in its repairs, since only the global router holds them to those layers.
+
 Next
 ----
 
 Move the inbound data pins of the west edge south of the inbound line
 buffers, or widen the macros' west channel; both change the floorplan and
 need the whole flow again. Map the router's violations by region and net, and
-check whether the trunk rule's wires break the M6 rectangle rule.
+check whether the trunk rule's wires break the M6 rectangle rule. Hold the
+trunk nets to M6 and M7 in detailed routing as well.
+
+Sign-off run on the trial route
+-------------------------------
+
+``signoff run signoff/dcoh.toml -j 12`` on the trial route (final stage by
+hand, GDS streamed) passed lock, size, placement, structure, design, grid,
+bench, coverage, crossings, equiv, parasitics, corners, macros and mutants. It
+failed:
+
+- gatesim, and power and ir through the same workload: ``BENCH FAIL scan_out
+  is not low in functional mode (cycle 87)`` on the final netlist, whose chains
+  drive scan_out from their last register.
+- slack: setup -0.292 ns at SS (617 endpoints), hold -0.021 ns at FF (661).
+- electrical: 1,406 pins over the slew limit at SS, worst 1.65 ns.
+- lvs: 913 shorts; drc and routing fail as a one-round route must.
+- rtl: 8,253 registers' next states differ from the RTL with scan_en = 0,
+  while equiv proves the final netlist equal to the synthesized one. Not yet
+  diagnosed.
+
+The run was stopped while clocks, sdc, constrained, exceptions, goals,
+faults, record and levels were still to come. ``make scan-shift`` passed 16 of
+16 chains on the trial route's netlist and ``make scan-shift-fails`` failed
+chain 5 as it should.
