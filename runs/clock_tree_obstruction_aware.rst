@@ -10,6 +10,10 @@ each ``cts.odb``, with parasitics estimated from placement at the slow corner.
 The slot registers of ``dev_rsp`` and ``dev_bi`` now take an enable, so no port
 register sits behind a clock gate in either run.
 
+.. image:: clock_tree_obstruction_aware.png
+
+The picture (``make image``) shows the stage's database.
+
 Results
 -------
 

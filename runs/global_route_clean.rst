@@ -5,6 +5,10 @@ Global route on the frozen RTL
 e00ebad), with ``FLOW_THREADS=8``. The first attempts of the stage are in the
 record of the global route congestion.
 
+.. image:: global_route_clean.png
+
+The picture (``make image``) shows the stage's database.
+
 Trunk rule
 ----------
 
