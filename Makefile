@@ -100,10 +100,13 @@ views: gds
 OWN_CHECKS = rules rules-fail targets targets-fail xsim xsim-fail scan-shift scan-shift-fails
 
 # The whole sign-off run, then the project's own scripts. Each runs even when an earlier one fails, and the target
-# fails if any did.
+# fails if any did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, to be committed after a change
+# that moves them.
+SIGNOFF_FLAGS ?=
+
 signoff: views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/dcoh || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/dcoh $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(OWN_CHECKS); do $(MAKE) $$target || status=1; done; \
 	exit $$status
 

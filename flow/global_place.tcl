@@ -42,6 +42,15 @@ tee -variable placer_log [list global_placement -density $place_density -routabi
 set overflow [lindex [regexp -all -line -inline {^\s*[0-9]+ \|\s+([0-9.]+) \|} $placer_log] end]
 step_done global_placement
 
+# TIE CELLS
+# Synthesis keeps one tie cell of each kind. On the layout of commit b560d01 the one low tie fed 20 output buffers on
+# three edges of the die through one net, and those buffers had the worst input slew of the block (1.61 ns at SS).
+# Each load now gets a tie cell of its own beside it, before legalization.
+foreach tie [list $tie_low $tie_high] {
+    repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]] 0]
+}
+step_done tie_fanout
+
 # LEGALIZATION
 # The supply check needs every cell on a row, so the global placement is legalized here and again after repair.
 detailed_placement

@@ -59,7 +59,10 @@ estimate_parasitics -global_routing
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+# On the extracted final database of commit b560d01, 1,202 pins were over the slew limit at SS: 101 on a 113-load
+# inverter, 20 on the single low tie cell, most of the rest on nets of up to 25 loads behind INVx1 and AND3x1 drivers
+# that this repair had passed on the route's estimate. Slew and load are therefore repaired to 20% inside their limits.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 step_done repair_setup
 

@@ -109,7 +109,7 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set gate_trim_ps 20.0                    ;# about one delay buffer at the slow corner
 
 # ROUTING
-# Rounds of the detailed router. Ten rounds take 84 minutes at 14 threads on the database of commit b560d01; what is
-# left is reported and counted.
-set route_end_iteration 10
+# Rounds of the detailed router. Ten rounds took 84 minutes at 14 threads on the database of commit b560d01, the last
+# ones 2 to 3 minutes each while the count still fell by about 10% a round; what is left is reported and counted.
+set route_end_iteration 14
 set fill_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
