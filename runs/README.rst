@@ -145,3 +145,19 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0
      - 1,249 (its detailed route)
      - 20,925 without fill
+   * - pre_route_variants (variants of 8eb831a at FLOW_THREADS=4, by hand in side trees)
+     - global routing (A and F); first global route (B, D, E, stopped)
+     - -87.9 (A), -83.6 (F) on the second global route
+     - -9,261 (A), -4,114 (F)
+     - -59.5 ps (A), -69.0 ps (F)
+     - 0 (A, F); 1,047 edges on B's first route
+     - not routed
+     - 21,012 (A), 21,920 (F)
+   * - full_run_3925c9f (``make signoff SIGNOFF_FLAGS=--record``)
+     - detailed route of 14 rounds, ECO, fill, extraction, GDS, views, whole sign-off, own scripts
+     - -87.9 on the second global route; -122.5 extracted before the ECO, -93.8 after
+     - -9,261 (second global route), -13,081 after the ECO (extracted)
+     - -59.5 ps (second global route), -45.2 ps extracted at FF, 466 hold buffers at global route
+     - 0 on both global routes
+     - 333 after 15 rounds
+     - 21,012 without fill
