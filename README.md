@@ -135,7 +135,7 @@ only), ImageMagick (for `make image` only), and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls (18 minutes in a clean clone of 3925c9f with an empty HOME, at two threads beside a detailed route): sign-off of lock, design, bench, mutants and coverage, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing case |
+| `make ci` | The test command that `.ci/run` calls (15 minutes in a clean clone of 4783487 with an empty HOME, `FLOW_THREADS=4`): sign-off of lock, design, bench, mutants and coverage, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing case |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `global_route`, `detailed_route`, `eco`, `final`, `gds` | One flow stage each, saved under `build/dcoh/`, rerun only when the content of its inputs changes |
 | `make views` | Hand-off views from the final database: LEF, Liberty at each corner, netlist, SPEF, SDC of each mode, GDS |
 | `make signoff` | Every stage to GDS and the views, the whole `signoff run`, then the project's own scripts and their failing cases; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
