@@ -161,3 +161,11 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on both global routes
      - 333 after 15 rounds
      - 21,012 without fill
+   * - pre_route_variants, probes G1 (line channel 28 um) and G2 (40 ps hold margin) of 4783487, by hand in side trees
+     - global routing
+     - -99.9 (G1), -81.7 (G2) on the second global route
+     - -4,151 (G1), -7,824 (G2)
+     - -205.2 ps (G1), -32.4 ps (G2) on the route
+     - 0 on both routes of each
+     - not routed
+     - 20,946 (G1), 21,013 (G2)

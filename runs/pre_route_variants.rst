@@ -91,9 +91,41 @@ margin, and inserted 1,405 buffers on 681 nets. The second global route ended
 at WNS -87.9 ps (-183.9 ps at b560d01) and hold -59.5 ps (-58.4 ps), with no
 overflow on either route.
 
+Probes after the whole run
+--------------------------
+
+Two more variants of commit 4783487 ran to global routing after the whole run
+of runs/full_run_3925c9f.rst, each changing one setting, for the next layout.
+
+G2 repairs hold at global routing with a 40 ps margin in place of 5 ps, on the
+clock-tree database of 3925c9f:
+
+=============================== =============== ===============
+Second global route             5 ps (3925c9f)  40 ps (G2)
+=============================== =============== ===============
+Hold buffers                    466             483
+Worst hold on the route         -59.5 ps        -32.4 ps
+WNS                             -87.9 ps        -81.7 ps
+TNS                             -9,261 ps       -7,824 ps
+Overflow, both routes           0               0
+=============================== =============== ===============
+
+The larger margin halves the hold miss on the route's estimate for 17 more
+buffers, with no cost in setup or overflow. Hold repair runs on placement
+parasitics, which see few of the misses, so the rest of the gap lies between
+that estimate and the route.
+
+G1 widens ``line_channel`` from 20 to 28 um, which moves both pairs of line
+buffers 8 um east. The bias stack still fits in the south-east corner (192.66
+of 193.91 um of the south edge). Both global routes end without overflow, at
+WNS -99.9 ps and TNS -4,151 ps, but the worst hold on the route is -205.2 ps
+after 227 hold buffers. That miss was not traced, and G1 was not routed in
+detail, so it is not known yet whether the wider channel clears the router's
+violations.
+
 Not done
 --------
 
 B, D and E were stopped during their first global route, so none of them has
-timing on the route. F was not routed in detail, and its rtl check was not run
+timing on the route. G1 and G2 stop at global routing. F was not routed in detail, and its rtl check was not run
 (D's was).
