@@ -92,12 +92,15 @@ database.
   data pins share 20 um. The router's 41 LVS shorts and the 26 DRC markers
   are there too. Keeping the west pins below the buffers overflowed the
   global route (runs/pre_route_variants.rst), so the channel has to grow or
-  the router needs more rounds (it still removed a quarter a round at 14).
+  the router needs more rounds (it still removed a quarter a round at 14). A
+  28 um channel routes globally without overflow but left -205.2 ps of hold on
+  the route, which is not traced yet.
 - The ECO stage can only swap threshold flavours. Hold buffers would need a
   reroute, and the router did not take back the changed nets with every
   other wire kept (6.6 million violations after one round). Setup -93.8 ps
   and hold -45.2 ps at FF (2,258 endpoints) remain, so hold needs more margin
-  before detailed routing.
+  before detailed routing. A 40 ps margin halved the hold miss on the global
+  route for 17 more buffers (runs/pre_route_variants.rst, not routed further).
 - The rtl check fails because synthesis widens and renames ten register
   arrays and folds flops that always load a constant
   (runs/rtl_check_diagnosis.rst). The synthesis that passes the check adds
