@@ -84,7 +84,21 @@ rtl         3 of 6 items                                 3 of 6 items
 
 The remaining router, DRC and LVS markers are in the west channel. The worst
 setup path runs from ``inbound_buffer.skid_a_odd_q`` to the odd inbound
-macro's ``wd_in[13]``; the worst hold at FF from ``decoder.s4_dividend[0]`` to
+macro's ``wd_in[13]``. The skid select spreads over a chain of seven
+``BUFx16f`` repeaters with 24 to 38 loads each before the write-data mux
+(excerpt of the sign-off setup report at SS; the macro's timing is an
+estimate, since its model is typical only):
+
+.. code-block:: text
+
+     4    9.0701    0.1206    0.1108    0.5828 ^ inbound_buffer.skid_a_odd_q$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    24   31.2193    0.0286    0.0498    0.7199 v wire5479/Y (BUFx16f_ASAP7_75t_R)
+    38   38.0036    0.0424    0.0679    1.1897 v load_slew5472/Y (BUFx16f_ASAP7_75t_R)
+     1   46.0636    0.1498    0.0483    1.3999 ^ wire1794/Y (BUFx4f_ASAP7_75t_L)
+                    0.0292    0.0012    1.5900 ^ inbound_buffer.odd_macro.macro/wd_in[13] (fakeram7_64x256)
+                                        1.4962   data required time
+
+The worst hold at FF runs from ``decoder.s4_dividend[0]`` to
 ``bias.read_bit[2]``. Hold repair at global routing works on placement
 parasitics with a 5 ps margin, and on the extracted routes 2,258 endpoints
 miss at FF. The electrical check now also finds the ``scan_out`` ports driven
