@@ -123,6 +123,15 @@ after 227 hold buffers. That miss was not traced, and G1 was not routed in
 detail, so it is not known yet whether the wider channel clears the router's
 violations.
 
+.. image:: global_route_line_channel_28.png
+
+The picture is G1's global route. The line buffers stand 28 um from the west
+edge, and the bias stack still fits between the south pair and the east edge.
+
+No picture was kept of B, D, E or F: B, D and E were stopped before their
+global route was saved, and F's build was removed after its figures were
+taken. A's layout is in runs/full_run_3925c9f.rst.
+
 Not done
 --------
 

@@ -52,7 +52,7 @@ database.
 | Setup, SS, 5% OCV, 35 ps | met at sign-off | -93.8 ps after the ECO (-122.5 before), 515 endpoints | whole run (3925c9f) |
 | Hold, both corners | met at sign-off | -45.2 ps at FF, 2,258 endpoints (not repaired on the routed database) | whole run (3925c9f) |
 | Starting utilization | 52% | 52.2% | floorplan check in `make targets`, whole run (3925c9f) |
-| Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 | doc/plan.rst, RTL freeze |
+| Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 | doc/plan.rst, RTL freeze (e00ebad); also the whole run (3925c9f) |
 | Core clock skew | 80 ps | 182.2 ps with SRAM clock pins, 95.1 ps over flops (miss) | `scripts/target_clock_skew.tcl`, whole run (3925c9f) |
 | Port registers around their mean | within 25 ps | 62.0 ps (miss); no port register behind a clock gate | same run |
 | SLVT share | at most 35% | 1.68% | `scripts/target_slvt.tcl`, whole run (3925c9f) |
@@ -63,7 +63,7 @@ database.
 | Detailed route | no violation | 333 after the cap of 14 rounds (miss) | whole run (3925c9f) |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci` (3925c9f) |
 | Scan chains | 16, stitched by placement | 16 of 1,536 to 1,537 flops, one lockup latch, scan_out gated by scan_en; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails` on the final netlist, whole run (3925c9f) |
-| Four-state simulation after reset | no unknown control output | none unknown in 199 cycles, on the frozen RTL; fails on its case | `make xsim`, `make xsim-fail` |
+| Four-state simulation after reset | no unknown control output | none unknown in 199 cycles, on the frozen RTL; fails on its case | `make xsim`, `make xsim-fail`, whole run (3925c9f) |
 | Static IR drop | 3% per rail | 3.92% on VDD, 3.34% on VSS at the bias cache's way-1 tag macro (miss) | whole run (3925c9f) |
 
 ### Closed
