@@ -514,11 +514,18 @@ and the flow builds that die and measures the starting utilization in it.
 
 - The inbound line-buffer pair sits flush with the north edge and the outbound
   pair flush with the south edge. Both macros of a pair have their pins east.
-  The even macro stands against the west edge, and its pin channel lies
-  between the two macros and opens south into the core. The odd macro's
-  channel opens east. No macro pin edge faces a die edge, and the CXL pins
-  beside the macros pass over them on M5 to M7, since the macros block M1 to
-  M4 only.
+  The even outbound macro stands against the west edge; the even inbound macro
+  stands one 20 um channel off it, because with that macro against the edge
+  the CXL pins' global routes overflowed where they met its corner. Each even
+  macro's pin channel lies between the two macros of its pair and opens into
+  the core, and the odd macro's channel opens east. No macro pin edge faces a
+  die edge, and the CXL pins beside the macros pass over them on M5 to M7,
+  since the macros block M1 to M4 only.
+- The channel between the west edge and the even inbound macro has no rows:
+  it carries only the routes of the CXL pins beside that macro. With rows, the
+  whole run of 7b02a57 placed 6,530 cells there, 3,160 of them hold buffers of
+  the input ports over 69% of its area, and every one of the detailed
+  router's 519 remaining violations lay in it (runs/full_run_7b02a57.rst).
 - A 64x256 pin edge is 46.8 um long and carries 521 signals on M4. Leaving the
   channel they turn onto the vertical layers, M3 (0.036 um pitch), M5
   (0.048 um) and M7 (0.064 um, a quarter reserved), about 60 tracks per um
@@ -631,6 +638,14 @@ whose registers arrive early against the free ones on average gets delay
 buffers in front of it, one for each 20 ps. Clock gates are first moved to the
 middle of their registers.
 
+- A leaf buffer more than 10 um from the middle of its registers moves
+  there after the build, so that the longer wire is the net above it, driven
+  from the trunk. On the tree of 7b02a57 the two leaf buffers of the gated
+  ``engine.bi_clk`` stood 46 and 55 um from their 13 port registers each; the
+  leaf wire gave the last register 268.9 ps of slew and 89.5 ps of wire
+  delay, the worst hold miss after extraction (-76.7 ps) and 26 clock pins
+  over the slew limit. 114 leaf buffers of that tree stood more than 10 um
+  away.
 - SRAM clock pins are taken off the net before the build and joined to the
   register tree afterwards, each through a BUFx12 of its own beside the leaf
   driver nearest the macro, fed from the net one level above that leaf. Hung
@@ -673,7 +688,13 @@ sizing), and a target of 0.62 left clusters near 0.8 that the detailed router
 could not clear.
 
 Setup is repaired on the parasitics of the first global route and hold on
-placement parasitics, and the design is then routed globally again.
+placement parasitics, and the design is then routed globally again. Slew and
+load are repaired to 20% inside their limits on the first route, with no net
+over 64 loads, and once more on the second route, after the hold buffers; if
+that changes a cell, the design is routed a third time. On the extracted
+database of 7b02a57, with one slew repair before the hold buffers, 314 pins
+were over the slew limit at SS: 91 on two BUFx24 nets of 101 and 120 loads and
+76 on AO21x1 nets of 75 to 87 um.
 
 Hold is repaired there with 5 ps of margin at register pins and 40 ps at the
 SRAM data inputs. The SRAM margin is the constraints' 8 ps of hold uncertainty

@@ -77,6 +77,65 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
     -sink_clustering_enable -balance_levels -apply_ndr none -obstruction_aware -repair_clock_nets
 step_done clock_tree_synthesis
 
+# LEAF BUFFERS
+# A leaf buffer belongs beside its registers. The builder left some at their branch point instead: on the tree of
+# commit 7b02a57 the leaf buffers of the gated engine.bi_clk stood 46 and 55 um east of their 13 port registers each,
+# and the leaf wire gave the last register 268.9 ps of slew and 89.5 ps of wire delay, which made the worst hold
+# miss after extraction (-76.7 ps) and 26 pins over the clock-pin slew limit (runs/full_run_7b02a57.rst). 114 leaf
+# buffers stood more than 10 um from the middle of their registers. Each of those moves there; the longer wire is
+# then the net above, driven from the trunk.
+set leaf_moves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match BUF* [$master getName]]} {
+            set leaf 0
+            break
+        }
+        if {[string match INV* [$master getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            incr sum_x $x
+            incr sum_y $y
+            incr sinks
+        }
+    }
+    if {!$leaf || !$sinks || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set width [[$driver getMaster] getWidth]
+    set height [[$driver getMaster] getHeight]
+    lassign [$driver getLocation] driver_x driver_y
+    set target_x [expr {$sum_x / $sinks - $width / 2}]
+    set target_y [expr {$sum_y / $sinks - $height / 2}]
+    if {abs($target_x - $driver_x) + abs($target_y - $driver_y) > $leaf_buffer_reach_um * $dbu} {
+        $driver setLocation $target_x $target_y
+        incr leaf_moves
+    }
+}
+puts "leaf buffers moved to their registers: $leaf_moves"
+if {$leaf_moves} {
+    detailed_placement
+}
+step_done leaf_buffers
+
 # Leaf nets under a root net: follow the tree's buffers down to the nets that drive registers.
 proc leaf_nets {root_name} {
     set block [ord::get_db_block]
@@ -273,15 +332,17 @@ step_done gate_delays
 
 # REPAIR
 # The fakeram inputs need about 50 ps of hold at every corner, so hold is repaired at both with a small margin.
+# Repair puts some buffers beside their port registers in the CXL pin channel, which has no rows; from its middle
+# the nearest row is about 30 um away, beyond the legalizer's default reach (DPL-0036 on 8 hold buffers).
 free_scan_enable
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_hold_to_margin $hold_margin_ps
 step_done repair_timing
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 check_placement -verbose
 step_done detailed_placement

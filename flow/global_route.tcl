@@ -70,6 +70,7 @@ report_worst_slack -min -digits 1
 # On the extracted final database of commit b560d01, 1,202 pins were over the slew limit at SS: 101 on a 113-load
 # inverter, 20 on the single low tie cell, most of the rest on nets of up to 25 loads behind INVx1 and AND3x1 drivers
 # that this repair had passed on the route's estimate. Slew and load are therefore repaired to 20% inside their limits.
+set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 step_done repair_setup
@@ -103,6 +104,29 @@ tee -variable route_log [list global_route -congestion_iterations 30 -allow_cong
     -congestion_report_file $build_dir/global_route_congestion_repair.rpt -verbose]
 set last_overflow [routed_overflow $route_log]
 step_done global_route_again
+
+# SLEW AFTER HOLD REPAIR
+# The hold buffers and the placement moves come after the slew repair above, and on the extracted database of commit
+# 7b02a57 314 pins were over the slew limit at SS, 76 of them on AO21x1 nets of 75 to 87 um. Slew and load are
+# repaired once more on the parasitics of the second route, and the design is routed again if that changed a cell.
+if {$last_overflow == 0} {
+    estimate_parasitics -global_routing
+    set cells_before [llength [$block getInsts]]
+    set masters_before [lmap inst [$block getInsts] { [$inst getMaster] getName }]
+    repair_design -slew_margin 20 -cap_margin 20
+    set slew_changes [expr {[llength [$block getInsts]] - $cells_before}]
+    if {!$slew_changes && $masters_before ne [lmap inst [$block getInsts] { [$inst getMaster] getName }]} {
+        set slew_changes 1
+    }
+    if {$slew_changes} {
+        detailed_placement -max_displacement {1500 300}
+        tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion \
+            -congestion_report_file $build_dir/global_route_congestion_slew.rpt -verbose]
+        set last_overflow [routed_overflow $route_log]
+    }
+    puts "slew repair after hold repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+}
+step_done slew_repair
 
 check_placement -verbose
 

@@ -99,6 +99,9 @@ set narrow_strap_width 0.16             ;# fills the three free tracks of a peri
 # (runs/detailed_route_first.rst). The target is the starting utilization, so that the growth still has room.
 set place_density 0.52
 set slow_corner SS
+# Fanout bound of the repair before routing. On the extracted database of commit 7b02a57 two BUFx24 nets of 101 and
+# 120 loads, which the repair had passed on the route's estimate, held 91 of the 314 pins over the slew limit at SS.
+set repair_max_fanout 64
 
 # CLOCK TREE AND REPAIR
 # Repair margins are in ps, the time unit of the libraries. Up to commit fa42a8e they were written in ns, so the
@@ -112,6 +115,7 @@ set route_hold_margin_ps 5.0
 set macro_hold_margin_ps 35.0
 set delay_buffer BUFx2_ASAP7_75t_L
 set gate_trim_ps 20.0                    ;# about one delay buffer at the slow corner
+set leaf_buffer_reach_um 10.0            ;# a leaf buffer farther than this from its registers' middle moves there
 
 # ROUTING
 # Rounds of the detailed router. Ten rounds took 84 minutes at 14 threads on the database of commit b560d01, the last
