@@ -521,11 +521,13 @@ and the flow builds that die and measures the starting utilization in it.
   the core, and the odd macro's channel opens east. No macro pin edge faces a
   die edge, and the CXL pins beside the macros pass over them on M5 to M7,
   since the macros block M1 to M4 only.
-- The channel between the west edge and the even inbound macro has no rows:
-  it carries only the routes of the CXL pins beside that macro. With rows, the
-  whole run of 7b02a57 placed 6,530 cells there, 3,160 of them hold buffers of
-  the input ports over 69% of its area, and every one of the detailed
-  router's 519 remaining violations lay in it (runs/full_run_7b02a57.rst).
+- The channel between the west edge and the even inbound macro keeps its
+  rows. The whole run of 7b02a57 placed 6,530 cells there, 3,160 of them hold
+  buffers of the input ports, over 69% of its area, and every one of the
+  detailed router's 519 remaining violations lay in it
+  (runs/full_run_7b02a57.rst). Without rows in that channel, or with a 28 um
+  channel, the global route overflowed at the channel and over the macro's
+  west edge (975 and 998 edges; runs/global_route_channel_without_rows.rst).
 - A 64x256 pin edge is 46.8 um long and carries 521 signals on M4. Leaving the
   channel they turn onto the vertical layers, M3 (0.036 um pitch), M5
   (0.048 um) and M7 (0.064 um, a quarter reserved), about 60 tracks per um

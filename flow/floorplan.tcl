@@ -262,39 +262,6 @@ foreach row [$block getRows] {
     }
 }
 
-# CXL PIN CHANNEL
-# The channel between the west edge and the even inbound macro carries the routes of the CXL pins beside that macro,
-# and it has no rows, so no cell lands there. On the whole run of commit 7b02a57 it held 6,530 cells, 3,160 of them
-# hold buffers of the input ports, over 69% of its area, and all 519 violations that the detailed router left lay
-# in it (runs/full_run_7b02a57.rst). Its cells now stand south and east of the macro.
-set channel_x [expr {round($inbound_x * $dbu)}]
-set channel_y [expr {round(($core_top - $line_height) * $dbu)}]
-set channel_rows 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $channel_y || [$box xMin] >= $channel_x} {
-        continue
-    }
-    lassign [$row getOrigin] origin_x origin_y
-    set site [$row getSite]
-    set row_site [$site getWidth]
-    set skipped [expr {($channel_x - $origin_x + $row_site - 1) / $row_site}]
-    set sites [expr {[$row getSiteCount] - $skipped}]
-    set name [$row getName]
-    set orientation [$row getOrient]
-    odb::dbRow_destroy $row
-    if {$sites > 0} {
-        odb::dbRow_create $block $name $site [expr {$origin_x + $skipped * $row_site}] $origin_y $orientation \
-            HORIZONTAL $sites $row_site
-    }
-    incr channel_rows
-}
-if {!$channel_rows} {
-    error "no row reaches into the CXL pin channel"
-}
-puts [format "CXL pin channel: %d rows start at x = %.3f um above y = %.3f um" $channel_rows \
-    [expr {double($channel_x) / $dbu}] [expr {double($channel_y) / $dbu}]]
-
 # TAPS
 cut_rows -endcap_master TAPCELL_ASAP7_75t_$primary_tag -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$primary_tag -endcap_master TAPCELL_ASAP7_75t_$primary_tag \
