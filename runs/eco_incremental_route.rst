@@ -80,3 +80,29 @@ after the route (antenna check, extraction, sign-off) ran.
 
 The picture shows the repaired database of 7b02a57 after the incremental
 global route (``eco_global_route.odb``), before its detailed route.
+
+Route sessions of their own (7b02a57)
+-------------------------------------
+
+The retry was then tried as a separate session: a route script read the
+checkpoint ``eco_global_route.odb`` of 7b02a57 again, reconnected the nets of
+the pins that had stopped earlier attempts inside an incremental global route,
+took the guides off the kept nets and routed, at six threads. The kept nets
+kept their wires this way, but each attempt stopped on other pins:
+
+=========== =========================================== ==========================================
+Attempt     Pins routed again                           Stopped on DRT-1231 at
+=========== =========================================== ==========================================
+2           ``outbound_buffer.line_slot_q[4]/SE``       ``memory.g_request_entry[4].entry_q[62]/SE``,
+            (net12883, a scan enable net)               round 0 at 90%, 5,839 violations, 7 min
+3           both pins above                             ``device.g_rsp_slot[1].data_q[176]/SI`` and
+                                                        ``inbound_buffer...byte_en_q[62]/D``, round
+                                                        2 after 7,119 and 1,220 violations
+=========== =========================================== ==========================================
+
+No cell that the ECO added or changed stands within 0.6 um of the cells of
+the first two pins (the other two were not looked at), so those missing
+access points do not come from new neighbours, and routing the stopping nets
+again did not converge in three attempts. The buffer ECO therefore stays out
+of the flow. The route script of these attempts was written beside the flow
+and is not in the repository.
