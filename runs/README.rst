@@ -217,6 +217,22 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on both global routes
      - 519 after 20 rounds, all in the west channel
      - 21,472 without fill
+   * - global_route_channel_without_rows (stage inputs of 410365e and trials beside it, FLOW_THREADS=12 and 7)
+     - global routing (no rows, rows kept, 28 um channel); one trial stopped in its first route
+     - -99.3 (no rows), -41.7 (rows kept), -103.5 (28 um) on the last global route
+     - -14,515 (no rows), -1,750 (rows kept), -1,395 (28 um)
+     - -41.3, -35.1 and -39.2 ps on the last global route
+     - 975 (no rows), 0 (rows kept), 998 (28 um) on the second route
+     - not routed in detail
+     - 21,415 (no rows), 21,363 (rows kept), 21,544 (28 um)
+   * - full_run_52c849d (stages by ``make`` in a tree of its own to detailed routing, then in the working checkout on that build; ``signoff run --record``, views and own scripts side by side)
+     - detailed route of 20 rounds, ECO, fill, extraction, GDS, views, whole sign-off, own scripts
+     - -41.7 on the last global route; -43.0 extracted before and after the ECO
+     - -942.7 after the ECO (extracted)
+     - -35.1 ps (last global route), -35.7 ps extracted at FF (56 endpoints)
+     - 0 on all three global routes
+     - 372 after 20 rounds, all in the west channel
+     - 21,363 without fill
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing
      - not timed

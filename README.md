@@ -10,9 +10,9 @@ and device bias, and converts CXL.mem, CXL.cache and device requests into one
 another. It is one flat block in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with 12
 SRAM macros.
 
-![Layout](runs/detailed_route_west_hold_buffers.png)
+![Layout](runs/detailed_route_leaf_buffers.png)
 
-The picture is the detailed route of the whole run of commit 7b02a57 (runs/full_run_7b02a57.rst), before fill.
+The picture is the detailed route of the whole run of commit 52c849d (runs/full_run_52c849d.rst), before fill.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, and the notes for the top-level owner in
@@ -24,62 +24,60 @@ The block is **not signed off**, and release 1.0 has not been made: it waits
 for a run that gives SIGNOFF PASS. The hand-off views, the integration notes
 and the second fixed latency are ready (below).
 
-The figures below come from the whole run of commit 7b02a57 unless a row says
-otherwise (runs/full_run_7b02a57.rst). The stages to detailed routing ran with
-`FLOW_THREADS=8` and from the ECO on with 12, in the working checkout's build
-folder. Then `signoff run --record` (signoff 1.6d), `make views` and the
-project's scripts ran side by side on its final database; its figures are in
-`runs/signoff.csv`. The commits after 7b02a57 change records and documents,
-and the global-route stage report, which now takes its timing before the
-trunk guide pass (in the run it was written after that pass and its timing
-figures are void).
+The figures below come from the whole run of commit 52c849d unless a row says
+otherwise (runs/full_run_52c849d.rst). Its stages ran with `make` in a tree of
+their own whose flow files are those of 52c849d: the floorplan to global
+routing at `FLOW_THREADS=7`, detailed routing at 8, and the ECO, fill and GDS
+at 12 in the working checkout on that build. Then `signoff run --record`
+(signoff 1.6d), `make views` and the project's scripts ran side by side on its
+final database; its figures are in `runs/signoff.csv`. The commits after
+52c849d change records, documents and the pending rows.
 
 Sign-off of that run ended in SIGNOFF FAIL with 22 checks passed and 6 not
-applicable. Failed or open: routing, lvs, drc (all in one west channel),
-slack, clocks, electrical. Every miss stands in `signoff/pending` with its
-figure and cause.
+applicable. Open: routing, lvs, drc (all in one west channel), slack,
+electrical. The clocks check passed every item of its own and failed only on
+its pending row, which had nothing left to cover and is removed. Every miss
+stands in `signoff/pending` with its figure and cause.
 
-Against the run of 71b506b: the device response slots take registered copies
-of their enables and select, now kept apart in synthesis (setup -28.0 ps
-against -60.5 ps, 46 endpoints against 148). Repair margins were written in ns
-and read as ps, so hold had been repaired with 0.005 and 0.04 ps; with 5 ps at
-registers and 40 ps at the SRAM data inputs, hold misses fell from 664
-endpoints to 72, all behind one clock leaf (`engine.bi_clk`), whose 89.5 ps of
-wire delay also fails the clock-pin slew. The bias stack seam is clean. The
-trunk nets lost their doubled spacing, and the trunk layer rule fell from
-3,977.77 to 477.36 um. But the extra hold buffers of the CXL input ports
-crowd the west channel, where all 519 router violations, the 64 LVS shorts
-and the DRC markers now lie.
+Against the run of 7b02a57: leaf buffers now move to their registers after
+the tree is built, which cleared the clock-pin slew (58.549 ps against 60) and
+cut the flop skew from 117.1 to 89.6 ps; a second slew repair after the hold
+buffers took the slew misses from 314 pins to 77; hold misses fell from -76.7
+ps (72 endpoints) to -35.7 ps (56). Setup fell from -28.0 to -43.0 ps. The
+CXL pin channel west of the even inbound macro is still 69% full of cells,
+most of them the input ports' hold buffers, and all 372 router violations lie
+there; without rows in it, or with it 8 um wider, the global route
+overflowed (runs/global_route_channel_without_rows.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Header rate | 100% | 100 | bench `test=workload`, whole run (7b02a57) |
-| Inbound line rate | 100% | 100 | bench `test=workload`, whole run (7b02a57) |
-| Outbound line rate | 100% | 100 | bench `test=workload`, whole run (7b02a57) |
-| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, whole run (7b02a57) |
-| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, whole run (7b02a57); `make compare-latency-fail` |
-| Coverage, all runs | 90% of lines and of branches | 3 of 3 items pass | whole run (7b02a57); also in `make ci` |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 | whole run (7b02a57); also in `make ci` |
-| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,442 synthesized, 147,810 placed before fill (miss; by unit in doc/plan.rst, Size) | whole run (7b02a57) |
-| Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | whole run (7b02a57) |
-| Starting utilization | 52% | 52.04% | floorplan check in `make targets`, whole run (7b02a57) |
-| Setup, SS, 5% OCV, 35 ps | met at sign-off | -28.0 ps after the ECO (-69.6 before), 46 endpoints; -7.0 ps at output dev_rsp_data[134] (miss) | whole run (7b02a57) |
-| Hold, every corner | met at sign-off | -76.7 ps at FF (72 endpoints), -68.6 ps at TT, -55.8 ps at SS, all behind the `engine.bi_clk` leaf (miss) | whole run (7b02a57) |
-| Slew and capacitance | within the limits | 314 pins over the slew limit at SS (worst 0.54 ns), 114 at TT, 119 at FF (miss) | whole run (7b02a57) |
-| Core clock skew | 80 ps | 195.6 ps with SRAM clock pins, 117.1 ps over flops (miss) | `scripts/target_clock_skew.tcl` on `final.spef`, whole run (7b02a57) |
-| Port registers around their mean | within 25 ps | 26.3 ps (miss); no port register behind a clock gate | same run |
-| SLVT share | at most 35% | 1.29% | `scripts/target_slvt.tcl`, whole run (7b02a57) |
-| Static IR drop | 3% per rail | 1.03% on VDD, 1.25% on VSS | whole run (7b02a57) |
-| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | 28.9 ps; 268.46 ps on 26 pins of the `engine.bi_clk` leaf (miss) | whole run (7b02a57) |
-| Power | (no limit) | 108.72 mW | whole run (7b02a57) |
-| Padding of cells with five or more signal pins | no violation | 0 | `make rules`, whole run (7b02a57) |
-| Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, whole run (7b02a57) |
-| Clock nets above the leaf buffers on M6 and M7 only | no violation | 314 nets with 477.36 um off M6 and M7 (miss; 3,977.77 um on 71b506b) | `make rules`, whole run (7b02a57) |
-| Global route overflow | none | 0 on both routes | whole run (7b02a57) |
-| Detailed route | no violation | 519 after 20 rounds (miss), all in the channel west of the even inbound macro; LVS 64 shorts and DRC markers there too | whole run (7b02a57) |
+| Header rate | 100% | 100 | bench `test=workload`, whole run (52c849d) |
+| Inbound line rate | 100% | 100 | bench `test=workload`, whole run (52c849d) |
+| Outbound line rate | 100% | 100 | bench `test=workload`, whole run (52c849d) |
+| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, whole run (52c849d) |
+| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, whole run (52c849d); `make compare-latency-fail` |
+| Coverage, all runs | 90% of lines and of branches | 3 of 3 items pass | whole run (52c849d); also in `make ci` |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 | whole run (52c849d); also in `make ci` |
+| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,442 synthesized, 145,978 placed before fill (miss; by unit in doc/plan.rst, Size) | whole run (52c849d) |
+| Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | whole run (52c849d) |
+| Starting utilization | 52% | 52.04% | floorplan check in `make targets`, whole run (52c849d) |
+| Setup, SS, 5% OCV, 35 ps | met at sign-off | -43.0 ps after the ECO (-43.0 before), 78 endpoints, `tracker.general_room_q` to `arbiter.replay_header` (miss) | whole run (52c849d) |
+| Hold, every corner | met at sign-off | -35.7 ps at FF (56 endpoints), -33.4 ps at TT, -26.4 ps at SS, at the scan inputs of the `bi_addr` port registers behind the gated `engine.bi_clk` (miss) | whole run (52c849d) |
+| Slew and capacitance | within the limits | 77 pins over the slew limit at SS (worst 0.60 ns), 13 at TT, 10 at FF (miss) | whole run (52c849d) |
+| Core clock skew | 80 ps | 228.4 ps with SRAM clock pins, 89.6 ps over flops (miss) | `scripts/target_clock_skew.tcl` on `final.spef`, whole run (52c849d) |
+| Port registers around their mean | within 25 ps | 26.7 ps (miss); no port register behind a clock gate | same run |
+| SLVT share | at most 35% | 1.32% | `scripts/target_slvt.tcl`, whole run (52c849d) |
+| Static IR drop | 3% per rail | 1.01% on VDD, 1.09% on VSS | whole run (52c849d) |
+| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | 27.3 ps; 58.549 ps | whole run (52c849d) |
+| Power | (no limit) | 108.5 mW | whole run (52c849d) |
+| Padding of cells with five or more signal pins | no violation | 0 | `make rules`, whole run (52c849d) |
+| Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, whole run (52c849d) |
+| Clock nets above the leaf buffers on M6 and M7 only | no violation | 318 nets with 522.70 um off M6 and M7 (miss; 477.36 um on 7b02a57) | `make rules`, whole run (52c849d) |
+| Global route overflow | none | 0 on all three routes | whole run (52c849d) |
+| Detailed route | no violation | 372 after 20 rounds (miss), all in the channel west of the even inbound macro; LVS 46 shorts and DRC markers there too | whole run (52c849d) |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of d2ca60b |
-| Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, whole run (7b02a57) |
-| Four-state simulation after reset | no unknown control output | none unknown in 199 cycles; fails on its case | `make xsim`, `make xsim-fail`, whole run (7b02a57) |
+| Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, whole run (52c849d) |
+| Four-state simulation after reset | no unknown control output | none unknown in 199 cycles; fails on its case | `make xsim`, `make xsim-fail`, whole run (52c849d) |
 
 The block is one flat level, so flat timing across a hierarchy and the
 sharing of the IR-drop limit between levels have nothing to judge here. The
@@ -95,9 +93,14 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 - The rtl check (6 of 6), with the register copies of the device response
   slots kept apart in synthesis (`flow/synth.tcl`, by the `_copy` in their
   names, since yosys-slang drops the keep attribute).
-- Static IR drop (1.03% and 1.25%), equivalence, crossings, parasitics,
+- Static IR drop (1.01% and 1.09%), equivalence, crossings, parasitics,
   corners, macros, grid, placement, structure, power, size, sdc.
-- Global routing without overflow on both routes; the bias stack seam (2.16 um
+- Clocks: leaf buffers stand beside their registers, and the clocks check
+  passes every item of its own (clock-pin slew 58.549 ps against 60 at TT,
+  port skew 27.3 ps); in the run it failed only on its pending row, which is
+  removed.
+- Global routing without overflow on all three routes, the third after a
+  slew repair that follows the hold buffers; the bias stack seam (2.16 um
   between its rows) has no violation left.
 - Repair margins are given in ps and the hold repair is repeated until it
   meets them (doc/plan.rst, Routing, with the gap table behind the margins).
@@ -114,29 +117,29 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 
 Each item has its row in `signoff/pending`.
 
-- West channel (routing, lvs, drc): with hold repaired to its margins, the CXL
-  input ports' hold buffers crowd the channel west of the even inbound macro
-  (3,160 in the band x < 20 um, y > 220 um against 2,317 on 71b506b), and all
-  519 router violations, the 64 shorts and the DRC markers lie there. The
-  channel needs room kept for them, or the input hold met another way.
-- Hold (-76.7 ps at FF, 72 endpoints) and clock-pin slew (268.46 ps at TT on
-  26 pins): the leaf net of the gated `engine.bi_clk` spreads the `bi_addr`
-  and `bi_id` port registers over 37.9 fF with 89.5 ps of wire delay. The
-  leaf must be split.
-- Setup (-28.0 ps at SS, 46 endpoints): `engine.decision_memory` to
-  `tracker.retire_q`, `tracker.general_room_q` to `arbiter.replay_header`,
-  `ingress.m2s_req_head_q` to `arbiter.decode_addr`; -7.0 ps at the
-  `dev_rsp_data[134]` output.
-- Slew: 314 pins at SS (worst 0.54 ns). The flow's ECO swaps thresholds only.
-  The buffer ECO of commit 4ab24b5 repairs on the extraction and routes only
-  the changed nets; on a copy of this run's routed database it added 399
-  cells and its route reached 0 violations, but its retry after DRT-1231 ran
-  in the session of the aborted route, which had lost the kept nets' wires
-  (runs/eco_incremental_route.rst). The retry must start from the checkpoint
-  in a new session.
-- The project's skew target: 195.6 ps with the SRAM clock pins (117.1 ps over
-  flops) against 80 ps, and the port-register spread 26.3 ps against 25 ps.
-- Trunk layers: 314 nets with 477.36 um off M6 and M7. Global routing holds
+- West channel (routing, lvs, drc): the CXL pin channel west of the even
+  inbound macro holds 5,408 cells, 2,307 of them input-port hold buffers, over
+  69% of its area, and all 372 router violations, the LVS shorts and the DRC
+  markers lie there. Without rows in it, or with it 8 um wider, the global
+  route overflowed (runs/global_route_channel_without_rows.rst). Those input
+  paths carry far more hold delay than their check asks for on the clock-tree
+  database (+35.8 ps at FF, +117.3 ps at SS on one of them, with five
+  buffers); why is not known yet (runs/full_run_52c849d.rst).
+- Hold (-35.7 ps at FF, 56 endpoints): the scan inputs of the `bi_addr` port
+  registers. Their gate `engine.bi_clk` stands between two groups of
+  registers 70 um apart, and the wire to their leaf buffers clocks them about
+  74 ps after the launching registers. The gate needs a copy per group.
+- Setup (-43.0 ps at SS, 78 endpoints): `tracker.general_room_q` to
+  `arbiter.replay_header`, ending in an OR3x1 at 130 ps of slew; the ECO
+  swaps thresholds only.
+- Slew: 77 pins at SS (worst 0.60 ns). The buffer ECO of commit 4ab24b5
+  repairs on the extraction and routes only the changed nets, but its
+  detailed route stops on pins without access points (DRT-1231), and routing
+  the stopping nets again from its checkpoint, each attempt in a session of
+  its own, stopped on new pins three times (runs/eco_incremental_route.rst).
+- The project's skew target: 228.4 ps with the SRAM clock pins (89.6 ps over
+  flops) against 80 ps, and the port-register spread 26.7 ps against 25 ps.
+- Trunk layers: 318 nets with 522.70 um off M6 and M7. Global routing holds
   them all on M6 and M7 since the trunk guide pass, and the doubled spacing is
   dropped (runs/trunk_layers_71b506b.rst); the detailed router has no layer
   range per net.
