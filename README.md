@@ -75,7 +75,7 @@ overflowed (runs/global_route_channel_without_rows.rst).
 | Clock nets above the leaf buffers on M6 and M7 only | no violation | 318 nets with 522.70 um off M6 and M7 (miss; 477.36 um on 7b02a57) | `make rules`, whole run (52c849d) |
 | Global route overflow | none | 0 on all three routes | whole run (52c849d) |
 | Detailed route | no violation | 372 after 20 rounds (miss), all in the channel west of the even inbound macro; LVS 46 shorts and DRC markers there too | whole run (52c849d) |
-| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of d2ca60b |
+| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of cbf2207 |
 | Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, whole run (52c849d) |
 | Four-state simulation after reset | no unknown control output | none unknown in 199 cycles; fails on its case | `make xsim`, `make xsim-fail`, whole run (52c849d) |
 
@@ -166,7 +166,7 @@ only), ImageMagick (for `make image` only), and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls (13 min 17 s in a clean clone of d2ca60b with an empty HOME, `FLOW_THREADS=8`, rc 0; 14 min 49 s on a1c4d94): sign-off of lock, design, bench, mutants and coverage, the compare-latency and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
+| `make ci` | The test command that `.ci/run` calls (15 min 41 s in a clean clone of cbf2207 with an empty HOME, `FLOW_THREADS=8`, rc 0; 13 min 17 s on d2ca60b): sign-off of lock, design, bench, mutants and coverage, the compare-latency and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `global_route`, `detailed_route`, `eco`, `final`, `gds` | One flow stage each, saved under `build/dcoh/`, rerun only when the content of its inputs changes |
 | `make views` | Hand-off views from the final database into `build/dcoh/views`: LEF abstract, timing model at SS, TT and FF (one corner a session), netlist, SPEF of each corner, standalone SDC of each mode, clock insertion delays, pin map, GDS, and a read-back of the LEF and models |
 | `make signoff` | Every stage to GDS, the whole `signoff run`, the views on its parasitics, then the project's own scripts and their failing cases; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
