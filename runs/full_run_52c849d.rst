@@ -115,6 +115,8 @@ checks passed and 6 not applicable. ``runs/signoff.csv`` holds its figures.
 The clocks check passed every item of its own (clock-pin slew 58.549 ps at TT
 against 60, port skew 27.3 ps at SS against 58.8) and failed only because the
 pending row ``dcoh:clocks`` had nothing left to cover; that row is removed.
+``signoff run --only clocks`` on the same final database, with the row
+removed, passed 16 of 16 items (36.5 min).
 
 =============== ================================== ==================================
 Check           7b02a57                            52c849d

@@ -98,7 +98,8 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 - Clocks: leaf buffers stand beside their registers, and the clocks check
   passes every item of its own (clock-pin slew 58.549 ps against 60 at TT,
   port skew 27.3 ps); in the run it failed only on its pending row, which is
-  removed.
+  removed, and `signoff run --only clocks` on the same database then passed
+  16 of 16 items.
 - Global routing without overflow on all three routes, the third after a
   slew repair that follows the hold buffers; the bias stack seam (2.16 um
   between its rows) has no violation left.
