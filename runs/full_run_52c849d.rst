@@ -104,6 +104,12 @@ so that the reference register is chosen on
 the final tree
 ============================================== ============= =================
 
+.. image:: clock_tree_constraints_read_again.png
+
+The picture is the clock-tree database of the second probe (constraints read
+again). The first probe's database was overwritten by the second in the same
+build folder, so it has no picture.
+
 Neither thins the channel. Why the repair gives these paths several times
 the delay that their hold check asks for on this database is not known yet.
 

@@ -83,6 +83,14 @@ macros 8 um east) overflowed on M6 and M7 after the hold buffers, at x 0 to
 10 um, y 220 to 277 um. The trial with rows in the lower half was stopped in
 the extra rounds of its first route, so its overflow is not known.
 
+.. image:: global_route_pin_channel_28.png
+
+The picture shows the 28 um channel's global route: both inbound macros
+stand 8 um further east, and the channel west of them is full of cells. No
+picture was kept of the trial with rows in the lower half only (stopped in
+its first route); the trial with rows kept became the whole run of 52c849d,
+whose layout is in runs/full_run_52c849d.rst.
+
 What it decided
 ---------------
 
