@@ -147,6 +147,9 @@ Each item has its row in `signoff/pending`.
 - The block is about 3 times the planned 50,000 instances (doc/plan.rst,
   Size). The locked `cells` of 100,000 lets the sign-off size check pass
   anyway, so the miss stands under the project's own key `instances`.
+- The locked limits hold no entry for the SLVT share, the core clock skew or
+  the starting utilization, which the specification sets; the project's own
+  scripts measure them (`make targets`).
 - Release 1.0: the release run from a clean clone and `signoff run --release`
   wait for a signed-off layout.
 - The mutant that survived until 63e35af is caught by a case that hits it in
