@@ -60,12 +60,24 @@ module conflict_tracker
   localparam int N = TRACKER_ENTRIES;
   localparam int STOP_CHANNELS = 4;               // M2S Req, M2S RwD, H2D Req, device requests
   localparam int SLOTS = 2 * STOP_CHANNELS;
+  // Pools of the stop slots by the room that a header needs: host requests (three general entries),
+  // snoops (two snoop entries) and device requests (two general entries).
+  localparam int STOP_POOLS = 3;
+  localparam logic [SLOTS-1:0] STOP_POOL_SLOTS [STOP_POOLS] = '{
+    SLOTS'(((1 << SLOTS) - 1) & ~(3 << (2 * CHANNEL_H2D_REQ)) & ~(3 << (2 * CHANNEL_DEV_REQ))),
+    SLOTS'(3 << (2 * CHANNEL_H2D_REQ)),
+    SLOTS'(3 << (2 * CHANNEL_DEV_REQ))
+  };
   localparam logic [N-1:0] SNOOP_POOL = {{(N - SNOOP_ENTRIES){1'b0}}, {SNOOP_ENTRIES{1'b1}}};
   localparam logic [N-1:0] WALKER_POOL = {{(N - SNOOP_ENTRIES - WALKER_LINES){1'b0}}, {WALKER_LINES{1'b1}},
                                           {SNOOP_ENTRIES{1'b0}}};
   localparam logic [N-1:0] GENERAL_POOL = ~(SNOOP_POOL | WALKER_POOL);
 
   // Lowest set bit as a one-hot vector, with a prefix OR of logarithmic depth
+  function automatic logic [SLOTS-1:0] lowest_slot(input logic [SLOTS-1:0] vector);
+    return vector & ~(vector - 1'b1);
+  endfunction
+
   function automatic logic [N-1:0] lowest(input logic [N-1:0] vector);
     logic [N-1:0] below;
     below = vector << 1;
@@ -690,7 +702,11 @@ module conflict_tracker
   logic [N-1:0] replay_pick;
   logic [N-1:1] replay_pick_upper_q;
   logic replay_any;
-  logic [SLOTS-1:0] stop_candidates;
+  logic [SLOTS-1:0] stop_open;
+  logic [SLOTS-1:0] pool_pick [STOP_POOLS];
+  header_t pool_header [STOP_POOLS];
+  logic [STOP_POOLS-1:0] pool_room;
+  logic [STOP_POOLS-1:0] stop_pool_taken;
   logic load_enable;
   logic waiter_load;
   header_t own_header;
@@ -718,13 +734,29 @@ module conflict_tracker
   assign waiter_load = load_enable && !replay_any && waiter_valid && general_room_q[1];
   assign waiter_ready = waiter_load;
 
+  // The stop pick is the lowest ready slot whose pool has room. The room bits leave their
+  // registers late through a wide fanout, so each pool's lowest ready slot and its header are
+  // chosen from the slot flags alone, and the room bits only choose among the pools at the end:
+  // a pool is taken when it has room and no other pool with room has a lower ready slot.
+  assign stop_open = stop_ready_q & ~stop_sent_q;
+  assign pool_room = {general_room_q[1], snoop_room_q[1], general_room_q[2]};
+
   always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      stop_candidates[k] = stop_ready_q[k] && !stop_sent_q[k]
-                        && ((k / 2 == CHANNEL_H2D_REQ) ? snoop_room_q[1]
-                            : ((k / 2 == CHANNEL_DEV_REQ) ? general_room_q[1] : general_room_q[2]));
+    for (int p = 0; p < STOP_POOLS; p++) begin
+      pool_pick[p] = lowest_slot(stop_open & STOP_POOL_SLOTS[p]);
     end
-    stop_pick = stop_candidates & ~(stop_candidates - 1'b1);
+    for (int p = 0; p < STOP_POOLS; p++) begin
+      stop_pool_taken[p] = (|pool_pick[p]) && pool_room[p];
+      for (int q = 0; q < STOP_POOLS; q++) begin
+        if (q != p && (|pool_pick[q]) && pool_room[q] && (pool_pick[q] < pool_pick[p])) begin
+          stop_pool_taken[p] = 1'b0;
+        end
+      end
+    end
+    stop_pick = '0;
+    for (int p = 0; p < STOP_POOLS; p++) begin
+      stop_pick = stop_pick | (stop_pool_taken[p] ? pool_pick[p] : '0);
+    end
   end
 
   assign stop_load = load_enable && !replay_any && !waiter_load && (|stop_pick);
@@ -735,8 +767,12 @@ module conflict_tracker
       own_header = own_header | (replay_pick[e] ? own_q[e] : '0);
     end
     stop_header = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      stop_header = stop_header | (stop_pick[k] ? stop_header_q[k] : '0);
+    for (int p = 0; p < STOP_POOLS; p++) begin
+      pool_header[p] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        pool_header[p] = pool_header[p] | (pool_pick[p][k] ? stop_header_q[k] : '0);
+      end
+      stop_header = stop_header | (stop_pool_taken[p] ? pool_header[p] : '0);
     end
   end
 
