@@ -73,9 +73,19 @@ proc set_cell_padding {} {
 
 # The resizer can end a hold repair short of its margin (RSZ-0064) and carries on when it is called again. On the clock
 # tree of commit fa42a8e the first call stopped at -34.3 ps with 4,162 buffers, and a second reached the 5 ps margin.
+# The first call may use the hold cell, which the resizer then takes for every hold buffer; later calls use BUFx2.
+# On the clock tree of commit 52c849d an input port needed about 47 ps at FF, five BUFx2 or one HB4xp67, and the
+# repair ended at 5 ps with 10,209 cells against 16,600.
 proc repair_hold_to_margin {margin_ps} {
+    global hold_cell
     for {set pass 1} {$pass <= 4} {incr pass} {
+        if {$pass == 1} {
+            unset_dont_use [get_lib_cells */$hold_cell]
+        }
         repair_timing -hold -hold_margin $margin_ps
+        if {$pass == 1} {
+            set_dont_use [get_lib_cells */$hold_cell]
+        }
         set worst_ps [expr {[sta::worst_slack_cmd min] * 1e12}]
         puts [format "hold repair pass %d: worst hold slack %.1f ps" $pass $worst_ps]
         if {$worst_ps >= $margin_ps - 0.01} {
