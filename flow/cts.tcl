@@ -20,6 +20,67 @@ step_done port_buffers
 # The platform's clock wire estimate is 51 ohm/um, against 19 on M5, where most of the tree's length lies.
 set_wire_rc -clock -layer M5
 
+# CLOCK GATE COPIES
+# A gate whose registers lie in two groups far apart gets a copy for the far group. On the scan database of commit
+# 52c849d the engine.bi_clk gate stood at x 110.7 um between groups at x 71-73 and 131-149 um, its first tree buffer
+# drove 37.3 fF to both, and its registers were clocked about 74 ps late: the worst hold miss of the sign-off run
+# (-35.7 ps at FF, scan inputs of engine.bi_addr). The registers are split at the widest gap between their
+# coordinates along x or y, where that gap is at least gate_split_gap_um; the group with fewer registers moves to the
+# copy, which takes the same clock, enable and scan enable.
+set split_gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+    }
+    set best_gap 0
+    foreach axis {1 2} {
+        set sorted [lsort -integer -index $axis $sinks]
+        for {set i 1} {$i < [llength $sorted]} {incr i} {
+            set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+            if {$gap > $best_gap} {
+                set best_gap $gap
+                set near [lrange $sorted 0 [expr {$i - 1}]]
+                set far [lrange $sorted $i end]
+            }
+        }
+    }
+    if {$best_gap < $gate_split_gap_um * $dbu} {
+        continue
+    }
+    if {[llength $far] > [llength $near]} {
+        lassign [list $far $near] near far
+    }
+    set copy [odb::dbInst_create $block $master "[$inst getName]_copy"]
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    foreach term {CLK ENA SE} {
+        [$copy findITerm $term] connect [[$inst findITerm $term] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $far {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    puts [format "clock gate copy: %s, %d of %d registers, gap %.1f um" [$inst getName] [llength $far] \
+        [expr {[llength $far] + [llength $near]}] [expr {double($best_gap) / $dbu}]]
+    incr split_gates
+}
+puts "clock gates copied: $split_gates"
+
 # CLOCK GATES
 # Each gate goes to the middle of the registers that it feeds, so that its branch starts where its sinks are.
 set moved_gates 0
@@ -357,4 +418,4 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
     >> $build_dir/cts_paths.rpt
 write_stage_report cts [dict create \
     worst_hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] \
-    trunk_nets $trunk_nets clock_gates $moved_gates]
+    trunk_nets $trunk_nets clock_gates $moved_gates clock_gate_copies $split_gates]
