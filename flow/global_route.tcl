@@ -114,6 +114,10 @@ if {$last_overflow == 0} {
     set cells_before [llength [$block getInsts]]
     set masters_before [lmap inst [$block getInsts] { [$inst getMaster] getName }]
     repair_design -slew_margin 20 -cap_margin 20
+    # On the run of commit 52c849d the first setup repair reached +0.2 ps on the first route, and the hold buffers and
+    # the second route left -41.7 ps. Setup is repaired once more on the second route, without removing buffers, so
+    # that the hold buffers stay.
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal
     set slew_changes [expr {[llength [$block getInsts]] - $cells_before}]
     if {!$slew_changes && $masters_before ne [lmap inst [$block getInsts] { [$inst getMaster] getName }]} {
         set slew_changes 1
@@ -124,7 +128,7 @@ if {$last_overflow == 0} {
             -congestion_report_file $build_dir/global_route_congestion_slew.rpt -verbose]
         set last_overflow [routed_overflow $route_log]
     }
-    puts "slew repair after hold repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+    puts "slew and setup repair after hold repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 }
 step_done slew_repair
 
