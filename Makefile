@@ -116,7 +116,8 @@ views: gds
 
 # SIGN-OFF
 # The project's own scripts on the final database, each with its failing case.
-OWN_CHECKS = rules rules-fail targets targets-fail xsim xsim-fail scan-shift scan-shift-fails compare-latency-fail
+OWN_CHECKS = rules rules-fail targets targets-fail xsim xsim-fail scan-shift scan-shift-fails compare-latency-fail \
+	stop-replay-fail
 
 # The whole sign-off run, then the views on its parasitics, then the project's own scripts. Each runs even when an
 # earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record writes the run's figures to
@@ -282,6 +283,20 @@ compare-latency-fail:
 	@grep "^BENCH FAIL compare latency -1:" "$(COMPARE_FAIL)/run/bench/run.test=latency.log"
 	@echo "the bench fails on tests/cases/compare_new_entry_hidden.patch as it should"
 
+# A copy whose tracker drops the top opcode bit of a header replayed from a stop slot must fail the bench's snoop run.
+STOP_REPLAY_FAIL = $(BUILD)/stop_replay_fail
+
+.PHONY: stop-replay-fail
+stop-replay-fail:
+	rm -rf $(STOP_REPLAY_FAIL)
+	mkdir -p $(STOP_REPLAY_FAIL)/signoff
+	cp -r design.json rtl tb models doc flow constraints $(STOP_REPLAY_FAIL)/
+	cp signoff/dcoh.toml signoff/dcoh.limits.toml $(STOP_REPLAY_FAIL)/signoff/
+	patch -s -p1 -d $(STOP_REPLAY_FAIL) < tests/cases/stop_replay_opcode_lost.patch
+	cd $(STOP_REPLAY_FAIL) && $(SIGNOFF) run $(CONFIG) --only bench -j $(FLOW_THREADS) --out run > signoff.log 2>&1 || true
+	@grep "^BENCH FAIL" "$(STOP_REPLAY_FAIL)/run/bench/run.test=snoop.log"
+	@echo "the bench fails on tests/cases/stop_replay_opcode_lost.patch as it should"
+
 # SIZE
 # Cells, flops and area by unit of the synthesized netlist, or of the one that SIZE_NETLIST names. The table in the
 # plan's Size section comes from it. An unparsed line must stop it.
@@ -298,7 +313,7 @@ size-fail:
 # CI runs the flow through global placement and holds that database to the early sign-off and the floorplan check.
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) compare-latency-fail size-fail
+	$(MAKE) compare-latency-fail stop-replay-fail size-fail
 	$(MAKE) global_place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/global_place.odb
 	$(MAKE) floorplan-check floorplan-check-fails CHECK_DB=$(BUILD)/global_place.odb

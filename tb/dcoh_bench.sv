@@ -579,18 +579,27 @@ package dcoh_bench;
   snoop_t snoops [logic [11:0]];
   logic [11:0] next_uqid;
 
-  function automatic logic [11:0] host_snoop(logic [2:0] opcode, host_line_t addr);
+  // UQIDs are drawn below 0x800, where WritePulls have none. A directed test may choose one (chosen_uqid >= 0), and
+  // then no WritePull may be open.
+  function automatic logic [11:0] host_snoop(logic [2:0] opcode, host_line_t addr, int chosen_uqid = -1);
     snoop_t snoop;
     h2d_req_t message;
-    do next_uqid = (next_uqid + 12'd1) & 12'h7FF; while (snoops.exists(next_uqid));
+    logic [11:0] uqid;
+    if (chosen_uqid >= 0) begin
+      uqid = 12'(chosen_uqid);
+      if (snoops.exists(uqid)) bench_error($sformatf("UQID %h chosen for a snoop is still open", uqid));
+    end else begin
+      do next_uqid = (next_uqid + 12'd1) & 12'h7FF; while (snoops.exists(next_uqid));
+      uqid = next_uqid;
+    end
     snoop = '{default: '0};
     snoop.opcode = opcode;
     snoop.addr = addr;
     snoop.queued_cycle = cycle;
-    snoops[next_uqid] = snoop;
-    message = '{opcode, next_uqid, addr};
+    snoops[uqid] = snoop;
+    message = '{opcode, uqid, addr};
     h2d_req_queue.push_back(message);
-    return next_uqid;
+    return uqid;
   endfunction
 
   function automatic void snoop_sent(logic [11:0] uqid);

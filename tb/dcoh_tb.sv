@@ -1634,6 +1634,7 @@ module dcoh_tb;
 
       snoop_boundary_cases();
       snoop_flip_cases();
+      stopped_header_cases();
     endtask
 
     // Races at the boundaries of GO, fill, snoop and write-back
@@ -1750,6 +1751,276 @@ module dcoh_tb;
       host_requests[host_tag].expected = value;
       wait_host(host_tag);
       wait_idle();
+    endtask
+
+    // STOPPED HEADERS
+    // A header that meets an entry of another pool waits in a stop slot and goes round again from it once that entry is
+    // freed. The opcodes, tags and addresses below take each bit both set and clear where the interface allows it. A
+    // header with no other outcome that depends on its address is sent with an error, so that the error log shows it.
+    typedef struct {
+      host_line_t line;
+      bit read;                          // an M2S Req
+      logic [3:0] read_opcode;
+      logic [2:0] snp_type;
+      logic [15:0] read_tag;
+      bit write;                         // an M2S RwD
+      logic [3:0] write_opcode;
+      logic [15:0] write_tag;
+      bit poison;
+    } host_stop_t;
+
+    static function automatic logic [15:0] host_request_tagged(logic [15:0] tag, bit rwd, logic [3:0] opcode,
+                                                                logic [2:0] snp_type, host_line_t line,
+                                                                line_t data = '0, line_enable_t enable = '1,
+                                                                bit poison = 1'b0);
+      logic [15:0] given;
+      next_tag = tag - 16'd1;
+      given = host_request(rwd, opcode, snp_type, line, data, enable, poison);
+      if (given != tag) bench_error($sformatf("host tag %h chosen, %h given", tag, given));
+      return given;
+    endfunction
+
+    static function automatic logic [7:0] device_issue_tagged(logic [7:0] tag, logic [2:0] opcode, host_line_t line);
+      logic [7:0] given;
+      next_device_tag = tag - 8'd1;
+      given = device_issue(opcode, line);
+      if (given != tag) bench_error($sformatf("device tag %0d chosen, %0d given", tag, given));
+      return given;
+    endfunction
+
+    // Each guards its read, so that a request already answered adds no entry to the table.
+    static function automatic bit host_sent(logic [15:0] tag);
+      if (!host_requests.exists(tag)) return 1'b1;
+      return host_requests[tag].sent;
+    endfunction
+
+    static function automatic bit snoop_sent_yet(logic [11:0] uqid);
+      if (!snoops.exists(uqid)) return 1'b1;
+      return snoops[uqid].sent;
+    endfunction
+
+    static function automatic bit snoop_at_device(logic [11:0] uqid);
+      if (!snoops.exists(uqid)) return 1'b1;
+      return snoops[uqid].seen_by_device;
+    endfunction
+
+    static function automatic bit device_accepted(logic [7:0] tag);
+      if (!device_requests.exists(tag)) return 1'b1;
+      return device_requests[tag].accepted;
+    endfunction
+
+    static function automatic bit device_forwarded(logic [7:0] tag);
+      if (!device_requests.exists(tag)) return 1'b1;
+      return device_requests[tag].forwarded;
+    endfunction
+
+    static task automatic wait_snoop_at_device(logic [11:0] uqid);
+      for (int waited = 0; !snoop_at_device(uqid); waited++) begin
+        if (waited > 600) fail($sformatf("snoop %h not at the device within 600 cycles", uqid));
+        @(posedge clk);
+      end
+    endtask
+
+    static task automatic wait_device_accepted(logic [7:0] tag);
+      for (int waited = 0; !device_accepted(tag); waited++) begin
+        if (waited > 600) fail($sformatf("device request %0d not accepted within 600 cycles", tag));
+        @(posedge clk);
+      end
+    endtask
+
+    // An M2S Req and an M2S RwD of one line stopped on the entry of a snoop whose answer the device holds. Neither
+    // changes what the other returns, so their order is free.
+    static task automatic stopped_host_headers(host_stop_t stop);
+      decode_t target;
+      logic [11:0] uqid;
+      logic [15:0] tags [$];
+      target = decode(stop.line);
+      device_hold_bi_rsp = 1'b1;
+      uqid = host_snoop(H2D_SNP_INV, stop.line);
+      wait_snoop_at_device(uqid);
+      if (stop.read) tags.push_back(host_request_tagged(stop.read_tag, 1'b0, stop.read_opcode, stop.snp_type, stop.line));
+      if (stop.write)
+        tags.push_back(host_request_tagged(stop.write_tag, 1'b1, stop.write_opcode, SNP_NO_OP, stop.line, random_line(),
+                                           stop.write_opcode == MEM_WR_PTL ? random_enable() : '1, stop.poison));
+      foreach (tags[i])
+        for (int waited = 0; !host_sent(tags[i]); waited++) begin
+          if (waited > 600) fail($sformatf("host request %h not sent within 600 cycles", tags[i]));
+          @(posedge clk);
+        end
+      wait_cycles(30);
+      foreach (tags[i])
+        if (!host_request_open(tags[i]))
+          fail($sformatf("host request %h to line %h answered while a snoop of the line was open", tags[i], stop.line));
+      device_hold_bi_rsp = 1'b0;
+      wait_snoop(uqid);
+      foreach (tags[i]) wait_host(tags[i]);
+      wait_idle();
+      check_error_log();
+      clear_error_log();
+      if (target.hit && target.mine) host_read_check(stop.line);
+    endtask
+
+    // A snoop stopped on the entry of a device read of its line, whose last dev_rsp transfer the device holds
+    static task automatic stopped_snoop(host_line_t line, logic [2:0] opcode, logic [11:0] uqid, bit own);
+      logic [7:0] tag;
+      device_hold_rsp = 1'b1;
+      tag = device_issue(own ? DEV_READ_OWN : DEV_READ_SHARED, line);
+      for (int waited = 0; !device_requests[tag].go_seen || !device_requests[tag].host_data_seen; waited++) begin
+        if (waited > 2000) fail($sformatf("device read of line %h got no GO and H2D Data within 2000 cycles", line));
+        @(posedge clk);
+      end
+      wait_cycles(10);
+      void'(host_snoop(opcode, line, int'(uqid)));
+      for (int waited = 0; !snoop_sent_yet(uqid); waited++) begin
+        if (waited > 600) fail($sformatf("snoop %h not sent within 600 cycles", uqid));
+        @(posedge clk);
+      end
+      wait_cycles(30);
+      if (snoop_at_device(uqid))
+        fail($sformatf("snoop %h of line %h reached the device before the fill of its line was accepted", uqid, line));
+      device_hold_rsp = 1'b0;
+      wait_device(tag);
+      wait_snoop(uqid);
+      wait_idle();
+    endtask
+
+    // A device request stopped on the entry of a snoop of its line. The line is first brought to a state from which the
+    // device may send the opcode, and the snoop keeps that state.
+    static task automatic stopped_device_request(host_line_t line, logic [2:0] opcode, logic [7:0] tag);
+      logic [11:0] uqid;
+      case (opcode)
+        DEV_READ_OWN, DEV_CLEAN_EVICT: device_own(line, 1'b0, DEV_READ_SHARED);
+        DEV_WRITE_LINE: device_own(line);
+        default: ;
+      endcase
+      wait_idle();
+      device_hold_bi_rsp = 1'b1;
+      uqid = host_snoop(device_state(line) == STATE_I ? H2D_SNP_INV : H2D_SNP_CUR, line);
+      wait_snoop_at_device(uqid);
+      void'(device_issue_tagged(tag, opcode, line));
+      wait_device_accepted(tag);
+      wait_cycles(30);
+      if (!device_requests.exists(tag))
+        fail($sformatf("device request %0d to line %h answered while a snoop of the line was open", tag, line));
+      else if (device_requests[tag].forwarded)
+        fail($sformatf("device request %0d to line %h sent on D2H Req while a snoop of the line was open", tag, line));
+      device_hold_bi_rsp = 1'b0;
+      wait_snoop(uqid);
+      wait_device(tag);
+      wait_idle();
+      check_error_log();
+      clear_error_log();
+    endtask
+
+    // A host read and a device read of one host line stopped on a snoop's entry. With hold set, device reads whose GO
+    // the host withholds first take all but two general entries. Host headers leave the last general entry to device
+    // requests, so the device read must not wait behind the host read for room. Which of the two goes first otherwise
+    // is free, and is only counted.
+    static task automatic stopped_host_and_device(host_line_t line, logic [15:0] host_tag, logic [7:0] device_tag,
+                                                  bit hold, output bit host_first);
+      host_line_t held [GENERAL_POOL];
+      logic [7:0] reads [GENERAL_POOL];
+      logic [11:0] uqid;
+      longint unsigned answered, forwarded;
+      int holders;
+      holders = hold ? GENERAL_POOL - 2 : 0;
+      for (int i = 0; i < holders; i++) begin
+        held[i] = host_memory_line(700 + i);
+        host_hold_go[held[i]] = 1'b1;
+        reads[i] = device_issue(DEV_READ_SHARED, held[i]);
+      end
+      for (int i = 0; i < holders; i++)
+        for (int waited = 0; !device_forwarded(reads[i]); waited++) begin
+          if (waited > 2000) fail($sformatf("device read %0d of %0d not sent as D2H Req", i, holders));
+          @(posedge clk);
+        end
+      device_hold_bi_rsp = 1'b1;
+      uqid = host_snoop(H2D_SNP_INV, line);
+      wait_snoop_at_device(uqid);
+      void'(host_request_tagged(host_tag, 1'b0, MEM_RD, SNP_NO_OP, line));
+      for (int waited = 0; !host_sent(host_tag); waited++) begin
+        if (waited > 600) fail($sformatf("host request %h not sent within 600 cycles", host_tag));
+        @(posedge clk);
+      end
+      void'(device_issue_tagged(device_tag, DEV_READ_SHARED, line));
+      wait_device_accepted(device_tag);
+      wait_cycles(30);
+      if (!host_request_open(host_tag) || device_forwarded(device_tag))
+        fail($sformatf("host or device read of line %h went on while a snoop of the line was open", line));
+      device_hold_bi_rsp = 1'b0;
+      wait_snoop(uqid);
+      answered = 0;
+      forwarded = 0;
+      for (int waited = 0; answered == 0 || forwarded == 0; waited++) begin
+        if (answered == 0 && !host_request_open(host_tag)) answered = cycle;
+        if (forwarded == 0 && device_forwarded(device_tag)) forwarded = cycle;
+        if (hold && forwarded != 0) break;
+        if (hold && waited > 400)
+          fail($sformatf("device read of line %h waited behind a host read stopped on the same snoop, with two general entries free",
+                         line));
+        if (waited > 4000) fail($sformatf("host or device read of line %h not served after the snoop", line));
+        @(posedge clk);
+      end
+      host_hold_go.delete();
+      for (int i = 0; i < holders; i++) wait_device(reads[i]);
+      wait_host(host_tag);
+      wait_device(device_tag);
+      wait_idle();
+      check_error_log();
+      clear_error_log();
+      host_first = answered != 0 && answered < forwarded;
+    endtask
+
+    static task automatic stopped_header_cases();
+      host_stop_t host_stops [12];
+      host_line_t device_base, snoop_lines [6], request_lines [8];
+      logic [2:0] snoop_kinds [6];
+      logic [11:0] uqids [6];
+      logic [7:0] device_tags [8];
+      int hosts_first;
+      bit host_first;
+      drain();
+      clear_error_log();
+
+      // Host headers, in device memory of host-bias pages and with decode errors
+      device_base = {RANGE0_BASE, 22'd0};
+      host_stops = '{
+        '{device_base + 40'h55_5555, 1'b1, MEM_INV_NT, SNP_NO_OP, 16'hA5A5, 1'b1, MEM_WR, 16'h5A5A, 1'b0},
+        '{device_base + 40'hAA_AAAA, 1'b1, MEM_RD, SNP_INV, 16'h5555, 1'b1, 4'b1001, 16'hAAAA, 1'b0},
+        '{device_base + 40'h33_3333, 1'b1, MEM_INV, SNP_CUR, 16'h3C3C, 1'b1, MEM_WR_PTL, 16'hC3C3, 1'b0},
+        '{device_base + 40'hCC_CCCC, 1'b1, 4'b1010, SNP_NO_OP, 16'h6969, 1'b1, MEM_WR, 16'h9696, 1'b0},
+        '{device_base + 40'h0F_0F0F, 1'b1, MEM_RD_DATA, SNP_DATA, 16'h7E7E, 1'b1, 4'b1010, 16'h8181, 1'b0},
+        '{device_base + 40'hF0_F0F0, 1'b1, 4'b1100, SNP_NO_OP, 16'hF00F, 1'b0, MEM_WR, 16'h0000, 1'b0},
+        '{device_base + 40'h3C_3C3C, 1'b1, MEM_INV_NT, SNP_INV, 16'h1234, 1'b1, 4'b0110, 16'hEDCB, 1'b0},
+        '{device_base + 40'hC3_C3C3, 1'b1, 4'b0101, SNP_NO_OP, 16'hFFFF, 1'b0, MEM_WR, 16'h0000, 1'b0},
+        '{40'h55_5555_5555, 1'b1, MEM_RD, SNP_NO_OP, 16'hAAAA, 1'b0, MEM_WR, 16'h0000, 1'b0},
+        '{40'hAA_AAAA_AAAA, 1'b0, MEM_RD, SNP_NO_OP, 16'h0000, 1'b1, MEM_WR, 16'h5555, 1'b0},
+        '{40'h33_3333_3333, 1'b1, MEM_INV_NT, SNP_NO_OP, 16'hCCCC, 1'b0, MEM_WR, 16'h0000, 1'b0},
+        '{device_base + 40'h96_9696, 1'b1, MEM_INV, SNP_DATA, 16'h4B4B, 1'b1, MEM_WR, 16'hB4B4, 1'b1}
+      };
+      foreach (host_stops[i]) stopped_host_headers(host_stops[i]);
+
+      // Snoops behind the fill of a device read
+      snoop_lines = '{40'h5A_5A5A_5A5A, 40'hA5_A5A5_A5A5, 40'h66_6666_6666, 40'h99_9999_9999, 40'h0F_0F0F_0F0F,
+                      40'hF0_F0F0_F0F0};
+      snoop_kinds = '{H2D_SNP_DATA, H2D_SNP_INV, H2D_SNP_CUR, H2D_SNP_DATA, H2D_SNP_INV, H2D_SNP_CUR};
+      uqids = '{12'h555, 12'hAAA, 12'h333, 12'hCCC, 12'h0F0, 12'hF0F};
+      foreach (snoop_lines[i]) stopped_snoop(snoop_lines[i], snoop_kinds[i], uqids[i], i % 2 == 1);
+
+      // Device requests behind a snoop, every opcode
+      request_lines = '{40'h3C_3C3C_3C3C, 40'hC3_C3C3_C3C3, 40'h96_9696_9696, 40'h69_6969_6969, 40'h12_3456_789A,
+                            40'hED_CBA9_8765, 40'h0A_0A0A_0A0A, 40'hF5_F5F5_F5F5};
+      device_tags = '{8'h55, 8'hAA, 8'h33, 8'hCC, 8'h0F, 8'hF0, 8'h96, 8'h69};
+      foreach (request_lines[i]) stopped_device_request(request_lines[i], 3'(i), device_tags[i]);
+
+      // Host and device reads released together, with and without the room for the host read
+      stopped_host_and_device(40'h77_7777_7777, 16'h5A5A, 8'hA5, 1'b1, host_first);
+      hosts_first = 0;
+      for (int i = 0; i < 4; i++) begin
+        stopped_host_and_device(40'h88_8888_8880 + 40'(i), 16'h1100 + 16'(i), 8'h30 + 8'(i), 1'b0, host_first);
+        if (host_first) hosts_first++;
+      end
+      $display("note: host and device reads stopped on one snoop, host read compared first in %0d of 4", hosts_first);
     endtask
 
     // HOST-TO-DEVICE FLIPS
