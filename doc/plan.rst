@@ -670,6 +670,12 @@ middle of their registers.
   (runs/trunk_layers_71b506b.rst), so the trunk nets lose the rule before
   detailed routing. The layer rule is the requirement, the spacing was only
   the plan's.
+- A clock gate whose registers fall into two groups at least 30 um apart,
+  along x or y, gets a copy for the smaller group before the gates are
+  placed. The ``engine.bi_clk`` gate of 52c849d stood at x 110.7 um between
+  groups at x 71 to 73 and 131 to 149 um, and its first tree buffer clocked
+  both about 74 ps late, which was the worst hold miss of that run (-35.7 ps
+  at FF).
 - Port delays count from the mean arrival at the registers, which the
   constraints measure again once the tree is built. Setup and hold are then
   repaired at both corners.
@@ -693,10 +699,25 @@ Setup is repaired on the parasitics of the first global route and hold on
 placement parasitics, and the design is then routed globally again. Slew and
 load are repaired to 20% inside their limits on the first route, with no net
 over 64 loads, and once more on the second route, after the hold buffers; if
-that changes a cell, the design is routed a third time. On the extracted
+that changes a cell, the design is routed a third time. Setup is repaired
+again on the second route as well, without removing buffers, because on the
+run of 52c849d the first repair reached +0.2 ps and the hold buffers and the
+second route took it to -41.7 ps. On the extracted
 database of 7b02a57, with one slew repair before the hold buffers, 314 pins
 were over the slew limit at SS: 91 on two BUFx24 nets of 101 and 120 loads and
 76 on AO21x1 nets of 75 to 87 um.
+
+The hold requirement of an input port is large. Its reference register and
+its port register share no clock-path credit in the timer, so the 5% derate
+on both tree paths, the 8 ps uncertainty and the hold time come to about
+47 ps at FF and 58 ps at SS on a CXL data input. That took five BUFx2 per
+port in the run of 52c849d, most of them in the pin channel west of the
+even inbound macro. The first call of every hold repair may therefore use
+HB4xp67 (about 38 ps at FF, 2.5 times a BUFx2 in 1.4 times its area), which
+the resizer then takes for every buffer of that call, and later calls use
+BUFx2. On the clock tree of 52c849d this gave 10,209 hold cells and
+1,040 um2 against 16,451 and 1,199 um2, and one cell per CXL data input.
+Only the hold repair may use the cell.
 
 Hold is repaired there with 5 ps of margin at register pins and 40 ps at the
 SRAM data inputs. The SRAM margin is the constraints' 8 ps of hold uncertainty
