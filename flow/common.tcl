@@ -71,6 +71,37 @@ proc set_cell_padding {} {
     puts "padded masters: [llength $padded_masters]"
 }
 
+# The hold cell drives weakly. On the run of 9009878 one of them drove 21.4 fF of wire to an SRAM data input with
+# 508 ps of slew and 302 ps of delay at SS, the worst setup path (-138.6 ps) after extraction. A hold cell whose
+# output net spans more than hold_cell_reach_um becomes a BUFx2, and the later BUFx2 passes make up the delay.
+proc replace_far_hold_cells {} {
+    global hold_cell hold_cell_reach_um
+    set block [ord::get_db_block]
+    set reach [expr {$hold_cell_reach_um * [$block getDbUnitsPerMicron]}]
+    set replaced 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $hold_cell} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span > $reach} {
+            replace_cell [get_cells [$inst getName]] BUFx2_ASAP7_75t_R
+            incr replaced
+        }
+    }
+    puts "hold cells with a long output net replaced by BUFx2: $replaced"
+}
+
 # The resizer can end a hold repair short of its margin (RSZ-0064) and carries on when it is called again. On the clock
 # tree of commit fa42a8e the first call stopped at -34.3 ps with 4,162 buffers, and a second reached the 5 ps margin.
 # The first call may use the hold cell, which the resizer then takes for every hold buffer; later calls use BUFx2.
@@ -85,6 +116,7 @@ proc repair_hold_to_margin {margin_ps} {
         repair_timing -hold -hold_margin $margin_ps
         if {$pass == 1} {
             set_dont_use [get_lib_cells */$hold_cell]
+            replace_far_hold_cells
         }
         set worst_ps [expr {[sta::worst_slack_cmd min] * 1e12}]
         puts [format "hold repair pass %d: worst hold slack %.1f ps" $pass $worst_ps]
