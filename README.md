@@ -10,9 +10,9 @@ and device bias, and converts CXL.mem, CXL.cache and device requests into one
 another. It is one flat block in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with 12
 SRAM macros.
 
-![Layout](runs/detailed_route_leaf_buffers.png)
+![Layout](runs/detailed_route_hold_cell.png)
 
-The picture is the detailed route of the whole run of commit 52c849d (runs/full_run_52c849d.rst), before fill.
+The picture is the detailed route of the whole run of commit 9009878 (runs/full_run_9009878.rst), before fill.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, and the notes for the top-level owner in
@@ -24,60 +24,60 @@ The block is **not signed off**, and release 1.0 has not been made: it waits
 for a run that gives SIGNOFF PASS. The hand-off views, the integration notes
 and the second fixed latency are ready (below).
 
-The figures below come from the whole run of commit 52c849d unless a row says
-otherwise (runs/full_run_52c849d.rst). Its stages ran with `make` in a tree of
-their own whose flow files are those of 52c849d: the floorplan to global
-routing at `FLOW_THREADS=7`, detailed routing at 8, and the ECO, fill and GDS
-at 12 in the working checkout on that build. Then `signoff run --record`
+The figures below come from the whole run of commit 9009878 unless a row says
+otherwise (runs/full_run_9009878.rst). Its stages ran with `make` in the
+working checkout: the floorplan to global routing at `FLOW_THREADS=8`, and
+detailed routing, the ECO, fill and GDS at 12. Then `signoff run --record`
 (signoff 1.6d), `make views` and the project's scripts ran side by side on its
 final database; its figures are in `runs/signoff.csv`. The commits after
-52c849d change records, documents and the pending rows.
+9009878 change the bench, the Makefile, records and documents, and b54fbd0
+changes the hold repair for the next run.
 
 Sign-off of that run ended in SIGNOFF FAIL with 22 checks passed and 6 not
-applicable. Open: routing, lvs, drc (all in one west channel), slack,
-electrical. The clocks check passed every item of its own and failed only on
-its pending row, which had nothing left to cover and is removed. Every miss
-stands in `signoff/pending` with its figure and cause.
+applicable. Open: slack, electrical, clocks. routing, drc and lvs failed only
+on their pending rows, which had nothing left to cover and are removed. Every
+miss stands in `signoff/pending` with its figure and cause.
 
-Against the run of 7b02a57: leaf buffers now move to their registers after
-the tree is built, which cleared the clock-pin slew (58.549 ps against 60) and
-cut the flop skew from 117.1 to 89.6 ps; a second slew repair after the hold
-buffers took the slew misses from 314 pins to 77; hold misses fell from -76.7
-ps (72 endpoints) to -35.7 ps (56). Setup fell from -28.0 to -43.0 ps. The
-CXL pin channel west of the even inbound macro is still 69% full of cells,
-most of them the input ports' hold buffers, and all 372 router violations lie
-there; without rows in it, or with it 8 um wider, the global route
-overflowed (runs/global_route_channel_without_rows.rst).
+Against the run of 52c849d: the first hold repair now uses HB4xp67, one cell
+per CXL input port where five BUFx2 stood, so the pin channel west of the even
+inbound macro holds 4,190 cells instead of 5,408, and the router ended with no
+violation after 8 passes (372 after 20). A copy of the `engine.bi_clk` gate
+for its far registers removed the `bi_addr` hold misses (hold -10.4 ps at FF
+against -35.7), and the stop-slot pick of the tracker left the worst setup
+paths. Setup is now worse (-138.6 ps): a hold cell drives 21.4 fF of wire to
+an SRAM data input, and hold cells and long nets make most of the 155 slew
+misses. b54fbd0 turns every hold cell with an output net over 10 um into a
+BUFx2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Header rate | 100% | 100 | bench `test=workload`, whole run (52c849d) |
-| Inbound line rate | 100% | 100 | bench `test=workload`, whole run (52c849d) |
-| Outbound line rate | 100% | 100 | bench `test=workload`, whole run (52c849d) |
-| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, whole run (52c849d) |
-| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, whole run (52c849d); `make compare-latency-fail` |
-| Coverage, all runs | 90% of lines and of branches | 3 of 3 items pass | whole run (52c849d); also in `make ci` |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 | whole run (52c849d); also in `make ci` |
-| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,442 synthesized, 145,978 placed before fill (miss; by unit in doc/plan.rst, Size) | whole run (52c849d) |
-| Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | whole run (52c849d) |
-| Starting utilization | 52% | 52.04% | floorplan check in `make targets`, whole run (52c849d) |
-| Setup, SS, 5% OCV, 35 ps | met at sign-off | -43.0 ps after the ECO (-43.0 before), 78 endpoints, `tracker.general_room_q` to `arbiter.replay_header` (miss) | whole run (52c849d) |
-| Hold, every corner | met at sign-off | -35.7 ps at FF (56 endpoints), -33.4 ps at TT, -26.4 ps at SS, at the scan inputs of the `bi_addr` port registers behind the gated `engine.bi_clk` (miss) | whole run (52c849d) |
-| Slew and capacitance | within the limits | 77 pins over the slew limit at SS (worst 0.60 ns), 13 at TT, 10 at FF (miss) | whole run (52c849d) |
-| Core clock skew | 80 ps | 228.4 ps with SRAM clock pins, 89.6 ps over flops (miss) | `scripts/target_clock_skew.tcl` on `final.spef`, whole run (52c849d) |
-| Port registers around their mean | within 25 ps | 26.7 ps (miss); no port register behind a clock gate | same run |
-| SLVT share | at most 35% | 1.32% | `scripts/target_slvt.tcl`, whole run (52c849d) |
-| Static IR drop | 3% per rail | 1.01% on VDD, 1.09% on VSS | whole run (52c849d) |
-| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | 27.3 ps; 58.549 ps | whole run (52c849d) |
-| Power | (no limit) | 108.5 mW | whole run (52c849d) |
-| Padding of cells with five or more signal pins | no violation | 0 | `make rules`, whole run (52c849d) |
-| Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, whole run (52c849d) |
-| Clock nets above the leaf buffers on M6 and M7 only | no violation | 318 nets with 522.70 um off M6 and M7 (miss; 477.36 um on 7b02a57) | `make rules`, whole run (52c849d) |
-| Global route overflow | none | 0 on all three routes | whole run (52c849d) |
-| Detailed route | no violation | 372 after 20 rounds (miss), all in the channel west of the even inbound macro; LVS 46 shorts and DRC markers there too | whole run (52c849d) |
+| Header rate | 100% | 100 | bench `test=workload`, whole run (9009878) |
+| Inbound line rate | 100% | 100 | bench `test=workload`, whole run (9009878) |
+| Outbound line rate | 100% | 100 | bench `test=workload`, whole run (9009878) |
+| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, whole run (9009878) |
+| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, whole run (9009878); `make compare-latency-fail` |
+| Coverage, all runs | 90% of lines and of branches | 3 of 3 items pass (99.3% of lines, 95.6% of branches) | whole run (9009878); also in `make ci` |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 | whole run (9009878); also in `make ci` |
+| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,580 synthesized, 136,248 placed before fill (miss; by unit in doc/plan.rst, Size) | whole run (9009878) |
+| Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | whole run (9009878) |
+| Starting utilization | 52% | 52.04% | floorplan check in `make targets`, whole run (9009878) |
+| Setup, SS, 5% OCV, 35 ps | met at sign-off | -138.6 ps after the ECO (-138.6 before), 147 endpoints, `bias.operation_slot` to an SRAM data input of bias way 2 through a hold cell that drives 21.4 fF (miss) | whole run (9009878) |
+| Hold, every corner | met at sign-off | -10.4 ps at FF (22 endpoints), -8.1 ps at TT, -5.5 ps at SS, worst at the scan input of `inbound_buffer.skid_b_data_q[101]` (miss) | whole run (9009878) |
+| Slew and capacitance | within the limits | 155 pins over the slew limit at SS (worst 0.52 ns), 60 at TT, 47 at FF; 1 pin at 23.2 fF against 23.04 (miss) | whole run (9009878) |
+| Core clock skew | 80 ps | 164.0 ps with SRAM clock pins, 92.3 ps over flops (miss) | `scripts/target_clock_skew.tcl` on `final.spef`, whole run (9009878) |
+| Port registers around their mean | within 25 ps | 30.4 ps (miss); no port register behind a clock gate | same run |
+| SLVT share | at most 35% | 1.43% | `scripts/target_slvt.tcl`, whole run (9009878) |
+| Static IR drop | 3% per rail | 1.06% on VDD, 1.11% on VSS | whole run (9009878) |
+| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | 34.5 ps; 106.66 ps on 2 pins (miss) | whole run (9009878) |
+| Power | (no limit) | 107.2 mW | whole run (9009878) |
+| Padding of cells with five or more signal pins | no violation | 0 | `make rules`, whole run (9009878) |
+| Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, whole run (9009878) |
+| Clock nets above the leaf buffers on M6 and M7 only | no violation | 299 nets with 411.93 um off M6 and M7 (miss; 522.70 um on 52c849d) | `make rules`, whole run (9009878) |
+| Global route overflow | none | 0 on all three routes | whole run (9009878) |
+| Detailed route | no violation | 0 after 8 rounds; routing, drc and lvs pass | whole run (9009878) |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of cbf2207 |
-| Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, whole run (52c849d) |
-| Four-state simulation after reset | no unknown control output | none unknown in 199 cycles; fails on its case | `make xsim`, `make xsim-fail`, whole run (52c849d) |
+| Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, whole run (9009878) |
+| Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, whole run (9009878) |
 
 The block is one flat level, so flat timing across a hierarchy and the
 sharing of the IR-drop limit between levels have nothing to judge here. The
@@ -89,20 +89,23 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
   (the `die_area_um2` goal).
 - All 15 bench runs with the rate and latency figures above, the compare
   latency with its failing case, coverage and every drawn mutant caught;
-  gate-level simulation of the final netlist (gatesim) passes.
+  gate-level simulation of the final netlist (gatesim) passes. Headers
+  stopped by a conflict and replayed from their stop slots are checked in
+  the snoop run, which fails on a copy that drops an opcode bit there
+  (`make stop-replay-fail`).
 - The rtl check (6 of 6), with the register copies of the device response
   slots kept apart in synthesis (`flow/synth.tcl`, by the `_copy` in their
   names, since yosys-slang drops the keep attribute).
-- Static IR drop (1.01% and 1.09%), equivalence, crossings, parasitics,
+- Routing, drc and lvs: no router violation after 8 passes, and both
+  sign-off checks pass their own items. The pin channel west of the even
+  inbound macro, which held all the violations of earlier runs, now holds one
+  HB4xp67 hold cell per CXL input port instead of five BUFx2.
+- Static IR drop (1.06% and 1.11%), equivalence, crossings, parasitics,
   corners, macros, grid, placement, structure, power, size, sdc.
-- Clocks: leaf buffers stand beside their registers, and the clocks check
-  passes every item of its own (clock-pin slew 58.549 ps against 60 at TT,
-  port skew 27.3 ps); in the run it failed only on its pending row, which is
-  removed, and `signoff run --only clocks` on the same database then passed
-  16 of 16 items.
+- The `bi_addr` hold misses: their clock gate has a copy for its far
+  registers.
 - Global routing without overflow on all three routes, the third after a
-  slew repair that follows the hold buffers; the bias stack seam (2.16 um
-  between its rows) has no violation left.
+  slew and setup repair that follows the hold buffers.
 - Repair margins are given in ps and the hold repair is repeated until it
   meets them (doc/plan.rst, Routing, with the gap table behind the margins).
 - Scan stitching with port buffers, the shift simulation and its failing case;
@@ -118,32 +121,28 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 
 Each item has its row in `signoff/pending`.
 
-- West channel (routing, lvs, drc): the CXL pin channel west of the even
-  inbound macro holds 5,408 cells, 2,307 of them input-port hold buffers, over
-  69% of its area, and all 372 router violations, the LVS shorts and the DRC
-  markers lie there. Without rows in it, or with it 8 um wider, the global
-  route overflowed (runs/global_route_channel_without_rows.rst). Those input
-  paths carry far more hold delay than their check asks for on the clock-tree
-  database (+35.8 ps at FF, +117.3 ps at SS on one of them, with five
-  buffers); why is not known yet (runs/full_run_52c849d.rst).
-- Hold (-35.7 ps at FF, 56 endpoints): the scan inputs of the `bi_addr` port
-  registers. Their gate `engine.bi_clk` stands between two groups of
-  registers 70 um apart, and the wire to their leaf buffers clocks them about
-  74 ps after the launching registers. The gate needs a copy per group.
-- Setup (-43.0 ps at SS, 78 endpoints): `tracker.general_room_q` to
-  `arbiter.replay_header`, ending in an OR3x1 at 130 ps of slew; the ECO
-  swaps thresholds only.
-- Slew: 77 pins at SS (worst 0.60 ns). The buffer ECO of commit 4ab24b5
+- Setup (-138.6 ps at SS, 147 endpoints): the worst path ends at an SRAM data
+  input of bias way 2, where the hold cell `hold25384` drives 21.4 fF with
+  508 ps of slew; the others run from `inbound_buffer.beat_odd_q[2]` to the
+  memory beat registers and to `dev_rsp_data`. The ECO swaps thresholds only.
+  b54fbd0 makes every hold cell whose output net spans more than 10 um a
+  BUFx2; its whole run is not recorded yet.
+- Hold (-10.4 ps at FF, 22 endpoints): scan and data inputs whose margin the
+  placement estimate of the hold repair did not keep after extraction.
+- Slew: 155 pins at SS (worst 0.52 ns) on long nets and hold cells, and one
+  pin 0.2 fF over its capacitance limit. The buffer ECO of commit 4ab24b5
   repairs on the extraction and routes only the changed nets, but its
   detailed route stops on pins without access points (DRT-1231), and routing
   the stopping nets again from its checkpoint, each attempt in a session of
   its own, stopped on new pins three times (runs/eco_incremental_route.rst).
-- The project's skew target: 228.4 ps with the SRAM clock pins (89.6 ps over
-  flops) against 80 ps, and the port-register spread 26.7 ps against 25 ps.
-- Trunk layers: 318 nets with 522.70 um off M6 and M7. Global routing holds
-  them all on M6 and M7 since the trunk guide pass, and the doubled spacing is
-  dropped (runs/trunk_layers_71b506b.rst); the detailed router has no layer
-  range per net.
+- Clocks: 2 clock pins over the slew limit (106.66 ps at TT against 60), the
+  worst a register that the tree builder left on a level-2 net of the inbound
+  skid clock.
+- The project's skew target: 164.0 ps with the SRAM clock pins (92.3 ps over
+  flops) against 80 ps, and the port-register spread 30.4 ps against 25 ps.
+- Trunk layers: 299 nets with 411.93 um off M6 and M7. Global routing holds
+  them all on M6 and M7, and the detailed router, which has no layer range
+  per net, moves wire down near pins (runs/trunk_layers_71b506b.rst).
 - The block is about 3 times the planned 50,000 instances (doc/plan.rst,
   Size). The locked `cells` of 100,000 lets the sign-off size check pass
   anyway, so the miss stands under the project's own key `instances`.
@@ -152,6 +151,15 @@ Each item has its row in `signoff/pending`.
   scripts measure them (`make targets`).
 - Release 1.0: the release run from a clean clone and `signoff run --release`
   wait for a signed-off layout.
+- The bench leaves some of the stop-slot replay unobserved: the order among
+  pools that all have room (the specification leaves it free), a snoop ready
+  in the same cycle as host or device headers, the RwD data slot bits, and
+  snoop type bit 2, snoop opcode bits above the defined codes and device
+  opcode bit 3, which the ports never carry.
+- For a request with an unsupported opcode that also fails decoding, the
+  reference model logs error code 2 and the RTL code 1; the interface
+  specification does not say which comes first, and the bench avoids the
+  case.
 - The mutant that survived until 63e35af is caught by a case that hits it in
   one of its 12 timing offsets and chooses its line by the back-invalidate id,
   which the specification leaves free; a change in how ids are given out may
@@ -170,13 +178,14 @@ only), ImageMagick (for `make image` only), and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls (15 min 41 s in a clean clone of cbf2207 with an empty HOME, `FLOW_THREADS=8`, rc 0; 13 min 17 s on d2ca60b): sign-off of lock, design, bench, mutants and coverage, the compare-latency and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
+| `make ci` | The test command that `.ci/run` calls (19 min in a clean clone of 1106d57 with an empty HOME at `FLOW_THREADS=3`, rc 0; 15 min 41 s on cbf2207 at 8): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `global_route`, `detailed_route`, `eco`, `final`, `gds` | One flow stage each, saved under `build/dcoh/`, rerun only when the content of its inputs changes |
 | `make views` | Hand-off views from the final database into `build/dcoh/views`: LEF abstract, timing model at SS, TT and FF (one corner a session), netlist, SPEF of each corner, standalone SDC of each mode, clock insertion delays, pin map, GDS, and a read-back of the LEF and models |
 | `make signoff` | Every stage to GDS, the whole `signoff run`, the views on its parasitics, then the project's own scripts and their failing cases; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make rules`, `make targets` | Rule scripts (trunk layers, padding, reserved tracks) and target scripts (SLVT share, clock skew and port-register spread, starting utilization) on `RULES_DB` and `TARGETS_DB`, by default `final.odb`; `rules-fail` and `targets-fail` show each failing on its case |
 | `make scan-shift` | Scan shift simulation (Verilator) through every chain of `SCAN_NETLIST`, by default `final.v`; `scan-shift-fails` breaks chain 5 |
 | `make xsim` | Four-state Icarus simulation of the RTL after reset; `xsim-fail` removes one reset |
+| `make stop-replay-fail` | The bench in a copy of the checkout whose tracker drops the top opcode bit of a header replayed from a stop slot (tests/cases/stop_replay_opcode_lost.patch); the snoop run must fail |
 | `make compare-latency-fail` | The bench in a copy of the checkout whose tracker hides a new entry for a cycle (tests/cases/compare_new_entry_hidden.patch); it must fail the compare latency |
 | `make size` | Cells, flops and area by unit of `SIZE_NETLIST`, by default `synth.v`; `size-fail` shows it failing on an unparsed line |
 | `make floorplan-check` | The floorplan and scan-target check on `place.odb`, or on `CHECK_DB` |
