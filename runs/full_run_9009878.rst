@@ -87,9 +87,10 @@ threads with a peak of 24.0 GB.
 ECO and timing after extraction
 -------------------------------
 
-Setup before the ECO was -138.6 ps and hold -10.4 ps. The ECO's global route
-of the routed placement showed too few misses to act on, and it swapped 3
-cells. The worst setup path is the global route's worst: the hold cell
+Setup before the ECO was -138.6 ps and hold -10.4 ps. On the ECO's global
+route of the routed placement 24 endpoints missed setup, and 5 threshold
+swaps cleared them there (+1.3 ps); 3 of the swaps were applied and 2 left
+out (``eco.rpt``). After extraction the worst path is unchanged. The worst setup path is the global route's worst: the hold cell
 ``hold25384`` drives 21.4 fF to ``wd_in[20]`` at 508 ps of slew with 302 ps
 of delay at SS. The hold misses are scan paths into
 ``inbound_buffer.skid_b_data_q`` from ``host_write_data``.
