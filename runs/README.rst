@@ -241,6 +241,14 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on all three global routes
      - 0 after 8 rounds
      - 20,981 without fill
+   * - full_run_b54fbd0 (stages by ``make`` in a worktree of its own; ``signoff run --record``, views and own scripts side by side)
+     - detailed route of 8 rounds, ECO, fill, extraction, GDS, views, whole sign-off, own scripts
+     - -0.4 on the last global route; -20.6 extracted before and after the ECO
+     - -222.7 after the ECO (extracted)
+     - -9.2 ps (last global route), -8.5 ps extracted at FF (40 endpoints)
+     - 0 on all three global routes
+     - 0 after 8 rounds
+     - 21,069 without fill
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing
      - not timed
