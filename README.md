@@ -10,9 +10,9 @@ and device bias, and converts CXL.mem, CXL.cache and device requests into one
 another. It is one flat block in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with 12
 SRAM macros.
 
-![Layout](runs/detailed_route_hold_cell.png)
+![Layout](runs/detailed_route_hold_cell_reach.png)
 
-The picture is the detailed route of the whole run of commit 9009878 (runs/full_run_9009878.rst), before fill.
+The picture is the detailed route of the whole run of commit b54fbd0 (runs/full_run_b54fbd0.rst), before fill.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, and the notes for the top-level owner in
@@ -24,60 +24,64 @@ The block is **not signed off**, and release 1.0 has not been made: it waits
 for a run that gives SIGNOFF PASS. The hand-off views, the integration notes
 and the second fixed latency are ready (below).
 
-The figures below come from the whole run of commit 9009878 unless a row says
-otherwise (runs/full_run_9009878.rst). Its stages ran with `make` in the
-working checkout: the floorplan to global routing at `FLOW_THREADS=8`, and
-detailed routing, the ECO, fill and GDS at 12. Then `signoff run --record`
-(signoff 1.6d), `make views` and the project's scripts ran side by side on its
-final database; its figures are in `runs/signoff.csv`. The commits after
-9009878 change the bench, the Makefile, records and documents, and b54fbd0
-changes the hold repair for the next run.
+The figures below come from the whole run of commit b54fbd0 unless a row says
+otherwise (runs/full_run_b54fbd0.rst). Its stages ran with `make` from
+synthesis in a worktree of their own whose flow, constraint, RTL and bench
+files are those of b54fbd0: the floorplan to global routing at
+`FLOW_THREADS=8`, and detailed routing, the ECO, fill and GDS at 12. Then
+`signoff run --record` (signoff 1.6d), `make views` and the project's scripts
+ran side by side on its final database; its figures are in
+`runs/signoff.csv`. In that folder the sign-off had no locked limits to
+compare, so its lock check did not apply; the lock check passed in the run of
+9009878 (runs/full_run_9009878.rst). The commits after b54fbd0 change records
+and documents.
 
-Sign-off of that run ended in SIGNOFF FAIL with 22 checks passed and 6 not
-applicable. Open: slack, electrical, clocks. routing, drc and lvs failed only
-on their pending rows, which had nothing left to cover and are removed. Every
-miss stands in `signoff/pending` with its figure and cause.
+Sign-off of that run ended in SIGNOFF FAIL with 21 checks passed. Open:
+slack, electrical, clocks. routing, drc and lvs pass on their own items (they
+failed only on pending rows that the run of 9009878 had already shown empty,
+and which are removed). Every miss stands in `signoff/pending` with its figure
+and cause.
 
-Against the run of 52c849d: the first hold repair now uses HB4xp67, one cell
-per CXL input port where five BUFx2 stood, so the pin channel west of the even
-inbound macro holds 4,190 cells instead of 5,408, and the router ended with no
+Against the run of 52c849d: the first hold repair uses HB4xp67, one cell per
+CXL input port where five BUFx2 stood, and a hold cell whose output net spans
+more than 10 um becomes a BUFx2. The pin channel west of the even inbound
+macro holds 4,290 cells instead of 5,408, and the router ended with no
 violation after 8 passes (372 after 20). A copy of the `engine.bi_clk` gate
-for its far registers removed the `bi_addr` hold misses (hold -10.4 ps at FF
-against -35.7), and the stop-slot pick of the tracker left the worst setup
-paths. Setup is now worse (-138.6 ps): a hold cell drives 21.4 fF of wire to
-an SRAM data input, and hold cells and long nets make most of the 155 slew
-misses. b54fbd0 turns every hold cell with an output net over 10 um into a
-BUFx2.
+for its far registers removed the `bi_addr` hold misses, and the stop-slot
+pick of the tracker left the worst setup paths. Setup after extraction is
+-20.6 ps (-43.0), hold -8.5 ps at FF (-35.7), and 91 pins miss the slew limit
+at SS (77). The run of 9009878, without the rule for long hold-cell nets,
+ended at -138.6 ps of setup through a hold cell that drove 21.4 fF.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Header rate | 100% | 100 | bench `test=workload`, whole run (9009878) |
-| Inbound line rate | 100% | 100 | bench `test=workload`, whole run (9009878) |
-| Outbound line rate | 100% | 100 | bench `test=workload`, whole run (9009878) |
-| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, whole run (9009878) |
-| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, whole run (9009878); `make compare-latency-fail` |
-| Coverage, all runs | 90% of lines and of branches | 3 of 3 items pass (99.3% of lines, 95.6% of branches) | whole run (9009878); also in `make ci` |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 | whole run (9009878); also in `make ci` |
-| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,580 synthesized, 136,248 placed before fill (miss; by unit in doc/plan.rst, Size) | whole run (9009878) |
-| Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | whole run (9009878) |
-| Starting utilization | 52% | 52.04% | floorplan check in `make targets`, whole run (9009878) |
-| Setup, SS, 5% OCV, 35 ps | met at sign-off | -138.6 ps after the ECO (-138.6 before), 147 endpoints, `bias.operation_slot` to an SRAM data input of bias way 2 through a hold cell that drives 21.4 fF (miss) | whole run (9009878) |
-| Hold, every corner | met at sign-off | -10.4 ps at FF (22 endpoints), -8.1 ps at TT, -5.5 ps at SS, worst at the scan input of `inbound_buffer.skid_b_data_q[101]` (miss) | whole run (9009878) |
-| Slew and capacitance | within the limits | 155 pins over the slew limit at SS (worst 0.52 ns), 60 at TT, 47 at FF; 1 pin at 23.2 fF against 23.04 (miss) | whole run (9009878) |
-| Core clock skew | 80 ps | 164.0 ps with SRAM clock pins, 92.3 ps over flops (miss) | `scripts/target_clock_skew.tcl` on `final.spef`, whole run (9009878) |
-| Port registers around their mean | within 25 ps | 30.4 ps (miss); no port register behind a clock gate | same run |
-| SLVT share | at most 35% | 1.43% | `scripts/target_slvt.tcl`, whole run (9009878) |
-| Static IR drop | 3% per rail | 1.06% on VDD, 1.11% on VSS | whole run (9009878) |
-| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | 34.5 ps; 106.66 ps on 2 pins (miss) | whole run (9009878) |
-| Power | (no limit) | 107.2 mW | whole run (9009878) |
-| Padding of cells with five or more signal pins | no violation | 0 | `make rules`, whole run (9009878) |
-| Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, whole run (9009878) |
-| Clock nets above the leaf buffers on M6 and M7 only | no violation | 299 nets with 411.93 um off M6 and M7 (miss; 522.70 um on 52c849d) | `make rules`, whole run (9009878) |
-| Global route overflow | none | 0 on all three routes | whole run (9009878) |
-| Detailed route | no violation | 0 after 8 rounds; routing, drc and lvs pass | whole run (9009878) |
+| Header rate | 100% | 100 | bench `test=workload`, whole run (b54fbd0) |
+| Inbound line rate | 100% | 100 | bench `test=workload`, whole run (b54fbd0) |
+| Outbound line rate | 100% | 100 | bench `test=workload`, whole run (b54fbd0) |
+| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, whole run (b54fbd0) |
+| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, whole run (b54fbd0); `make compare-latency-fail` |
+| Coverage, all runs | 90% of lines and of branches | 3 of 3 items pass (99.3% of lines, 95.6% of branches) | whole run (b54fbd0); also in `make ci` |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 (3 proved equivalent, 1 set aside) | whole run (b54fbd0); also in `make ci` |
+| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,580 synthesized, 137,411 placed before fill (miss; by unit in doc/plan.rst, Size) | whole run (b54fbd0) |
+| Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | whole run (b54fbd0) |
+| Starting utilization | 52% | 52.04% | floorplan check in `make targets`, whole run (b54fbd0) |
+| Setup, SS, 5% OCV, 35 ps | met at sign-off | -20.6 ps after the ECO (-20.6 before), 36 endpoints, the inbound byte-enable slot select to `inbound_beat_byte_en` (miss) | whole run (b54fbd0) |
+| Hold, every corner | met at sign-off | -8.5 ps at FF (40 endpoints), -0.2 ps at TT (1), met at SS (miss) | whole run (b54fbd0) |
+| Slew and capacitance | within the limits | 91 pins over the slew limit at SS (worst 0.50 ns), 21 at TT, 14 at FF; capacitance within its limit (miss) | whole run (b54fbd0) |
+| Core clock skew | 80 ps | 162.9 ps with SRAM clock pins, 91.8 ps over flops (miss) | `scripts/target_clock_skew.tcl` on `final.spef`, whole run (b54fbd0) |
+| Port registers around their mean | within 25 ps | 32.8 ps (miss); no port register behind a clock gate | same run |
+| SLVT share | at most 35% | 1.38% | `scripts/target_slvt.tcl`, whole run (b54fbd0) |
+| Static IR drop | 3% per rail | 1.12% on VDD, 1.10% on VSS | whole run (b54fbd0) |
+| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | 36.5 ps; 124.08 ps on 2 pins (miss) | whole run (b54fbd0) |
+| Power | (no limit) | 107.4 mW | whole run (b54fbd0) |
+| Padding of cells with five or more signal pins | no violation | 0 | `make rules`, whole run (b54fbd0) |
+| Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, whole run (b54fbd0) |
+| Clock nets above the leaf buffers on M6 and M7 only | no violation | 280 nets with 363.57 um off M6 and M7 (miss; 522.70 um on 52c849d) | `make rules`, whole run (b54fbd0) |
+| Global route overflow | none | 0 on all three routes | whole run (b54fbd0) |
+| Detailed route | no violation | 0 after 8 rounds; routing, drc and lvs pass their own items | whole run (b54fbd0) |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of cbf2207 |
-| Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, whole run (9009878) |
-| Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, whole run (9009878) |
+| Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, whole run (b54fbd0) |
+| Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, whole run (b54fbd0) |
 
 The block is one flat level, so flat timing across a hierarchy and the
 sharing of the IR-drop limit between levels have nothing to judge here. The
@@ -99,8 +103,9 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 - Routing, drc and lvs: no router violation after 8 passes, and both
   sign-off checks pass their own items. The pin channel west of the even
   inbound macro, which held all the violations of earlier runs, now holds one
-  HB4xp67 hold cell per CXL input port instead of five BUFx2.
-- Static IR drop (1.06% and 1.11%), equivalence, crossings, parasitics,
+  HB4xp67 hold cell per CXL input port instead of five BUFx2, and no hold
+  cell drives a net of more than 10 um.
+- Static IR drop (1.12% and 1.10%), equivalence, crossings, parasitics,
   corners, macros, grid, placement, structure, power, size, sdc.
 - The `bi_addr` hold misses: their clock gate has a copy for its far
   registers.
@@ -121,26 +126,26 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 
 Each item has its row in `signoff/pending`.
 
-- Setup (-138.6 ps at SS, 147 endpoints): the worst path ends at an SRAM data
-  input of bias way 2, where the hold cell `hold25384` drives 21.4 fF with
-  508 ps of slew; the others run from `inbound_buffer.beat_odd_q[2]` to the
-  memory beat registers and to `dev_rsp_data`. The ECO swaps thresholds only.
-  b54fbd0 makes every hold cell whose output net spans more than 10 um a
-  BUFx2; its whole run is not recorded yet.
-- Hold (-10.4 ps at FF, 22 endpoints): scan and data inputs whose margin the
-  placement estimate of the hold repair did not keep after extraction.
-- Slew: 155 pins at SS (worst 0.52 ns) on long nets and hold cells, and one
-  pin 0.2 fF over its capacitance limit. The buffer ECO of commit 4ab24b5
-  repairs on the extraction and routes only the changed nets, but its
-  detailed route stops on pins without access points (DRT-1231), and routing
-  the stopping nets again from its checkpoint, each attempt in a session of
-  its own, stopped on new pins three times (runs/eco_incremental_route.rst).
-- Clocks: 2 clock pins over the slew limit (106.66 ps at TT against 60), the
-  worst a register that the tree builder left on a level-2 net of the inbound
-  skid clock.
-- The project's skew target: 164.0 ps with the SRAM clock pins (92.3 ps over
-  flops) against 80 ps, and the port-register spread 30.4 ps against 25 ps.
-- Trunk layers: 299 nets with 411.93 um off M6 and M7. Global routing holds
+- Setup (-20.6 ps at SS, 36 endpoints): the inbound byte-enable slot select
+  and the beat select fan out through buffer trees into deep mux logic, and
+  the last gates drive long wires. The ECO swaps thresholds only, and its own
+  global route showed no miss to swap for.
+- Hold (-8.5 ps at FF, 40 endpoints; -0.2 ps at TT): scan and data inputs
+  whose 5 ps margin, set on the placement estimate, the extraction did not
+  keep.
+- Slew: 91 pins at SS (worst 0.50 ns) on long nets that the slew repair,
+  which works on the global route's estimate with a 20% margin, passed. The
+  buffer ECO of commit 4ab24b5 repairs on the extraction and routes only the
+  changed nets, but its detailed route stops on pins without access points
+  (DRT-1231), and routing the stopping nets again from its checkpoint, each
+  attempt in a session of its own, stopped on new pins three times
+  (runs/eco_incremental_route.rst).
+- Clocks: 2 clock pins over the slew limit (124.08 ps at TT against 60), the
+  worst a register that the tree builder leaves on a level-2 net of the
+  inbound skid clock.
+- The project's skew target: 162.9 ps with the SRAM clock pins (91.8 ps over
+  flops) against 80 ps, and the port-register spread 32.8 ps against 25 ps.
+- Trunk layers: 280 nets with 363.57 um off M6 and M7. Global routing holds
   them all on M6 and M7, and the detailed router, which has no layer range
   per net, moves wire down near pins (runs/trunk_layers_71b506b.rst).
 - The block is about 3 times the planned 50,000 instances (doc/plan.rst,
