@@ -717,7 +717,12 @@ HB4xp67 (about 38 ps at FF, 2.5 times a BUFx2 in 1.4 times its area), which
 the resizer then takes for every buffer of that call, and later calls use
 BUFx2. On the clock tree of 52c849d this gave 10,209 hold cells and
 1,040 um2 against 16,451 and 1,199 um2, and one cell per CXL data input.
-Only the hold repair may use the cell.
+Only the hold repair may use the cell. The cell drives weakly, and on the run
+of 9009878 one of them drove 21.4 fF to an SRAM data input at 508 ps of slew,
+the worst setup path (-138.6 ps). A hold cell whose output net spans more
+than 10 um therefore becomes a BUFx2 after the first call, and the later
+calls make up the delay; on the run of b54fbd0 that took setup after
+extraction to -20.6 ps.
 
 Hold is repaired there with 5 ps of margin at register pins and 40 ps at the
 SRAM data inputs. The SRAM margin is the constraints' 8 ps of hold uncertainty
