@@ -233,6 +233,14 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on all three global routes
      - 372 after 20 rounds, all in the west channel
      - 21,363 without fill
+   * - hold_cell_trial (clock-tree hold repair of 52c849d saved before its hold buffers, 4 threads, one session per variant)
+     - clock-tree hold repair only
+     - -10.9 (BUFx2), -11.5 (HB4xp67) on placement parasitics
+     - not recorded
+     - +5.0 ps with BUFx2 (16,451 cells) and with HB4xp67 in the first call (10,209); -12.1 ps with HB4xp67 in every call
+     - not routed
+     - not routed
+     - hold cells 1,199 (BUFx2), 1,040 (HB4xp67 first)
    * - full_run_9009878 (stages by ``make`` in the working checkout; ``signoff run --record``, views and own scripts side by side)
      - detailed route of 8 rounds, ECO, fill, extraction, GDS, views, whole sign-off, own scripts
      - -97.4 on the last global route; -138.6 extracted before and after the ECO

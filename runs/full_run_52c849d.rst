@@ -111,7 +111,9 @@ again). The first probe's database was overwritten by the second in the same
 build folder, so it has no picture.
 
 Neither thins the channel. Why the repair gives these paths several times
-the delay that their hold check asks for on this database is not known yet.
+the delay that their hold check asks for on this database was not known at
+this run; the trial in runs/hold_cell_trial.rst found the requirement itself
+large (about 47 ps at FF per port) and one BUFx2 of overshoot.
 
 Sign-off
 --------
