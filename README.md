@@ -103,8 +103,9 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 - Routing, drc and lvs: no router violation after 8 passes, and both
   sign-off checks pass their own items. The pin channel west of the even
   inbound macro, which held all the violations of earlier runs, now holds one
-  HB4xp67 hold cell per CXL input port instead of five BUFx2, and no hold
-  cell drives a net of more than 10 um.
+  HB4xp67 hold cell per CXL input port instead of five BUFx2, and a hold cell
+  whose output net spans more than 10 um after the first repair call becomes
+  a BUFx2.
 - Static IR drop (1.12% and 1.10%), equivalence, crossings, parasitics,
   corners, macros, grid, placement, structure, power, size, sdc.
 - The `bi_addr` hold misses: their clock gate has a copy for its far
@@ -126,10 +127,12 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 
 Each item has its row in `signoff/pending`.
 
-- Setup (-20.6 ps at SS, 36 endpoints): the inbound byte-enable slot select
-  and the beat select fan out through buffer trees into deep mux logic, and
-  the last gates drive long wires. The ECO swaps thresholds only, and its own
-  global route showed no miss to swap for.
+- Setup (-20.6 ps at SS, 36 endpoints): the worst path runs from the inbound
+  byte-enable slot select through two high-fanout buffer trees and a chain of
+  OA211 gates, and its last AO21x1 drives 9.4 fF; on the route of 9009878 the
+  beat select `inbound_buffer.beat_odd_q[2]` led the misses in the same way.
+  The ECO swaps thresholds only, and its own global route showed no miss to
+  swap for.
 - Hold (-8.5 ps at FF, 40 endpoints; -0.2 ps at TT): scan and data inputs
   whose 5 ps margin, set on the placement estimate, the extraction did not
   keep.
