@@ -279,6 +279,62 @@ foreach entry $macro_clocks {
 }
 detailed_placement
 
+# REGISTERS ON BRANCH NETS
+# The builder leaves a few registers on a net that also feeds leaf buffers. On the run of b54fbd0 the register
+# inbound_buffer.skid_a_data_q[182] hung on the level-2 net clknet_2_3_0_inbound_buffer.skid_a_clk, which spread
+# over x 49 to 95 um to 11 leaf buffers, and its clock pin saw 124.08 ps of slew at TT against 60 (runs/
+# full_run_b54fbd0.rst). Such registers get a leaf buffer of their own at their middle, as their siblings have.
+set branch_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
+set branch_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            incr buffers
+        } elseif {![$master isBlock] && ![string match INV* [$master getName]] && ![string match ICG* [$master getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {!$buffers || ![llength $registers]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    incr branch_buffers
+    set buffer [odb::dbInst_create $block $branch_buffer_master "clkbuf_branch_register_$branch_buffers"]
+    set buffer_net [odb::dbNet_create $block "clknet_branch_register_$branch_buffers"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $buffer_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $registers] - [$branch_buffer_master getWidth] / 2}] \
+        [expr {$sum_y / [llength $registers] - [$branch_buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "branch net %s: %d registers beside %d buffers get a leaf buffer" [$net getName] \
+        [llength $registers] $buffers]
+}
+puts "leaf buffers for registers on branch nets: $branch_buffers"
+if {$branch_buffers} {
+    detailed_placement
+}
+step_done branch_registers
+
 # TRUNK RULE
 # Nets above the leaf buffers get double spacing, and the global router keeps them on the trunk layers. The plan's
 # double width can't be drawn here: the kit's M6 and M7 width table allows 0.032 um and then 0.16 um and up
@@ -418,4 +474,5 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
     >> $build_dir/cts_paths.rpt
 write_stage_report cts [dict create \
     worst_hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] \
-    trunk_nets $trunk_nets clock_gates $moved_gates clock_gate_copies $split_gates]
+    trunk_nets $trunk_nets clock_gates $moved_gates clock_gate_copies $split_gates \
+    branch_register_buffers $branch_buffers]

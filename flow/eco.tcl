@@ -23,52 +23,243 @@ set hold_before [sta::worst_slack_cmd min]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 step_done extraction
 
-# Trunk nets are routed globally without their rule, as in the global-route stage, since the router drops such a rule
-# where it meets overflow and starts its rounds again.
-proc route_globally {} {
-    set trunk_nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            lappend trunk_nets [list $net [$net getNonDefaultRule]]
-            $net setNonDefaultRule NULL
-        }
-    }
-    global_route -congestion_iterations 30 -allow_congestion
-    foreach entry $trunk_nets {
-        lassign $entry net rule
-        $net setNonDefaultRule $rule
-    }
-}
-
 # REPAIR
 # Only threshold swaps, whose cells have the same footprint and pins, so that every wire stays as routed. Hold buffers
 # and moved cells would need a reroute, and the detailed router, given the changed nets of this stage with all other
-# wires kept, reported 6.6 million violations after its first round (commit b560d01). The resizer can't work on the
-# extracted parasitics either: with them loaded a swap ended in a segmentation fault in the global router's netlist
-# callback. Setup is therefore repaired on the parasitics of a new global route of the routed placement.
-set swaps {}
-if {$setup_before < 0} {
-    set masters_before [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+# wires kept, reported 6.6 million violations after its first round (commit b560d01). Up to commit 07ede6e the
+# resizer chose the swaps on the parasitics of a new global route of the routed placement, since with the extracted
+# parasitics loaded one of its swaps ended in a segmentation fault in the global router's netlist callback; that
+# route saw no setup miss where the extraction showed -20.6 ps (runs/full_run_b54fbd0.rst). The swaps are therefore
+# chosen here on the extracted parasitics by the timer alone, with no global route in the session, one threshold step
+# at a time: SLVT is the fastest, RVT the slowest.
+set flavour_order {SL L R}
+proc threshold_step {master direction} {
+    global flavour_order
+    if {![regexp {^(.*)_(SL|L|R)$} $master -> base tag]} {
+        return ""
     }
-    route_globally
-    estimate_parasitics -global_routing
-    repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_size_down -skip_gate_cloning \
-        -skip_buffering -skip_buffer_removal
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters_before $name]} {
-            error "the ECO added $name, which has no route"
-        }
-        set before [dict get $masters_before $name]
-        set after [[$inst getMaster] getName]
-        if {$before ne $after} {
-            lappend swaps [list $name $before $after]
-        }
+    set index [expr {[lsearch $flavour_order $tag] + ($direction eq "faster" ? -1 : 1)}]
+    if {$index < 0 || $index >= [llength $flavour_order]} {
+        return ""
     }
-    step_done repair_timing
+    set name ${base}_[lindex $flavour_order $index]
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+        return ""
+    }
+    return $name
 }
+
+# A cell may change when it is a standard cell that drives no clock net: clock buffers and clock gates keep their
+# threshold, so that the tree's latencies stay as built.
+proc swappable {inst} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match ICG* [$master getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The cells that drive a timing path, from its start to its end. Ports have no cell and are left out.
+proc path_drivers {path_end} {
+    set insts {}
+    foreach pin [[$path_end path] pins] {
+        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[lsearch -exact $insts $inst] < 0} {
+            lappend insts $inst
+        }
+    }
+    return $insts
+}
+
+set original_masters [dict create]
+proc swap_threshold {inst direction} {
+    global original_masters
+    set before [[$inst getMaster] getName]
+    set after [threshold_step $before $direction]
+    if {$after eq ""} {
+        return 0
+    }
+    if {![dict exists $original_masters [$inst getName]]} {
+        dict set original_masters [$inst getName] $before
+    }
+    replace_cell [get_cells [$inst getName]] $after
+    return 1
+}
+
+proc slvt_share {} {
+    global block
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE"} {
+            incr cells
+            if {[string match *_SL [[$inst getMaster] getName]]} {
+                incr slvt
+            }
+        }
+    }
+    return [expr {100.0 * $slvt / $cells}]
+}
+
+# Targets in the timer's user unit of time, which is the libraries' ps here. Each pass stops when nothing is left to
+# swap or after eco_rounds rounds.
+set setup_target [sta::time_sta_ui [expr {$eco_setup_margin_ps * 1e-12}]]
+set hold_target [sta::time_sta_ui [expr {$eco_hold_margin_ps * 1e-12}]]
+set hold_setup_guard [sta::time_sta_ui [expr {$eco_hold_setup_guard_ps * 1e-12}]]
+set faster_cells {}
+
+# SLEW: the driver of a pin over its limit at the slow corner becomes faster, as long as a faster threshold exists.
+set slew_swaps 0
+for {set round 1} {$round <= 2} {incr round} {
+    tee -quiet -variable slew_report [list report_check_types -max_slew -violators -corner slow]
+    set drivers {}
+    foreach line [split $slew_report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [lsearch -exact $drivers [$driver getInst]] < 0} {
+                lappend drivers [$driver getInst]
+            }
+        }
+    }
+    set swapped 0
+    foreach inst $drivers {
+        if {[swappable $inst] && [swap_threshold $inst faster]} {
+            lappend faster_cells $inst
+            incr swapped
+        }
+    }
+    incr slew_swaps $swapped
+    puts "ECO slew round $round: [llength $drivers] drivers of pins over the limit, $swapped swapped,\
+        [sta::max_slew_violation_count] pins over the limit now"
+    if {!$swapped} {
+        break
+    }
+}
+step_done slew_swaps
+
+# SETUP: every cell on a path that misses the target at the slow corner becomes one step faster, round by round. Cells
+# that the hold pass made slower are left alone.
+proc repair_setup_by_swaps {pass} {
+    global eco_rounds setup_target eco_setup_margin_ps faster_cells slower_cells
+    set total 0
+    for {set round 1} {$round <= $eco_rounds} {incr round} {
+        set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+            -slack_max $setup_target]
+        # The paths are read in full before the first swap, since a swap rebuilds the timing graph under them.
+        set candidates {}
+        foreach path_end $ends {
+            foreach inst [path_drivers $path_end] {
+                if {[lsearch -exact $candidates $inst] < 0 && [lsearch -exact $slower_cells $inst] < 0
+                    && [swappable $inst]} {
+                    lappend candidates $inst
+                }
+            }
+        }
+        set swapped 0
+        foreach inst $candidates {
+            if {[swap_threshold $inst faster]} {
+                lappend faster_cells $inst
+                incr swapped
+            }
+        }
+        incr total $swapped
+        puts [format "ECO setup pass %d round %d: %d paths under %.1f ps, %d cells swapped, worst setup now %.1f ps" \
+            $pass $round [llength $ends] $eco_setup_margin_ps $swapped [expr {[sta::worst_slack_cmd max] * 1e12}]]
+        if {!$swapped} {
+            break
+        }
+    }
+    return $total
+}
+set slower_cells {}
+set setup_swaps [repair_setup_by_swaps 1]
+step_done setup_swaps
+
+# HOLD: on each path that misses the target at the fast corner, the cell with the most setup slack at its output
+# becomes one step slower, if that slack exceeds the guard and the cell was not made faster above.
+set hold_swaps 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target]
+    # The paths are read in full first: a slack query below searches again and frees the paths found here.
+    set path_cells [lmap path_end $ends { path_drivers $path_end }]
+    set chosen {}
+    foreach cells $path_cells {
+        set best ""
+        set best_slack 0
+        foreach inst $cells {
+            if {[lsearch -exact $faster_cells $inst] >= 0 || ![swappable $inst]
+                || [threshold_step [[$inst getMaster] getName] slower] eq ""} {
+                continue
+            }
+            # The worst setup slack at any signal pin of the cell: a slower register also needs its data earlier.
+            set slack ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                    set pin_slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+                    if {[string is double -strict $pin_slack] && ($slack eq "" || $pin_slack < $slack)} {
+                        set slack $pin_slack
+                    }
+                }
+            }
+            if {$slack ne "" && $slack > $hold_setup_guard && ($best eq "" || $slack > $best_slack)} {
+                set best $inst
+                set best_slack $slack
+            }
+        }
+        if {$best ne "" && [lsearch -exact $chosen $best] < 0} {
+            lappend chosen $best
+        }
+    }
+    set swapped 0
+    foreach inst $chosen {
+        if {[swap_threshold $inst slower]} {
+            lappend slower_cells $inst
+            incr swapped
+        }
+    }
+    incr hold_swaps $swapped
+    puts [format "ECO hold round %d: %d paths under %.1f ps, %d cells swapped, worst hold now %.1f ps" $round \
+        [llength $ends] $eco_hold_margin_ps $swapped [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    if {!$swapped} {
+        break
+    }
+}
+step_done hold_swaps
+
+# The hold swaps may take setup below its target where a path crosses a slower cell; setup gets a second pass, which
+# keeps those cells as they are.
+incr setup_swaps [repair_setup_by_swaps 2]
+step_done setup_swaps_again
+
+set swaps {}
+dict for {name before} $original_masters {
+    set after [[[$block findInst $name] getMaster] getName]
+    if {$before ne $after} {
+        lappend swaps [list $name $before $after]
+    }
+}
+set setup_after [sta::worst_slack_cmd max]
+set hold_after [sta::worst_slack_cmd min]
+puts [format "after the swaps: setup %.1f ps, hold %.1f ps, %d cells changed (%d slew, %d setup, %d hold steps), SLVT %.2f%%" \
+    [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}] [llength $swaps] $slew_swaps $setup_swaps $hold_swaps \
+    [slvt_share]]
 
 # APPLY
 # The swaps go onto a fresh copy of the routed database in a second session. In this one the global router's callbacks
@@ -76,6 +267,8 @@ if {$setup_before < 0} {
 set handle [open $build_dir/eco_swaps.txt w]
 puts $handle [format "setup_before_ps %.1f" [expr {$setup_before * 1e12}]]
 puts $handle [format "hold_before_ps %.1f" [expr {$hold_before * 1e12}]]
+puts $handle [format "setup_after_swaps_ps %.1f" [expr {$setup_after * 1e12}]]
+puts $handle [format "hold_after_swaps_ps %.1f" [expr {$hold_after * 1e12}]]
 foreach swap $swaps {
     puts $handle "swap $swap"
 }

@@ -109,26 +109,37 @@ step_done global_route_again
 # The hold buffers and the placement moves come after the slew repair above, and on the extracted database of commit
 # 7b02a57 314 pins were over the slew limit at SS, 76 of them on AO21x1 nets of 75 to 87 um. Slew and load are
 # repaired once more on the parasitics of the second route, and the design is routed again if that changed a cell.
+# On the run of b54fbd0 that last route alone left 33 pins over the limit on its own parasitics (up to 475 ps at SS,
+# against 91 pins after extraction), since nothing repaired after it. The repair and the route therefore alternate
+# until a repair changes no cell, for up to slew_rounds rounds, with a wider margin than before the hold repair.
 if {$last_overflow == 0} {
-    estimate_parasitics -global_routing
-    set cells_before [llength [$block getInsts]]
-    set masters_before [lmap inst [$block getInsts] { [$inst getMaster] getName }]
-    repair_design -slew_margin 20 -cap_margin 20
-    # On the run of commit 52c849d the first setup repair reached +0.2 ps on the first route, and the hold buffers and
-    # the second route left -41.7 ps. Setup is repaired once more on the second route, without removing buffers, so
-    # that the hold buffers stay.
-    repair_timing -setup -skip_pin_swap -skip_buffer_removal
-    set slew_changes [expr {[llength [$block getInsts]] - $cells_before}]
-    if {!$slew_changes && $masters_before ne [lmap inst [$block getInsts] { [$inst getMaster] getName }]} {
-        set slew_changes 1
-    }
-    if {$slew_changes} {
+    for {set round 1} {$round <= $slew_rounds} {incr round} {
+        estimate_parasitics -global_routing
+        set cells_before [llength [$block getInsts]]
+        set masters_before [lmap inst [$block getInsts] { [$inst getMaster] getName }]
+        repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+        if {$round == 1} {
+            # On the run of commit 52c849d the first setup repair reached +0.2 ps on the first route, and the hold
+            # buffers and the second route left -41.7 ps. Setup is repaired once more on the second route, without
+            # removing buffers, so that the hold buffers stay.
+            repair_timing -setup -skip_pin_swap -skip_buffer_removal
+        }
+        set slew_changes [expr {[llength [$block getInsts]] - $cells_before}]
+        if {!$slew_changes && $masters_before ne [lmap inst [$block getInsts] { [$inst getMaster] getName }]} {
+            set slew_changes 1
+        }
+        puts "slew round $round: [expr {[llength [$block getInsts]] - $cells_before}] cells added, changes $slew_changes"
+        if {!$slew_changes} {
+            break
+        }
         detailed_placement -max_displacement {1500 300}
         tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion \
             -congestion_report_file $build_dir/global_route_congestion_slew.rpt -verbose]
         set last_overflow [routed_overflow $route_log]
+        if {$last_overflow} {
+            break
+        }
     }
-    puts "slew and setup repair after hold repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 }
 step_done slew_repair
 
@@ -142,6 +153,7 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
     >> $build_dir/global_route_paths.rpt
 
 write_stage_report global_route [dict create trunk_nets [llength $trunk_nets] \
+    slew_violations [sta::max_slew_violation_count] \
     worst_hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] \
     overflow_before_repair $first_overflow overflow $last_overflow]
 

@@ -102,6 +102,10 @@ set slow_corner SS
 # Fanout bound of the repair before routing. On the extracted database of commit 7b02a57 two BUFx24 nets of 101 and
 # 120 loads, which the repair had passed on the route's estimate, held 91 of the 314 pins over the slew limit at SS.
 set repair_max_fanout 64
+# Slew repair after the hold repair (flow/global_route.tcl): its margin in percent of the limits and its rounds of repair
+# and route. On the run of b54fbd0 a margin of 20% and one round left 91 pins over the slew limit at SS after extraction.
+set slew_margin_pct 30
+set slew_rounds 3
 
 # CLOCK TREE AND REPAIR
 # Repair margins are in ps, the time unit of the libraries. Up to commit fa42a8e they were written in ns, so the
@@ -119,6 +123,14 @@ set hold_cell_reach_um 10.0              ;# a hold cell whose output net spans m
 set gate_trim_ps 20.0                    ;# about one delay buffer at the slow corner
 set leaf_buffer_reach_um 10.0            ;# a leaf buffer farther than this from its registers' middle moves there
 set gate_split_gap_um 30.0               ;# a clock gate whose registers lie in two groups this far apart gets a copy
+
+# TIMING ECO
+# Threshold swaps on the extracted routed database (flow/eco.tcl): the margins that setup and hold are repaired to, the
+# setup slack that a cell must keep at each signal pin before it is made slower for hold, and the rounds of each pass.
+set eco_setup_margin_ps 2.0
+set eco_hold_margin_ps 2.0
+set eco_hold_setup_guard_ps 25.0
+set eco_rounds 6
 
 # ROUTING
 # Rounds of the detailed router. Ten rounds took 84 minutes at 14 threads on the database of commit b560d01, the last
