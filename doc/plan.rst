@@ -648,6 +648,11 @@ middle of their registers.
   delay, the worst hold miss after extraction (-76.7 ps) and 26 clock pins
   over the slew limit. 114 leaf buffers of that tree stood more than 10 um
   away.
+- A register that the builder leaves on a net that also feeds leaf buffers
+  gets a BUFx4 leaf buffer of its own at its middle. On the run of b54fbd0
+  ``inbound_buffer.skid_a_data_q[182]`` hung on the level-2 net of the gated
+  ``inbound_buffer.skid_a_clk``, which spread over x 49 to 95 um to 11 leaf
+  buffers, and its clock pin saw 124.08 ps of slew at TT against 60.
 - SRAM clock pins are taken off the net before the build and joined to the
   register tree afterwards, each through a BUFx12 of its own beside the leaf
   driver nearest the macro, fed from the net one level above that leaf. Hung
@@ -698,8 +703,11 @@ could not clear.
 Setup is repaired on the parasitics of the first global route and hold on
 placement parasitics, and the design is then routed globally again. Slew and
 load are repaired to 20% inside their limits on the first route, with no net
-over 64 loads, and once more on the second route, after the hold buffers; if
-that changes a cell, the design is routed a third time. Setup is repaired
+over 64 loads, and to 30% after the hold buffers, in up to three rounds of
+repair and global route that end when a repair changes no cell. With one
+such round at 20%, the last route of the run of b54fbd0 left 33 pins over the
+slew limit on its own parasitics (up to 475 ps at SS), and 91 after
+extraction. Setup is repaired
 again on the second route as well, without removing buffers, because on the
 run of 52c849d the first repair reached +0.2 ps and the hold buffers and the
 second route took it to -41.7 ps. On the extracted
@@ -752,8 +760,28 @@ again, so the flow calls it until the margin is met, four times at most. The kit
 has no antenna diode, so antennas are only counted after detailed routing.
 The detailed router gets 20 rounds.
 
-The ECO stage extracts the routed design and, where setup fails, swaps cells
-to a faster threshold flavour of the same footprint, so that no wire changes.
+The ECO stage extracts the routed design and swaps cells to another threshold
+flavour of the same footprint, so that no wire changes, choosing the swaps on
+the extracted parasitics with the timer alone (no global route in the
+session, whose netlist callbacks took wires off swapped cells' nets before).
+In turn: the drivers of pins over the slew limit at SS become one step faster
+(RVT to LVT to SLVT), in two rounds; every cell on a path under 2 ps of setup
+slack at SS becomes one step faster, round by round; on each path under 2 ps
+of hold slack at FF, the cell with the most setup slack over its signal pins
+becomes one step slower if that slack exceeds 25 ps and no earlier pass made
+it faster; setup gets a second pass that leaves those slower cells alone;
+and last, where a hold miss is left with no cell to slow (an input port
+behind RVT hold buffers, or an RVT register straight into a scan input), the
+capturing register tries its other thresholds, whose hold times differ, and
+keeps one only if the endpoint's hold slack rises and its pins keep their
+setup target. On the routed database of b54fbd0 these passes took setup from
+-20.6 to 2.1 ps, hold at FF from -8.5 to -0.1 ps and the pins over the slew
+limit at SS from 91 to 34, with 457 cells changed and SLVT at 1.47% of the
+cells, read again on a new extraction in a new session (a trial outside the
+flow's stages, runs/eco_threshold_swaps_b54fbd0.rst).
+Clock buffers and clock gates keep their threshold. Up to commit 07ede6e the
+swaps were chosen on a new global route of the routed placement, which saw
+no setup miss where the extraction of the run of b54fbd0 showed -20.6 ps.
 An ECO that inserts buffers and routes only the changed nets is tried beside
 the flow on the routed database (runs/eco_incremental_route.rst); its detailed
 route needs about the memory of the full one. Decap and filler cells, extraction and the GDS stream follow.

@@ -243,10 +243,80 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 step_done hold_swaps
 
+
 # The hold swaps may take setup below its target where a path crosses a slower cell; setup gets a second pass, which
 # keeps those cells as they are.
 incr setup_swaps [repair_setup_by_swaps 2]
 step_done setup_swaps_again
+
+# HOLD AT THE CAPTURING REGISTER
+# This pass comes last: in the session, a trial swap and its reversal left the timer reading -1077.7 ps of setup
+# slack that a new session with the same cells did not show (2.1 ps), so no pass may act on the timer after it.
+# Where a path still misses with no cell left to slow (an input port behind RVT hold buffers, or an RVT register
+# straight into a scan input), the capturing register tries its other thresholds, whose hold times differ. A trial
+# stays only if the endpoint's hold slack rises and every signal pin of the register keeps its setup target.
+proc min_setup_slack {inst} {
+    set slack ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            set pin_slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+            if {[string is double -strict $pin_slack] && ($slack eq "" || $pin_slack < $slack)} {
+                set slack $pin_slack
+            }
+        }
+    }
+    return $slack
+}
+set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target]
+set endpoints {}
+foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "" || $iterm eq "NULL"} {
+            continue
+        }
+        if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL" && [[[$iterm getInst] getMaster] isSequential]
+            && [lsearch -exact $endpoints $iterm] < 0} {
+            lappend endpoints $iterm
+        }
+    }
+}
+set capture_swaps 0
+foreach iterm $endpoints {
+    set inst [$iterm getInst]
+    if {![swappable $inst]} {
+        continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set current [[$inst getMaster] getName]
+    set best $current
+    set best_slack [get_property [get_pins $pin_name] slack_min]
+    foreach direction {slower faster} {
+        set trial [threshold_step $current $direction]
+        if {$trial eq ""} {
+            continue
+        }
+        replace_cell [get_cells [$inst getName]] $trial
+        set trial_slack [get_property [get_pins $pin_name] slack_min]
+        set setup_slack [min_setup_slack $inst]
+        if {$trial_slack > $best_slack && $setup_slack ne "" && $setup_slack >= $setup_target} {
+            set best $trial
+            set best_slack $trial_slack
+        }
+        replace_cell [get_cells [$inst getName]] $current
+    }
+    if {$best ne $current} {
+        if {![dict exists $original_masters [$inst getName]]} {
+            dict set original_masters [$inst getName] $current
+        }
+        replace_cell [get_cells [$inst getName]] $best
+        lappend slower_cells $inst
+        incr capture_swaps
+    }
+}
+puts [format "ECO hold at the capturing register: %d endpoints tried, %d swapped, worst hold now %.1f ps" \
+    [llength $endpoints] $capture_swaps [expr {[sta::worst_slack_cmd min] * 1e12}]]
+incr hold_swaps $capture_swaps
+step_done capture_swaps
 
 set swaps {}
 dict for {name before} $original_masters {
