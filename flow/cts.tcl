@@ -298,8 +298,15 @@ foreach net [$block getNets] {
         }
         set master [[$iterm getInst] getMaster]
         if {[string match BUF* [$master getName]]} {
-            incr buffers
-        } elseif {![$master isBlock] && ![string match INV* [$master getName]] && ![string match ICG* [$master getName]]} {
+            # The builder's dummy loads (clkload*) include buffers that drive nothing; only a buffer that drives a
+            # net with loads makes this a branch net, and only a sequential cell other than a clock gate counts as a
+            # register. On the clock-tree database of b54fbd0 this finds three branch nets with one register each;
+            # counting every buffer and every other cell as registers put 1,484 leaf nets of b6a8c79's tree here.
+            set output [[$iterm getInst] findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+                incr buffers
+            }
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
             lappend registers $iterm
         }
     }

@@ -257,6 +257,14 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on all three global routes
      - 0 after 8 rounds
      - 21,069 without fill
+   * - eco_threshold_swaps_b54fbd0 (threshold-swap ECO of 57da9bc on the detailed-route database of b54fbd0, outside the stages, 4 threads)
+     - ECO and its extraction
+     - -20.6 before, +2.1 after (extracted)
+     - not recorded
+     - -8.5 ps before, -0.1 ps after, extracted at FF
+     - not routed again
+     - wires unchanged
+     - 21,069 without fill
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing
      - not timed
