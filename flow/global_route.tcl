@@ -143,6 +143,26 @@ if {$last_overflow == 0} {
 }
 step_done slew_repair
 
+# HOLD AFTER THE SLEW ROUNDS
+# The setup repair of the first slew round rebuffers nets, and a rebuffered net loses its hold buffers with the rest of
+# its buffers: on the run of 0059e1b that repair removed 23 buffers, and the last route read 16 hold misses, down to
+# -38.6 ps at SS on scan inputs in engine that had met 5 ps after the hold repair. Hold is therefore repaired once more
+# on the parasitics of the last route, with BUFx2 only, and the design is routed again if that added a cell.
+if {$last_overflow == 0} {
+    estimate_parasitics -global_routing
+    set cells_before [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $route_hold_margin_ps
+    set hold_cells_added [expr {[llength [$block getInsts]] - $cells_before}]
+    puts "hold repair on the last route: $hold_cells_added cells added"
+    if {$hold_cells_added} {
+        detailed_placement -max_displacement {1500 300}
+        tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion \
+            -congestion_report_file $build_dir/global_route_congestion_hold.rpt -verbose]
+        set last_overflow [routed_overflow $route_log]
+    }
+}
+step_done hold_repair_again
+
 check_placement -verbose
 
 # TIMING ON THE ROUTE
