@@ -265,6 +265,14 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - not routed again
      - wires unchanged
      - 21,069 without fill
+   * - global_route_slew_rounds_0059e1b (stages by ``make`` in the working checkout to global routing, 8 threads; stopped before detailed routing)
+     - global route with three slew rounds
+     - -13.4 on the last global route
+     - -91.9
+     - -38.6 ps on the last global route (16 endpoints)
+     - 0 on every route
+     - not routed in detail
+     - 21,171
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing
      - not timed
