@@ -105,63 +105,46 @@ tee -variable route_log [list global_route -congestion_iterations 30 -allow_cong
 set last_overflow [routed_overflow $route_log]
 step_done global_route_again
 
-# SLEW AFTER HOLD REPAIR
+# REPAIR ON THE SECOND ROUTE, INCREMENTALLY
 # The hold buffers and the placement moves come after the slew repair above, and on the extracted database of commit
-# 7b02a57 314 pins were over the slew limit at SS, 76 of them on AO21x1 nets of 75 to 87 um. Slew and load are
-# repaired once more on the parasitics of the second route, and the design is routed again if that changed a cell.
-# On the run of b54fbd0 that last route alone left 33 pins over the limit on its own parasitics (up to 475 ps at SS,
-# against 91 pins after extraction), since nothing repaired after it. The repair and the route therefore alternate
-# until a repair changes no cell, for up to slew_rounds rounds, with a wider margin than before the hold repair.
+# 7b02a57 314 pins were over the slew limit at SS. Up to commit 9ae7299 slew was repaired again after the hold repair
+# and the whole design routed again after each repair: each new route moved other nets, and on the run of 0059e1b three
+# such rounds at 30% still left 44 pins over the limit on the last route, with wires of 37 to 55 um at up to 479 ps.
+# The setup repair of those rounds also rebuffered nets, which takes hold buffers out with the rest of a net's buffers,
+# and left 16 hold misses down to -38.6 ps (runs/global_route_slew_rounds_0059e1b.rst). The repairs therefore run
+# inside an incremental global route, which routes only the nets that they and the legalizer change, and the setup
+# repair only swaps thresholds, sizes up and clones, so that no hold buffer is removed. On a copy of that last route
+# one such round took 87 s and left no pin over the slew limit, setup at +0.7 ps and hold at +4.9 ps. The rounds
+# stop when one changes no cell. The incremental route prints no congestion table; it writes its congestion report
+# only where it leaves overflow, so that file counts as overflow.
+set incremental_report $build_dir/global_route_congestion_incremental.rpt
 if {$last_overflow == 0} {
     for {set round 1} {$round <= $slew_rounds} {incr round} {
         estimate_parasitics -global_routing
         set cells_before [llength [$block getInsts]]
         set masters_before [lmap inst [$block getInsts] { [$inst getMaster] getName }]
+        file delete -force $incremental_report
+        global_route -start_incremental
         repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-        if {$round == 1} {
-            # On the run of commit 52c849d the first setup repair reached +0.2 ps on the first route, and the hold
-            # buffers and the second route left -41.7 ps. Setup is repaired once more on the second route, without
-            # removing buffers, so that the hold buffers stay.
-            repair_timing -setup -skip_pin_swap -skip_buffer_removal
-        }
-        set slew_changes [expr {[llength [$block getInsts]] - $cells_before}]
-        if {!$slew_changes && $masters_before ne [lmap inst [$block getInsts] { [$inst getMaster] getName }]} {
-            set slew_changes 1
-        }
-        puts "slew round $round: [expr {[llength [$block getInsts]] - $cells_before}] cells added, changes $slew_changes"
-        if {!$slew_changes} {
-            break
-        }
+        repair_timing -setup -skip_pin_swap -sequence "vt_swap,sizeup,clone"
+        repair_timing -hold -hold_margin $route_hold_margin_ps
         detailed_placement -max_displacement {1500 300}
-        tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion \
-            -congestion_report_file $build_dir/global_route_congestion_slew.rpt -verbose]
-        set last_overflow [routed_overflow $route_log]
-        if {$last_overflow} {
+        global_route -end_incremental -congestion_report_file $incremental_report
+        if {[file exists $incremental_report] && [file size $incremental_report] > 0} {
+            set last_overflow 1
+        }
+        set changes [expr {[llength [$block getInsts]] - $cells_before}]
+        if {!$changes && $masters_before ne [lmap inst [$block getInsts] { [$inst getMaster] getName }]} {
+            set changes 1
+        }
+        puts "incremental repair round $round: [expr {[llength [$block getInsts]] - $cells_before}] cells added,\
+            changes $changes, overflow report [file exists $incremental_report]"
+        if {!$changes || $last_overflow} {
             break
         }
     }
 }
-step_done slew_repair
-
-# HOLD AFTER THE SLEW ROUNDS
-# The setup repair of the first slew round rebuffers nets, and a rebuffered net loses its hold buffers with the rest of
-# its buffers: on the run of 0059e1b that repair removed 23 buffers, and the last route read 16 hold misses, down to
-# -38.6 ps at SS on scan inputs in engine that had met 5 ps after the hold repair. Hold is therefore repaired once more
-# on the parasitics of the last route, with BUFx2 only, and the design is routed again if that added a cell.
-if {$last_overflow == 0} {
-    estimate_parasitics -global_routing
-    set cells_before [llength [$block getInsts]]
-    repair_timing -hold -hold_margin $route_hold_margin_ps
-    set hold_cells_added [expr {[llength [$block getInsts]] - $cells_before}]
-    puts "hold repair on the last route: $hold_cells_added cells added"
-    if {$hold_cells_added} {
-        detailed_placement -max_displacement {1500 300}
-        tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion \
-            -congestion_report_file $build_dir/global_route_congestion_hold.rpt -verbose]
-        set last_overflow [routed_overflow $route_log]
-    }
-}
-step_done hold_repair_again
+step_done incremental_repair
 
 check_placement -verbose
 
