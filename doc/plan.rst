@@ -703,14 +703,22 @@ could not clear.
 Setup is repaired on the parasitics of the first global route and hold on
 placement parasitics, and the design is then routed globally again. Slew and
 load are repaired to 20% inside their limits on the first route, with no net
-over 64 loads, and to 30% after the hold buffers, in up to three rounds of
-repair and global route that end when a repair changes no cell. With one
-such round at 20%, the last route of the run of b54fbd0 left 33 pins over the
-slew limit on its own parasitics (up to 475 ps at SS), and 91 after
-extraction. Setup is repaired
-again on the second route as well, without removing buffers, because on the
-run of 52c849d the first repair reached +0.2 ps and the hold buffers and the
-second route took it to -41.7 ps. On the extracted
+over 64 loads, and to 30% after the hold buffers on the second route. That
+second repair, a setup repair that only swaps thresholds, sizes up and clones,
+a hold repair to 5 ps and the legalizer run inside an incremental global
+route, which routes only the nets that they change, in up to three rounds
+that end when one changes no cell. A repair followed by a whole new route
+moves other nets: with one such round at 20%, the last route of the run of
+b54fbd0 left 33 pins over the slew limit on its own parasitics (91 after
+extraction), and with three rounds at 30% the run of 0059e1b left 44. The
+setup repair of those rounds also rebuffered nets, which removes a net's hold
+buffers with its other buffers, and left 16 hold misses down to -38.6 ps on
+that last route (runs/global_route_slew_rounds_0059e1b.rst). One incremental
+round on a copy of that route left no pin over the limit, setup at +0.7 ps
+and hold at +4.9 ps. Setup is repaired
+again on the second route as well, because on the run of 52c849d the first
+repair reached +0.2 ps and the hold buffers and the second route took it to
+-41.7 ps. On the extracted
 database of 7b02a57, with one slew repair before the hold buffers, 314 pins
 were over the slew limit at SS: 91 on two BUFx24 nets of 101 and 120 loads and
 76 on AO21x1 nets of 75 to 87 um.
