@@ -273,6 +273,14 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on every route
      - not routed in detail
      - 21,171
+   * - full_run_011b80b (stages by ``make`` in the working checkout; ``signoff run --record``, views and own scripts side by side)
+     - detailed route of 8 rounds, ECO, fill, extraction, GDS, views, whole sign-off, own scripts
+     - +0.2 on the last global route; -26.7 extracted before the ECO, +2.1 after
+     - 0.0 after the ECO (extracted)
+     - +5.0 ps (last global route), -8.4 ps extracted before the ECO, -1.2 ps after at FF (5 endpoints)
+     - 0 on every route
+     - 0 after 8 rounds
+     - 21,174 without fill
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing
      - not timed
