@@ -493,6 +493,11 @@ Detailed routing, ECO  141,136  0         148 threshold swaps
 Final                  335,561  +194,425  95,665 decaps and 98,760 fillers
 ====================== ======== ========= ==============================================
 
+On the whole run of 011b80b the counts are 103,580 after synthesis, 112,499
+after placement, 132,624 after the clock tree (9,596 hold cells), 138,531
+after global routing (12,060 hold cells, 10,332 of them HB4xp67), 394
+threshold swaps in the ECO and 331,313 with fill (runs/full_run_011b80b.rst).
+
 The hold buffers of the clock-tree stage are the remainder of that stage's
 change. The resizer's own line in that log reports 2,599, which does not match
 the count of ``hold`` cells in the routed netlist, and the difference is not
@@ -786,7 +791,11 @@ setup target. On the routed database of b54fbd0 these passes took setup from
 -20.6 to 2.1 ps, hold at FF from -8.5 to -0.1 ps and the pins over the slew
 limit at SS from 91 to 34, with 457 cells changed and SLVT at 1.47% of the
 cells, read again on a new extraction in a new session (a trial outside the
-flow's stages, runs/eco_threshold_swaps_b54fbd0.rst).
+flow's stages, runs/eco_threshold_swaps_b54fbd0.rst). On the whole run of
+011b80b they took setup from -26.7 to +2.1 ps and hold at FF from -8.4 to
+-1.2 ps with 394 cells changed; the hold misses left are scan paths whose
+launching registers are already RVT with nothing between
+(runs/full_run_011b80b.rst).
 Clock buffers and clock gates keep their threshold. Up to commit 07ede6e the
 swaps were chosen on a new global route of the routed placement, which saw
 no setup miss where the extraction of the run of b54fbd0 showed -20.6 ps.

@@ -10,9 +10,9 @@ and device bias, and converts CXL.mem, CXL.cache and device requests into one
 another. It is one flat block in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with 12
 SRAM macros.
 
-![Layout](runs/detailed_route_hold_cell_reach.png)
+![Layout](runs/detailed_route_incremental_repair.png)
 
-The picture is the detailed route of the whole run of commit b54fbd0 (runs/full_run_b54fbd0.rst), before fill.
+The picture is the detailed route of the whole run of commit 011b80b (runs/full_run_011b80b.rst), before fill.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, and the notes for the top-level owner in
@@ -24,64 +24,61 @@ The block is **not signed off**, and release 1.0 has not been made: it waits
 for a run that gives SIGNOFF PASS. The hand-off views, the integration notes
 and the second fixed latency are ready (below).
 
-The figures below come from the whole run of commit b54fbd0 unless a row says
-otherwise (runs/full_run_b54fbd0.rst). Its stages ran with `make` from
-synthesis in a worktree of their own whose flow, constraint, RTL and bench
-files are those of b54fbd0: the floorplan to global routing at
-`FLOW_THREADS=8`, and detailed routing, the ECO, fill and GDS at 12. Then
+The figures below come from the whole run of commit 011b80b unless a row says
+otherwise (runs/full_run_011b80b.rst). Its stages ran with `make` from
+synthesis in the working checkout with an emptied build folder, the
+floorplan to global routing at `FLOW_THREADS=8` and detailed routing, the
+ECO, fill and GDS at 12; its flow, constraint, RTL and bench files are those
+of 011b80b (the commits after it change records and documents). Then
 `signoff run --record` (signoff 1.6d), `make views` and the project's scripts
 ran side by side on its final database; its figures are in
-`runs/signoff.csv`. In that folder the sign-off had no locked limits to
-compare, so its lock check did not apply; the lock check passed in the run of
-9009878 (runs/full_run_9009878.rst). The commits after b54fbd0 change records
-and documents.
+`runs/signoff.csv`. The lock check passed.
 
-Sign-off of that run ended in SIGNOFF FAIL with 21 checks passed. Open:
-slack, electrical, clocks. routing, drc and lvs pass on their own items (they
-failed only on pending rows that the run of 9009878 had already shown empty,
-and which are removed). Every miss stands in `signoff/pending` with its figure
-and cause.
+Sign-off of that run ended in SIGNOFF FAIL with 25 checks passed. Open:
+slack (hold -1.2 ps at FF on 5 endpoints) and clocks (one clock pin at 95.49
+ps at TT against 60). electrical failed only on its pending row, which
+nothing failed under, and the row is removed. Every miss stands in
+`signoff/pending` with its figure and cause.
 
-Against the run of 52c849d: the first hold repair uses HB4xp67, one cell per
-CXL input port where five BUFx2 stood, and a hold cell whose output net spans
-more than 10 um becomes a BUFx2. The pin channel west of the even inbound
-macro holds 4,290 cells instead of 5,408, and the router ended with no
-violation after 8 passes (372 after 20). A copy of the `engine.bi_clk` gate
-for its far registers removed the `bi_addr` hold misses, and the stop-slot
-pick of the tracker left the worst setup paths. Setup after extraction is
--20.6 ps (-43.0), hold -8.5 ps at FF (-35.7), and 91 pins miss the slew limit
-at SS (77). The run of 9009878, without the rule for long hold-cell nets,
-ended at -138.6 ps of setup through a hold cell that drove 21.4 fF.
+Against the run of b54fbd0: registers that the tree builder leaves on branch
+clock nets get a leaf buffer of their own; slew, setup and hold are repaired
+on the second global route inside an incremental route, whose setup repair
+no longer rebuffers (a rebuffered net lost its hold buffers); and the ECO
+chooses threshold swaps on the extracted parasitics. Setup after extraction
+went from -20.6 ps to +2.1 ps, hold at FF from -8.5 ps (40 endpoints) to
+-1.2 ps (5), the pins over the slew limit at SS from 91 to none, the
+clock pins over their slew limit from 2 to 1, and the port-register spread
+from 32.8 to 18.2 ps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Header rate | 100% | 100 | bench `test=workload`, whole run (b54fbd0) |
-| Inbound line rate | 100% | 100 | bench `test=workload`, whole run (b54fbd0) |
-| Outbound line rate | 100% | 100 | bench `test=workload`, whole run (b54fbd0) |
-| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, whole run (b54fbd0) |
-| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, whole run (b54fbd0); `make compare-latency-fail` |
-| Coverage, all runs | 90% of lines and of branches | 3 of 3 items pass (99.3% of lines, 95.6% of branches) | whole run (b54fbd0); also in `make ci` |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 (3 proved equivalent, 1 set aside) | whole run (b54fbd0); also in `make ci` |
-| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,580 synthesized, 137,411 placed before fill (miss; by unit in doc/plan.rst, Size) | whole run (b54fbd0) |
-| Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | whole run (b54fbd0) |
-| Starting utilization | 52% | 52.04% | floorplan check in `make targets`, whole run (b54fbd0) |
-| Setup, SS, 5% OCV, 35 ps | met at sign-off | -20.6 ps after the ECO (-20.6 before), 36 endpoints, the inbound byte-enable slot select to `inbound_beat_byte_en` (miss) | whole run (b54fbd0) |
-| Hold, every corner | met at sign-off | -8.5 ps at FF (40 endpoints), -0.2 ps at TT (1), met at SS (miss) | whole run (b54fbd0) |
-| Slew and capacitance | within the limits | 91 pins over the slew limit at SS (worst 0.50 ns), 21 at TT, 14 at FF; capacitance within its limit (miss) | whole run (b54fbd0) |
-| Core clock skew | 80 ps | 162.9 ps with SRAM clock pins, 91.8 ps over flops (miss) | `scripts/target_clock_skew.tcl` on `final.spef`, whole run (b54fbd0) |
-| Port registers around their mean | within 25 ps | 32.8 ps (miss); no port register behind a clock gate | same run |
-| SLVT share | at most 35% | 1.38% | `scripts/target_slvt.tcl`, whole run (b54fbd0) |
-| Static IR drop | 3% per rail | 1.12% on VDD, 1.10% on VSS | whole run (b54fbd0) |
-| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | 36.5 ps; 124.08 ps on 2 pins (miss) | whole run (b54fbd0) |
-| Power | (no limit) | 107.4 mW | whole run (b54fbd0) |
-| Padding of cells with five or more signal pins | no violation | 0 | `make rules`, whole run (b54fbd0) |
-| Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, whole run (b54fbd0) |
-| Clock nets above the leaf buffers on M6 and M7 only | no violation | 280 nets with 363.57 um off M6 and M7 (miss; 522.70 um on 52c849d) | `make rules`, whole run (b54fbd0) |
-| Global route overflow | none | 0 on all three routes | whole run (b54fbd0) |
-| Detailed route | no violation | 0 after 8 rounds; routing, drc and lvs pass their own items | whole run (b54fbd0) |
+| Header rate | 100% | 100 | bench `test=workload`, whole run (011b80b) |
+| Inbound line rate | 100% | 100 | bench `test=workload`, whole run (011b80b) |
+| Outbound line rate | 100% | 100 | bench `test=workload`, whole run (011b80b) |
+| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, whole run (011b80b) |
+| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, whole run (011b80b); `make compare-latency-fail` |
+| Coverage, all runs | 90% of lines and of branches | 3 of 3 items pass (99.3% of lines, 95.6% of branches) | whole run (011b80b); also in `make ci` |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 (3 proved equivalent, 1 set aside) | whole run (011b80b); also in `make ci` |
+| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,580 synthesized, 138,531 placed before fill (miss; by unit in doc/plan.rst, Size) | whole run (011b80b) |
+| Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | whole run (011b80b) |
+| Starting utilization | 52% | 52.04% | floorplan check in `make targets`, whole run (011b80b) |
+| Setup, SS, 5% OCV, 35 ps | met at sign-off | +2.1 ps after the ECO (-26.7 before, extracted) | whole run (011b80b) |
+| Hold, every corner | met at sign-off | -1.2 ps at FF (5 endpoints, scan inputs of `inbound_buffer.skid_a_data_q`), met at TT and SS (miss) | whole run (011b80b) |
+| Slew and capacitance | within the limits | none over at any corner (worst 0.2997 ns against 0.32 at SS, 21.19 fF against 23.04) | whole run (011b80b) |
+| Core clock skew | 80 ps | 163.2 ps with SRAM clock pins, 80.3 ps over flops (miss) | `scripts/target_clock_skew.tcl` on `final.spef`, whole run (011b80b) |
+| Port registers around their mean | within 25 ps | 18.2 ps; no port register behind a clock gate | same run |
+| SLVT share | at most 35% | 1.49% | `scripts/target_slvt.tcl`, whole run (011b80b) |
+| Static IR drop | 3% per rail | 1.10% on VDD, 1.10% on VSS | whole run (011b80b) |
+| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | 22.7 ps; 95.49 ps on 1 pin (miss) | whole run (011b80b) |
+| Power | (no limit) | 107.4 mW | whole run (011b80b) |
+| Padding of cells with five or more signal pins | no violation | 0 | `make rules`, whole run (011b80b) |
+| Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, whole run (011b80b) |
+| Clock nets above the leaf buffers on M6 and M7 only | no violation | 296 nets with 373.56 um off M6 and M7 (miss; 363.57 um on b54fbd0) | `make rules`, whole run (011b80b) |
+| Global route overflow | none | 0 on every route | whole run (011b80b) |
+| Detailed route | no violation | 0 after 8 rounds; routing, drc and lvs pass | whole run (011b80b) |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of cbf2207 |
-| Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, whole run (b54fbd0) |
-| Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, whole run (b54fbd0) |
+| Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, whole run (011b80b) |
+| Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, whole run (011b80b) |
 
 The block is one flat level, so flat timing across a hierarchy and the
 sharing of the IR-drop limit between levels have nothing to judge here. The
@@ -100,18 +97,24 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 - The rtl check (6 of 6), with the register copies of the device response
   slots kept apart in synthesis (`flow/synth.tcl`, by the `_copy` in their
   names, since yosys-slang drops the keep attribute).
-- Routing, drc and lvs: no router violation after 8 passes, and both
-  sign-off checks pass their own items. The pin channel west of the even
+- Routing, drc and lvs: no router violation after 8 passes, and the three
+  sign-off checks pass. The pin channel west of the even
   inbound macro, which held all the violations of earlier runs, now holds one
   HB4xp67 hold cell per CXL input port instead of five BUFx2, and a hold cell
   whose output net spans more than 10 um after the first repair call becomes
   a BUFx2.
-- Static IR drop (1.12% and 1.10%), equivalence, crossings, parasitics,
+- Setup: +2.1 ps at SS after the ECO, which swaps thresholds on the
+  extracted parasitics (doc/plan.rst, Routing).
+- Electrical: no pin over the slew or capacitance limit at any corner; the
+  slew, setup and hold repairs on the second global route run inside an
+  incremental route.
+- The port-register spread: 18.2 ps around the mean against 25 ps.
+- Static IR drop (1.10% and 1.10%), equivalence, crossings, parasitics,
   corners, macros, grid, placement, structure, power, size, sdc.
 - The `bi_addr` hold misses: their clock gate has a copy for its far
   registers.
-- Global routing without overflow on all three routes, the third after a
-  slew and setup repair that follows the hold buffers.
+- Global routing without overflow on every route, the last after the
+  incremental slew, setup and hold repair that follows the hold buffers.
 - Repair margins are given in ps and the hold repair is repeated until it
   meets them (doc/plan.rst, Routing, with the gap table behind the margins).
 - Scan stitching with port buffers, the shift simulation and its failing case;
@@ -127,28 +130,21 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 
 Each item has its row in `signoff/pending`.
 
-- Setup (-20.6 ps at SS, 36 endpoints): the worst path runs from the inbound
-  byte-enable slot select through two high-fanout buffer trees and a chain of
-  OA211 gates, and its last AO21x1 drives 9.4 fF; on the route of 9009878 the
-  beat select `inbound_buffer.beat_odd_q[2]` led the misses in the same way.
-  The ECO swaps thresholds only, and its own global route showed no miss to
-  swap for.
-- Hold (-8.5 ps at FF, 40 endpoints; -0.2 ps at TT): scan and data inputs
-  whose 5 ps margin, set on the placement estimate, the extraction did not
-  keep.
-- Slew: 91 pins at SS (worst 0.50 ns) on long nets that the slew repair,
-  which works on the global route's estimate with a 20% margin, passed. The
-  buffer ECO of commit 4ab24b5 repairs on the extraction and routes only the
-  changed nets, but its detailed route stops on pins without access points
-  (DRT-1231), and routing the stopping nets again from its checkpoint, each
-  attempt in a session of its own, stopped on new pins three times
-  (runs/eco_incremental_route.rst).
-- Clocks: 2 clock pins over the slew limit (124.08 ps at TT against 60), the
-  worst a register that the tree builder leaves on a level-2 net of the
-  inbound skid clock.
-- The project's skew target: 162.9 ps with the SRAM clock pins (91.8 ps over
-  flops) against 80 ps, and the port-register spread 32.8 ps against 25 ps.
-- Trunk layers: 280 nets with 363.57 um off M6 and M7. Global routing holds
+- Hold (-1.2 ps at FF, 5 endpoints): scan paths from
+  `inbound_buffer.skid_b_data_q` into the scan inputs of
+  `inbound_buffer.skid_a_data_q`, whose gated clock arrives about 40 ps
+  later. The launching registers are already RVT and nothing lies between,
+  so the ECO's threshold swaps can't slow them further. An ECO that inserts
+  buffers and routes only the changed nets (commit 4ab24b5) stopped in its
+  detailed route on pins without access points (DRT-1231) in each of three
+  attempts (runs/eco_incremental_route.rst).
+- Clocks: one clock pin over the slew limit (95.49 ps at TT against 60),
+  `bias.write_way[1]`, which the tree builder clustered 30 um from its leaf
+  buffer and the leaf's other registers.
+- The project's skew target: 163.2 ps with the SRAM clock pins and 80.3 ps
+  over flops, against 80 ps. The SRAM clock pins arrive from 279.8 ps, about
+  83 ps ahead of the earliest register (registers up to 443.0 ps).
+- Trunk layers: 296 nets with 373.56 um off M6 and M7. Global routing holds
   them all on M6 and M7, and the detailed router, which has no layer range
   per net, moves wire down near pins (runs/trunk_layers_71b506b.rst).
 - The block is about 3 times the planned 50,000 instances (doc/plan.rst,
