@@ -92,10 +92,16 @@ registers' gated clock arrives about 40 ps later:
      5.3   library hold time
     -1.2   slack (VIOLATED)   corner fast
 
-A further pass, tried outside the flow on this database, made the leaf clock
-buffers of those capturing registers one step faster where every register of
-the leaf kept its guards. Three of the five leaves passed the guards and
-hold read -1.4 ps afterwards, so the pass was not kept.
+A further pass, tried outside the flow on this database (the stage's ECO
+script with the pass added, in a worktree at 3 and 4 threads, reading this
+run's extraction), made the leaf clock buffers of those capturing registers
+one step faster (BUFx8 LVT to SLVT) where every register of the leaf kept
+25 ps of setup slack at its inputs and the hold target plus a guard at its
+outputs. With a guard of 10 ps three of the five leaves passed and the
+applied swaps read -1.4 ps of hold; with 4 ps all five passed and they read
+-0.2 ps, setup +2.1 ps, on a new extraction in a new session. Neither closes
+hold, and the pass moves clock latencies after the tree, so it was not put
+into the flow.
 
 Sign-off
 --------
