@@ -192,6 +192,21 @@ set slower_cells {}
 set setup_swaps [repair_setup_by_swaps 1]
 step_done setup_swaps
 
+# The worst setup slack at any signal pin of a cell, "" where none is timed: a slower register also needs its data
+# earlier, so its inputs count as well as its outputs.
+proc min_setup_slack {inst} {
+    set slack ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            set pin_slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+            if {[string is double -strict $pin_slack] && ($slack eq "" || $pin_slack < $slack)} {
+                set slack $pin_slack
+            }
+        }
+    }
+    return $slack
+}
+
 # HOLD: on each path that misses the target at the fast corner, the cell with the most setup slack at its output
 # becomes one step slower, if that slack exceeds the guard and the cell was not made faster above.
 set hold_swaps 0
@@ -208,16 +223,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
                 || [threshold_step [[$inst getMaster] getName] slower] eq ""} {
                 continue
             }
-            # The worst setup slack at any signal pin of the cell: a slower register also needs its data earlier.
-            set slack ""
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-                    set pin_slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
-                    if {[string is double -strict $pin_slack] && ($slack eq "" || $pin_slack < $slack)} {
-                        set slack $pin_slack
-                    }
-                }
-            }
+            set slack [min_setup_slack $inst]
             if {$slack ne "" && $slack > $hold_setup_guard && ($best eq "" || $slack > $best_slack)} {
                 set best $inst
                 set best_slack $slack
@@ -255,18 +261,6 @@ step_done setup_swaps_again
 # Where a path still misses with no cell left to slow (an input port behind RVT hold buffers, or an RVT register
 # straight into a scan input), the capturing register tries its other thresholds, whose hold times differ. A trial
 # stays only if the endpoint's hold slack rises and every signal pin of the register keeps its setup target.
-proc min_setup_slack {inst} {
-    set slack ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-            set pin_slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
-            if {[string is double -strict $pin_slack] && ($slack eq "" || $pin_slack < $slack)} {
-                set slack $pin_slack
-            }
-        }
-    }
-    return $slack
-}
 set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target]
 set endpoints {}
 foreach path_end $ends {
