@@ -103,6 +103,10 @@ applied swaps read -1.4 ps of hold; with 4 ps all five passed and they read
 hold, and the pass moves clock latencies after the tree, so it was not put
 into the flow.
 
+After the run, commit a53d3c7 put one loop of flow/eco.tcl into a procedure.
+``make eco`` with that script on this run's routed database chose the same
+394 swaps (``eco_swaps.txt`` identical) and wrote the same stage report.
+
 Sign-off
 --------
 

@@ -29,7 +29,9 @@ otherwise (runs/full_run_011b80b.rst). Its stages ran with `make` from
 synthesis in the working checkout with an emptied build folder, the
 floorplan to global routing at `FLOW_THREADS=8` and detailed routing, the
 ECO, fill and GDS at 12; its flow, constraint, RTL and bench files are those
-of 011b80b (the commits after it change records and documents). Then
+of 011b80b. The commits after it change records and documents, and a53d3c7 puts one
+loop of flow/eco.tcl into a procedure: run on the routed database of 011b80b,
+that ECO stage chose the same 394 swaps and wrote the same stage report. Then
 `signoff run --record` (signoff 1.6d), `make views` and the project's scripts
 ran side by side on its final database; its figures are in
 `runs/signoff.csv`. The lock check passed.
