@@ -63,7 +63,7 @@ from 32.8 to 18.2 ps.
 | Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 (3 proved equivalent, 1 set aside) | whole run (011b80b); also in `make ci` |
 | Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,580 synthesized, 138,531 placed before fill (miss; by unit in doc/plan.rst, Size) | whole run (011b80b) |
 | Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | whole run (011b80b) |
-| Starting utilization | 52% | 52.04% | floorplan check in `make targets`, whole run (011b80b) |
+| Starting utilization | 52% | 52.05% (0.5205 in the floorplan check) | floorplan check in `make targets`, `floorplan.rpt`, whole run (011b80b) |
 | Setup, SS, 5% OCV, 35 ps | met at sign-off | +2.1 ps after the ECO (-26.7 before, extracted) | whole run (011b80b) |
 | Hold, every corner | met at sign-off | -1.2 ps at FF (5 endpoints, scan inputs of `inbound_buffer.skid_a_data_q`), met at TT and SS (miss) | whole run (011b80b) |
 | Slew and capacitance | within the limits | none over at any corner (worst 0.2997 ns against 0.32 at SS, 21.19 fF against 23.04) | whole run (011b80b) |
