@@ -6,7 +6,9 @@ route of the routed placement. On the whole run of b54fbd0 that route saw no
 setup miss (RSZ-0098) while the extraction read -20.6 ps at SS, so the stage
 swapped nothing. This trial ran the new ECO (flow/eco.tcl of commits b6a8c79
 and 57da9bc) on the detailed-route database of that run, outside the flow's
-stages, in a worktree of its own at 4 threads. To save the extraction it
+stages, in a worktree of its own at 4 threads. The swaps change no wire or
+placement, so the layout is the detailed route of that run
+(detailed_route_hold_cell_reach.png). To save the extraction it
 read the extraction that the run's own ECO stage had written from the same
 database (``eco_before.spef``); the swaps were then applied to a new copy of
 the routed database in a new session, as the stage does, and extracted

@@ -12,7 +12,8 @@ branch-net step took the tree builder's dummy loads for tree buffers and
 gave 1,484 leaf nets a second leaf buffer (``cts.log``); 0059e1b counts only
 buffers that drive loads and only sequential cells, and its step found the
 three registers left on branch nets, among them
-``inbound_buffer.skid_a_data_q[182]``.
+``inbound_buffer.skid_a_data_q[182]``. That start wrote no database before
+it was stopped, so it has no picture.
 
 Figures
 -------
