@@ -21,7 +21,7 @@ GLOBAL_PLACE_INPUTS = $(COMMON) flow/global_place.tcl constraints/func.sdc
 PLACE_INPUTS = $(COMMON) flow/place.tcl constraints/func.sdc
 SCAN_INPUTS = $(COMMON) flow/scan.tcl constraints/func.sdc
 CTS_INPUTS = $(COMMON) flow/cts.tcl constraints/func.sdc
-GLOBAL_ROUTE_INPUTS = $(COMMON) flow/global_route.tcl constraints/func.sdc
+GLOBAL_ROUTE_INPUTS = $(COMMON) flow/global_route.tcl flow/global_route_repair.tcl constraints/func.sdc
 DETAILED_ROUTE_INPUTS = $(COMMON) flow/detailed_route.tcl constraints/func.sdc
 ECO_INPUTS = $(COMMON) flow/eco.tcl flow/eco_apply.tcl constraints/func.sdc
 FINAL_INPUTS = $(COMMON) flow/final.tcl constraints/func.sdc
@@ -68,7 +68,7 @@ cts: scan
 	$(call stage,cts,$(CTS_INPUTS),scan,$(BUILD)/cts.odb,$(OPENROAD) flow/cts.tcl)
 
 global_route: cts
-	$(call stage,global_route,$(GLOBAL_ROUTE_INPUTS),cts,$(BUILD)/global_route.odb,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,global_route,$(GLOBAL_ROUTE_INPUTS),cts,$(BUILD)/global_route.odb,{ $(OPENROAD) flow/global_route.tcl && $(OPENROAD) flow/global_route_repair.tcl; })
 
 detailed_route: global_route
 	$(call stage,detailed_route,$(DETAILED_ROUTE_INPUTS),global_route,$(BUILD)/detailed_route.odb,$(OPENROAD) flow/detailed_route.tcl)

@@ -324,3 +324,43 @@ proc pin_exclusions {} {
         -exclude [format "right:%.3f-%.3f" [expr {$die_height - $keepout_size - $pin_gap}] $die_height] \
         -exclude [format "right:0-%.3f" [expr {[east_macro_top] + $pin_gap}]]]
 }
+
+# Global-route capacity, the same in both sessions of the global-route stage (the reasons are in flow/global_route.tcl).
+proc set_route_capacity {} {
+    foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.0} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# Trunk nets with a guide off the trunk layers longer than one and a half global-route cells, which leaves out the
+# via stacks at their pins.
+proc trunk_nets_off_layers {cell_size} {
+    global trunk_layers
+    set off {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set trunk 1
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                incr loads
+                if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                    set trunk 0
+                }
+            }
+        }
+        if {!$trunk || !$loads} {
+            continue
+        }
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[[$guide getLayer] getName] ni $trunk_layers && max([$box dx], [$box dy]) > 1.5 * $cell_size} {
+                lappend off $net
+                break
+            }
+        }
+    }
+    return $off
+}

@@ -197,6 +197,99 @@ if {$leaf_moves} {
 }
 step_done leaf_buffers
 
+# FAR REGISTERS
+# A leaf buffer at its registers' middle can still have a register far off. On the run of 011b80b the register
+# bias.write_way[1] lay 29.6 um west of its leaf buffer and of the leaf's seven other registers, its routed leaf wire
+# had 4.1 kohm, and its clock pin saw 100.9 ps of slew at SS and 95.49 ps at TT against 60, the one clock pin over the
+# limit; the next worst register pin saw 53.7 ps at SS (runs/full_run_011b80b.rst). A register farther than
+# leaf_register_reach_um from its leaf buffer gets a buffer beside it, fed from the net that feeds the leaf buffer,
+# so that it stays at the same depth of the tree and the longer wire is driven from the trunk. Far registers of one
+# leaf within leaf_register_reach_um / 2 of each other share one buffer.
+set far_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
+set far_buffers 0
+set far_registers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set registers {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            set leaf 0
+            break
+        }
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {!$leaf || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {$parent eq "NULL"} {
+        continue
+    }
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    set clusters {}
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_register_reach_um * $dbu} {
+            continue
+        }
+        set placed 0
+        for {set index 0} {$index < [llength $clusters]} {incr index} {
+            lassign [lindex $clusters $index] seed_x seed_y members
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_register_reach_um * $dbu / 2} {
+                lset clusters $index [list $seed_x $seed_y [concat $members [list $iterm]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend clusters [list $x $y [list $iterm]]
+        }
+    }
+    foreach cluster $clusters {
+        set members [lindex $cluster 2]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        incr far_buffers
+        set buffer [odb::dbInst_create $block $far_buffer_master "clkbuf_far_register_$far_buffers"]
+        set buffer_net [odb::dbNet_create $block "clknet_far_register_$far_buffers"]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $buffer_net
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $buffer_net
+            incr far_registers
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members] - [$far_buffer_master getWidth] / 2}] \
+            [expr {$sum_y / [llength $members] - [$far_buffer_master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "far registers: $far_registers, with $far_buffers leaf buffers of their own"
+if {$far_buffers} {
+    detailed_placement
+}
+step_done far_registers
+
 # Leaf nets under a root net: follow the tree's buffers down to the nets that drive registers.
 proc leaf_nets {root_name} {
     set block [ord::get_db_block]
@@ -482,4 +575,4 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 write_stage_report cts [dict create \
     worst_hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] \
     trunk_nets $trunk_nets clock_gates $moved_gates clock_gate_copies $split_gates \
-    branch_register_buffers $branch_buffers]
+    branch_register_buffers $branch_buffers far_register_buffers $far_buffers]

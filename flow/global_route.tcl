@@ -16,9 +16,7 @@ set_routing_layers -signal [join $route_layers -] -clock [join $trunk_layers -]
 # for pin access. With 25% on M2 to M5 and 10% on M6 and M7, the clock-tree database of commit 58395d8 left 2,504
 # overflowing edges after 10 rounds, most on M6 and M7; with these figures it left none. The tree of commit e00ebad
 # left 583 after 10 rounds and none after 13.
-foreach {layer adjustment} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.0 M7 0.0} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_capacity
 
 # TRUNK RULE
 # The router drops the trunk rule of a clock net wherever a round leaves overflow (GRT-0273) and then starts its
@@ -105,98 +103,14 @@ tee -variable route_log [list global_route -congestion_iterations 30 -allow_cong
 set last_overflow [routed_overflow $route_log]
 step_done global_route_again
 
-# REPAIR ON THE SECOND ROUTE, INCREMENTALLY
-# The hold buffers and the placement moves come after the slew repair above, and on the extracted database of commit
-# 7b02a57 314 pins were over the slew limit at SS. Up to commit 9ae7299 slew was repaired again after the hold repair
-# and the whole design routed again after each repair: each new route moved other nets, and on the run of 0059e1b three
-# such rounds at 30% still left 44 pins over the limit on the last route, with wires of 37 to 55 um at up to 479 ps.
-# The setup repair of those rounds also rebuffered nets, which takes hold buffers out with the rest of a net's buffers,
-# and left 16 hold misses down to -38.6 ps (runs/global_route_slew_rounds_0059e1b.rst). The repairs therefore run
-# inside an incremental global route, which routes only the nets that they and the legalizer change, and the setup
-# repair only swaps thresholds, sizes up and clones, so that no hold buffer is removed. On a copy of that last route
-# one such round took 87 s and left no pin over the slew limit, setup at +0.7 ps and hold at +4.9 ps. The rounds
-# stop when one changes no cell. The incremental route prints no congestion table; it writes its congestion report
-# only where it leaves overflow, so that file counts as overflow.
-set incremental_report $build_dir/global_route_congestion_incremental.rpt
-if {$last_overflow == 0} {
-    for {set round 1} {$round <= $slew_rounds} {incr round} {
-        estimate_parasitics -global_routing
-        set cells_before [llength [$block getInsts]]
-        set masters_before [lmap inst [$block getInsts] { [$inst getMaster] getName }]
-        file delete -force $incremental_report
-        global_route -start_incremental
-        repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-        repair_timing -setup -skip_pin_swap -sequence "vt_swap,sizeup,clone"
-        repair_timing -hold -hold_margin $route_hold_margin_ps
-        detailed_placement -max_displacement {1500 300}
-        global_route -end_incremental -congestion_report_file $incremental_report
-        if {[file exists $incremental_report] && [file size $incremental_report] > 0} {
-            set last_overflow 1
-        }
-        set changes [expr {[llength [$block getInsts]] - $cells_before}]
-        if {!$changes && $masters_before ne [lmap inst [$block getInsts] { [$inst getMaster] getName }]} {
-            set changes 1
-        }
-        puts "incremental repair round $round: [expr {[llength [$block getInsts]] - $cells_before}] cells added,\
-            changes $changes, overflow report [file exists $incremental_report]"
-        if {!$changes || $last_overflow} {
-            break
-        }
-    }
-}
-step_done incremental_repair
-
-check_placement -verbose
-
-# TIMING ON THE ROUTE
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-    > $build_dir/global_route_paths.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-    >> $build_dir/global_route_paths.rpt
-
-write_stage_report global_route [dict create trunk_nets [llength $trunk_nets] \
-    slew_violations [sta::max_slew_violation_count] \
-    worst_hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] \
-    overflow_before_repair $first_overflow overflow $last_overflow]
-
 # TRUNK GUIDES
 # Although the clock layers are M6 and M7, the router leaves stretches of some trunk nets on M4 and M5: 69 nets with
 # 2,380 um of such guides on the global route of commit 71b506b, with no overflow anywhere. Those nets are routed once
 # more on their own with M6 and M7 as the only layers, which leaves only the via stacks at the pins below. That pass
-# sees no other net, so it comes after the timing on the route, and the congestion map that the database keeps is then
-# the map of that pass alone. The timing of the stage report is taken before it: on the run of 7b02a57 it read
-# +165.9 ps of setup slack when taken after.
-proc trunk_nets_off_layers {cell_size} {
-    global trunk_layers
-    set off {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set trunk 1
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "INPUT"} {
-                incr loads
-                if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-                    set trunk 0
-                }
-            }
-        }
-        if {!$trunk || !$loads} {
-            continue
-        }
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            if {[[$guide getLayer] getName] ni $trunk_layers && max([$box dx], [$box dy]) > 1.5 * $cell_size} {
-                lappend off $net
-                break
-            }
-        }
-    }
-    return $off
-}
+# sees no other net: the router then holds the routes of the trunk nets alone, the congestion map that the database
+# keeps is the map of that pass, and this session's parasitic estimate knows no other wire (on the run of 7b02a57 it
+# read +165.9 ps of setup slack). The database keeps the guides of every net, so the last repair and the stage's
+# timing run in a session of their own that reads it back (flow/global_route_repair.tcl).
 lassign [[$block getGCellGrid] getGridX] first_cell second_cell
 set cell_size [expr {$second_cell - $first_cell}]
 set trunk_nets_again [trunk_nets_off_layers $cell_size]
@@ -210,11 +124,13 @@ if {[llength $trunk_nets_again]} {
     global_route -congestion_iterations 30 -verbose
     set_routing_layers -signal [join $route_layers -] -clock [join $trunk_layers -]
 }
-set trunk_nets_left [llength [trunk_nets_off_layers $cell_size]]
 
-set handle [open $build_dir/global_route.rpt a]
+# Figures that the repair session adds to the stage report.
+set handle [open $build_dir/global_route_first.rpt w]
+puts $handle [format "%-24s %s" trunk_nets [llength $trunk_nets]]
+puts $handle [format "%-24s %s" overflow_before_repair $first_overflow]
+puts $handle [format "%-24s %s" overflow $last_overflow]
 puts $handle [format "%-24s %s" trunk_nets_routed_again [llength $trunk_nets_again]]
-puts $handle [format "%-24s %s" trunk_nets_off_layers $trunk_nets_left]
 close $handle
 
 # The kit has no antenna diode (GRT-0246), so nothing is repaired here. The detailed-route stage counts what is left.
@@ -224,4 +140,4 @@ foreach entry $trunk_nets {
     lassign $entry net rule
     $net setNonDefaultRule $rule
 }
-write_db $build_dir/global_route.odb
+write_db $build_dir/global_route_first.odb

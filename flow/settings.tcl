@@ -122,6 +122,7 @@ set hold_cell HB4xp67_ASAP7_75t_R           ;# about 38 ps at FF, 2.5 times a BU
 set hold_cell_reach_um 10.0              ;# a hold cell whose output net spans more becomes a BUFx2
 set gate_trim_ps 20.0                    ;# about one delay buffer at the slow corner
 set leaf_buffer_reach_um 10.0            ;# a leaf buffer farther than this from its registers' middle moves there
+set leaf_register_reach_um 25.0          ;# a register farther than this from its leaf buffer gets one of its own
 set gate_split_gap_um 30.0               ;# a clock gate whose registers lie in two groups this far apart gets a copy
 
 # TIMING ECO
