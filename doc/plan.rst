@@ -658,6 +658,16 @@ middle of their registers.
   ``inbound_buffer.skid_a_data_q[182]`` hung on the level-2 net of the gated
   ``inbound_buffer.skid_a_clk``, which spread over x 49 to 95 um to 11 leaf
   buffers, and its clock pin saw 124.08 ps of slew at TT against 60.
+- A register more than 25 um from its leaf buffer, once that buffer stands at
+  its registers' middle, gets a BUFx4 beside it, fed from the net that feeds
+  the leaf buffer, so that it keeps the depth of the tree and the long wire is
+  driven from the trunk. Far registers of one leaf within 12.5 um of each
+  other share one buffer. On the run of 011b80b ``bias.write_way[1]`` lay
+  29.6 um west of its leaf buffer and the leaf's seven other registers; its
+  routed leaf wire had 4.1 kohm and its clock pin saw 100.9 ps of slew at SS
+  (95.49 ps at TT, the one clock pin over the limit), while the next worst
+  register pin saw 53.7 ps at SS. On the scan database of that run the rule
+  finds 88 registers and adds 59 buffers.
 - SRAM clock pins are taken off the net before the build and joined to the
   register tree afterwards, each through a BUFx12 of its own beside the leaf
   driver nearest the macro, fed from the net one level above that leaf. Hung
@@ -673,7 +683,7 @@ middle of their registers.
   it meets overflow and then starts its rounds again, so these nets are routed
   globally without it on M6 and M7 and take it back for detailed routing.
   Even so, the router left 69 trunk nets of the run of 71b506b partly on M4
-  and M5, so after the timing on the route those nets are routed once more
+  and M5, so after the second route those nets are routed once more
   on their own with M6 and M7 as the only layers. The detailed router has no
   layer range per net. With the doubled spacing it moved 2,902.7 um of trunk
   wire below M6 even with no other net present, and 373.1 um without it
@@ -720,7 +730,25 @@ setup repair of those rounds also rebuffered nets, which removes a net's hold
 buffers with its other buffers, and left 16 hold misses down to -38.6 ps on
 that last route (runs/global_route_slew_rounds_0059e1b.rst). One incremental
 round on a copy of that route left no pin over the limit, setup at +0.7 ps
-and hold at +4.9 ps. Setup is repaired
+and hold at +4.9 ps.
+
+These rounds come after the pass that routes trunk nets again on M6 and M7
+(Clock tree), in a second session that reads the routed database back. That
+pass changes the delay of the clock nets it reroutes, and after it the
+router holds the routes of those nets alone, so the session's own parasitic
+estimate knows no other wire. Up to commit c00efb1 the rounds ran before the
+pass: on the run of 011b80b they left hold at +5.0 ps, but the same route
+read back from its database showed -10.9 ps at FF on 25 scan inputs of
+``inbound_buffer.skid_a_data_q``, whose gated branch the pass had rerouted
+(a whole new route of the same placement gave +14.6 ps on them), and the
+extraction after detailed routing showed -8.4 ps on the same endpoints
+(-1.2 ps after the ECO, the one hold miss of that run). Over the 7,152
+endpoints with less than 15 ps of hold slack on the read-back route, that
+route and the extraction differed by 0.3 ps at the median and 4.7 ps at the
+99th percentile, so the read-back route is the one to repair on, with the
+5 ps margin. On the routed database of 011b80b the second session added 59
+cells in three rounds and left hold at +5.0 ps, setup at +0.2 ps, no pin over
+the slew limit and no trunk net off M6 and M7. Setup is repaired
 again on the second route as well, because on the run of 52c849d the first
 repair reached +0.2 ps and the hold buffers and the second route took it to
 -41.7 ps. On the extracted
