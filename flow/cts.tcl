@@ -197,6 +197,31 @@ if {$leaf_moves} {
 }
 step_done leaf_buffers
 
+# A BUFx4 leaf buffer fed from input_net at the middle of the given register clock pins, which move to its output net.
+set register_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
+proc buffer_registers {registers input_net name} {
+    global block register_buffer_master
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $register_buffer_master "clkbuf_$name"]
+    set buffer_net [odb::dbNet_create $block "clknet_$name"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $buffer_net
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $buffer_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $registers] - [$register_buffer_master getWidth] / 2}] \
+        [expr {$sum_y / [llength $registers] - [$register_buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+}
+
 # FAR REGISTERS
 # A leaf buffer at its registers' middle can still have a register far off. On the run of 011b80b the register
 # bias.write_way[1] lay 29.6 um west of its leaf buffer and of the leaf's seven other registers, its routed leaf wire
@@ -205,7 +230,6 @@ step_done leaf_buffers
 # leaf_register_reach_um from its leaf buffer gets a buffer beside it, fed from the net that feeds the leaf buffer,
 # so that it stays at the same depth of the tree and the longer wire is driven from the trunk. Far registers of one
 # leaf within leaf_register_reach_um / 2 of each other share one buffer.
-set far_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
 set far_buffers 0
 set far_registers 0
 foreach net [$block getNets] {
@@ -261,27 +285,8 @@ foreach net [$block getNets] {
     }
     foreach cluster $clusters {
         set members [lindex $cluster 2]
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $members {
-            lassign [$iterm getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        incr far_buffers
-        set buffer [odb::dbInst_create $block $far_buffer_master "clkbuf_far_register_$far_buffers"]
-        set buffer_net [odb::dbNet_create $block "clknet_far_register_$far_buffers"]
-        $buffer_net setSigType CLOCK
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm Y] connect $buffer_net
-        foreach iterm $members {
-            $iterm disconnect
-            $iterm connect $buffer_net
-            incr far_registers
-        }
-        $buffer setLocation [expr {$sum_x / [llength $members] - [$far_buffer_master getWidth] / 2}] \
-            [expr {$sum_y / [llength $members] - [$far_buffer_master getHeight] / 2}]
-        $buffer setPlacementStatus PLACED
+        buffer_registers $members $parent far_register_[incr far_buffers]
+        incr far_registers [llength $members]
     }
 }
 puts "far registers: $far_registers, with $far_buffers leaf buffers of their own"
@@ -377,7 +382,6 @@ detailed_placement
 # inbound_buffer.skid_a_data_q[182] hung on the level-2 net clknet_2_3_0_inbound_buffer.skid_a_clk, which spread
 # over x 49 to 95 um to 11 leaf buffers, and its clock pin saw 124.08 ps of slew at TT against 60 (runs/
 # full_run_b54fbd0.rst). Such registers get a leaf buffer of their own at their middle, as their siblings have.
-set branch_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
 set branch_buffers 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -406,26 +410,7 @@ foreach net [$block getNets] {
     if {!$buffers || ![llength $registers]} {
         continue
     }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $registers {
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    incr branch_buffers
-    set buffer [odb::dbInst_create $block $branch_buffer_master "clkbuf_branch_register_$branch_buffers"]
-    set buffer_net [odb::dbNet_create $block "clknet_branch_register_$branch_buffers"]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_net
-    foreach iterm $registers {
-        $iterm disconnect
-        $iterm connect $buffer_net
-    }
-    $buffer setLocation [expr {$sum_x / [llength $registers] - [$branch_buffer_master getWidth] / 2}] \
-        [expr {$sum_y / [llength $registers] - [$branch_buffer_master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
+    buffer_registers $registers $net branch_register_[incr branch_buffers]
     puts [format "branch net %s: %d registers beside %d buffers get a leaf buffer" [$net getName] \
         [llength $registers] $buffers]
 }
