@@ -92,11 +92,12 @@ row marked open has no passing test yet.
      - The tree builder makes the tree with every gated net listed. Gates sit
        beside their register groups and port registers are never gated.
      - Clock tree run record with the skew script.
-     - whole run of 011b80b (runs/full_run_011b80b.rst): no port register
-       behind a clock gate, port registers spread 18.2 ps against 25 ps and
-       core skew 163.2 ps with the SRAM clock pins, 80.3 ps over flops; the
-       ``engine.bi_clk`` gate has a copy for its far registers, and no
-       ``bi_addr`` register misses hold (open for the core skew)
+     - release run of b0b0636 (runs/release_1_0.rst): no port register
+       behind a clock gate, port registers spread 15.9 ps against 25 ps, port
+       skew 29.9 ps at sign-off against 58.8, and core skew 165.9 ps with the
+       SRAM clock pins, 82.3 ps over flops; the ``engine.bi_clk`` gate has a
+       copy for its far registers, and hold is met at every corner (open for
+       the core skew)
    * - 9
      - The south edge needs 166.8 um of macros on a 175 um edge before
        channels, and a 10 um channel gives a 64x256 pin edge about 600 tracks
@@ -109,9 +110,9 @@ row marked open has no passing test yet.
      - Floorplan run and the floorplan check in CI
        (``macro_pin_channels_blocked``, ``macro_pin_edges_facing_die_edge``,
        failing on ``tests/cases/floorplan_macro_facing_edge.tcl``).
-     - floorplan check passes on the placed database of the whole run of
-       011b80b, and its detailed route ends with no violation after 8 passes;
-       routing, drc and lvs pass at sign-off (runs/full_run_011b80b.rst)
+     - floorplan check passes on the placed database of the release run of
+       b0b0636, and its detailed route ends with no violation after 9 passes;
+       routing, drc and lvs pass at sign-off (runs/release_1_0.rst)
    * - 10
      - Counted to the controller's sampling edge the 8-cycle read uses all
        eight cycles, and a fill in the lookup slot makes it nine.

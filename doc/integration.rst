@@ -8,10 +8,15 @@ abstract, a timing model at three corners, the netlist with scan, parasitics
 and the constraints of each mode. The ports and everything that is seen at
 them are in the interface note.
 
-The block is not signed off yet, and its open items are listed in the README.
-Figures that name a run come from the whole run of commit 3925c9f. Those of the
-views, pins and clocks are written again by ``make views`` from the database
-that the checkout builds, and the sign-off figures by ``make signoff``.
+Release 1.0 is commit b0b0636. Its build passes the sign-off command (SIGNOFF
+PASS), but the block is not signed off: the clock trunk layer rule and the core
+clock skew target of the project's own scripts miss, and the README lists them
+with the other open items. Figures that name the release run come from the run
+of b0b0636 from a clean clone (the run record of release 1.0); a few name the
+earlier whole run of commit 3925c9f, where they were not taken again. Those of
+the views, pins and clocks are written again by ``make views`` from the
+database that the checkout builds, and the sign-off figures by ``make
+signoff``.
 
 Views
 -----
@@ -40,8 +45,8 @@ File                                                 Contents
 
 The parasitics are sign-off's extraction of each corner when sign-off's copy of
 the layout is the final database, and the flow's ``final.spef`` otherwise.
-ASAP7 has one set of extraction rules, so the three files are alike. The run of
-3925c9f used sign-off's.
+ASAP7 has one set of extraction rules, so the three files are alike. The
+release run used sign-off's.
 
 The constraints are the committed SDC of each mode, read once with all three
 corners loaded and written back by the timer. Every name is resolved, nothing
@@ -51,9 +56,10 @@ is nearest the mean at all three corners. The last step of ``make views`` reads
 each file into a fresh session with ``dcoh.v`` and the slow libraries and stops
 on any warning. It also reads the abstract and the three models back and prints
 the pins by edge and layer beside the plan. Read once more with sign-off's
-parasitics, outside ``make views``, ``dcoh_func.sdc`` gave the worst setup slack
-at SS and the worst hold slack at FF of sign-off's own timing of the run of
-3925c9f (-93.8 and -45.2 ps).
+parasitics, outside ``make views``, ``dcoh_func.sdc`` with ``dcoh.v``, one corner's
+libraries and that corner's SPEF gave +2.7 ps of setup at SS and +1.5 ps of
+hold at FF on the release run, where sign-off's own timing read +2.5 and
++1.9 ps; where the two sessions differ was not traced.
 
 The netlist holds the physical cells (``FILLER*``, ``DECAP*``, ``TAPCELL*``)
 that have no Liberty view, so a timer warns about them and times the rest.
@@ -79,39 +85,39 @@ buffers, and east pins stay between the bias cache and the keep-out. Positions
 are counted along the edge from the lower left corner of the die.
 
 The table is generated from the final database by ``scripts/pin_map.tcl``
-(``make views`` writes it to ``views/pin_map.rst``), run of 3925c9f. A port
+(``make views`` writes it to ``views/pin_map.rst``), release run. A port
 belongs to the channel whose ``_valid`` port it extends.
 
 ===== ================ ==== ============== ========= =======
 Edge  Ports            Pins Layers         From (um) To (um)
 ===== ================ ==== ============== ========= =======
-west  ``cxl_s2m_drs``  283  M4 186, M6 97  15.4      270.6
-west  ``cxl_d2h_data`` 273  M4 173, M6 100 21.1      165.3
-west  ``cxl_d2h_req``  59   M4 54, M6 5    25.2      146.2
-west  ``cxl_s2m_ndr``  25   M4 20, M6 5    26.3      270.8
-west  ``cxl_h2d_rsp``  30   M4 21, M6 9    106.3     276.2
-west  ``cxl_d2h_rsp``  19   M4 18, M6 1    136.6     164.3
-west  ``cxl_m2s_rwd``  359  M4 239, M6 120 167.7     275.2
-west  ``cxl_h2d_data`` 272  M4 141, M6 131 203.1     276.8
-west  ``cxl_h2d_req``  57   M4 20, M6 37   212.1     242.3
-west  ``cxl_m2s_req``  69   M4 51, M6 18   229.4     275.6
-north ``dev_rsp``      272  M5 170, M7 102 90.7      138.5
-north ``dev_bi_rsp``   11   M5 11          93.0      98.7
-north ``dev_wdata``    265  M5 111, M7 154 99.5      135.2
-north ``dev_req``      53   M5 39, M7 14   125.0     154.6
-north ``dev_bi``       50   M5 33, M7 17   136.4     156.8
-east  ``mem_rdata``    268  M4 200, M6 68  88.2      122.0
-east  ``mem_wdata``    291  M4 175, M6 116 88.2      178.2
-east  ``mem_req``      45   M6 45          93.7      119.4
+west  ``cxl_s2m_drs``  283  M4 257, M6 26  51.0      243.0
+west  ``cxl_d2h_data`` 273  M4 139, M6 134 51.2      164.7
+west  ``cxl_d2h_req``  59   M4 51, M6 8    67.2      178.3
+west  ``cxl_s2m_ndr``  25   M4 18, M6 7    82.2      242.9
+west  ``cxl_h2d_rsp``  30   M4 22, M6 8    110.6     276.2
+west  ``cxl_d2h_rsp``  19   M4 19          136.7     150.8
+west  ``cxl_m2s_rwd``  359  M4 220, M6 139 156.8     275.2
+west  ``cxl_h2d_data`` 272  M4 182, M6 90  174.6     276.8
+west  ``cxl_h2d_req``  57   M4 21, M6 36   212.0     237.6
+west  ``cxl_m2s_req``  69   M4 58, M6 11   226.9     275.6
+north ``dev_bi_rsp``   11   M5 11          110.7     118.2
+north ``dev_rsp``      272  M5 99, M7 173  110.7     142.0
+north ``dev_req``      53   M5 41, M7 12   118.3     145.1
+north ``dev_wdata``    265  M5 265         120.2     150.5
+north ``dev_bi``       50   M5 13, M7 37   150.6     163.5
+east  ``mem_rdata``    268  M4 200, M6 68  90.3      124.4
+east  ``mem_wdata``    291  M4 189, M6 102 91.7      180.7
+east  ``mem_req``      45   M6 45          96.4      122.5
 south ``scan_in``      16   M5 16          0.8       2.2
-south ``scan_en``      1    M5 1           6.3       6.3
-south ``rst_n``        1    M7 1           77.8      77.8
+south ``scan_en``      1    M5 1           3.9       3.9
+south ``rst_n``        1    M7 1           50.8      50.8
 south ``clk``          1    M5 1           97.2      97.2
-south ``scan_out``     16   M5 16          135.9     140.4
-south ``ring_in``      17   M5 10, M7 7    156.3     165.8
-south ``ring_clk``     1    M5 1           156.4     156.4
-south ``ring_rst_n``   1    M5 1           159.1     159.1
-south ``ring_out``     17   M5 17          159.2     167.1
+south ``scan_out``     16   M5 16          136.1     140.1
+south ``ring_clk``     1    M5 1           159.4     159.4
+south ``ring_out``     17   M5 17          162.3     168.7
+south ``ring_rst_n``   1    M5 1           163.5     163.5
+south ``ring_in``      17   M5 17          165.4     170.5
 ===== ================ ==== ============== ========= =======
 
 That is 2,772 signal pins: 1,446 west, 651 north, 604 east and 71 south,
@@ -126,21 +132,21 @@ mesh. Each rail has straps 1.6 um wide at a 10.24 um pitch on both layers.
 ===== ===== ========== ========== ==============================================
 Rail  Layer Direction  Straps     First strap (lower or left edge)
 ===== ===== ========== ========== ==============================================
-VDD   M8    horizontal 26         y = 8.480 um, x from 7.424 to 194.400 um
-VSS   M8    horizontal 27         y = 3.360 um, x from 2.304 to 189.280 um
+VDD   M8    horizontal 27         y = 6.704 um, x from 7.424 to 195.232 um
+VSS   M8    horizontal 27         y = 1.584 um, x from 2.304 to 193.696 um
 VDD   M9    vertical   19         x = 8.480 um, y from 2.151 to 275.409 um
-VSS   M9    vertical   19         x = 3.360 um, y from 2.151 to 275.409 um
+VSS   M9    vertical   19         x = 3.360 um, y from 1.584 to 275.409 um
 ===== ===== ========== ========== ==============================================
 
+The strap counts and positions are those of the abstract of the release run.
 The top connects its grid to these straps. They also run over the keep-out,
 which bars only M1 to M7.
 
-The specification holds static IR drop to 3% per rail. Sign-off of the run of
-3925c9f read 3.92% (27.4 mV) on VDD and 3.34% on VSS, worst at the tag macro of
-bias cache way 1, with every M9 pin shape held at the supply. That is a miss,
-and it is listed as pending. The figure is an estimate, because the SRAM
-macros have typical views only and their power is set by the specification's
-estimates:
+The specification holds static IR drop to 3% per rail. Sign-off of the release
+run read 1.05% (7.34 mV) on VDD and 1.09% (7.66 mV, at the even inbound line
+buffer macro) on VSS, with every M9 pin shape held at the supply. The figure
+is an estimate, because the SRAM macros have typical views only and their
+power is set by the specification's estimates:
 
 ========================== ====== ===================== ========================
 Macro                      Count  Power each (estimate) Use
@@ -153,8 +159,8 @@ Macro                      Count  Power each (estimate) Use
 Sign-off loads each macro with its Liberty power plus that estimate (5.4 mW
 for a data macro, 4.4 mW for a tag macro and about 6.5 mW for a line buffer
 macro) and the cells with their power on the testbench's sustained workload at
-the typical corner. That is 108.1 mW for the block, 65.3 mW of it in the
-macros, run of 3925c9f. The top's own drop from its bumps to these pins adds to
+the typical corner. That is 107.2 mW for the block, 65.3 mW of it in the
+macros, release run. The top's own drop from its bumps to these pins adds to
 the block's figure.
 
 Clocks
@@ -166,12 +172,13 @@ tree, built with the block, and the top balances its clock to the insertion
 delay below. The SRAM clock pins hang on the register tree.
 
 The insertion delay depends on how the top drives the pin, because the ``clk``
-pin carries 26.8 fF (11.4 fF on ``ring_clk``) to the root of the tree. A
-``BUFx2_ASAP7_75t_L`` at the pin, the driver of the block's own constraints,
-adds 78 ps to the mean at SS, 45 ps at TT and 28 ps at FF.
+pin carries 12.6 fF (8.1 fF on ``ring_clk``) to the root of the tree, as the
+SS model gives them. A ``BUFx2_ASAP7_75t_L`` at the pin, the driver of the
+block's own constraints, adds 40.6 ps to the mean at SS, 25.2 ps at TT and
+17.1 ps at FF (release run).
 
 The table gives the insertion delay from the pin to the clock pins of the
-flops, in ps, run of 3925c9f. Each sink counts with the middle of its early and
+flops, in ps, release run. Each sink counts with the middle of its early and
 late arrival, so the 5% derates cancel. The first four columns start from an
 ideal edge at the pin, as the timing model does. Port registers are the flops
 that an interface port reaches or that drive one. ``make views`` writes the
@@ -182,18 +189,22 @@ a row of their own.
 Clock        Corner Minimum Mean  Maximum Port registers, Mean behind BUFx2
                                           mean
 ============ ====== ======= ===== ======= =============== ===================
-``clk``      SS     350.9   373.2 548.8   368.5           451.6
-``clk``      TT     267.8   285.3 440.7   282.0           329.9
-``clk``      FF     218.8   234.0 377.1   231.2           261.7
-``ring_clk`` SS     99.7    120.9 182.5   161.3           166.0
-``ring_clk`` TT     77.1    95.2  148.3   129.9           122.8
-``ring_clk`` FF     63.7    80.3  128.0   111.4           98.6
+``clk``      SS     295.9   324.5 373.5   317.6           365.1
+``clk``      TT     222.6   246.2 280.5   242.4           271.4
+``clk``      FF     180.2   201.1 227.8   199.0           218.2
+``ring_clk`` SS     102.0   105.6 111.9   108.7           139.6
+``ring_clk`` TT     76.8    79.9  85.2    82.3            101.4
+``ring_clk`` FF     62.0    64.9  69.7    67.0            79.1
 ============ ====== ======= ===== ======= =============== ===================
 
-The last column equals sign-off's mean clock arrival of the same run. The
-spread over the ``clk`` flops (about 200 ps at SS) is above the 80 ps skew
-target and is one of the open items. The latest flops sit behind a few late
-leaves, so the port registers' mean lies a little below the mean of all flops.
+The last column equals sign-off's mean clock arrival of the same run (365.1
+ps at SS). The spread over the ``clk`` flops is 77.6 ps at SS on this measure;
+the project's skew script, which takes the late arrival with the derate, reads
+82.3 ps over flops and 165.9 ps with the SRAM clock pins, whose ideal-edge
+arrival at SS runs from 220.4 ps (mean 310.9 ps) in the same report. The
+80 ps skew target is one of the open items. The latest flops sit behind a few
+late leaves, so the port registers' mean lies a little below the mean of all
+flops.
 
 Resets
 ------
@@ -255,8 +266,8 @@ and maximum insertion delay of ``clk`` and ``ring_clk`` as clock tree path
 arcs. Every port is registered inside the block, so the model has no arc from
 an input to an output.
 
-No port path starts or ends on an SRAM macro (``make views`` counts them, run
-of 3925c9f). The macros' typical-only views therefore shape no arc of the
+No port path starts or ends on an SRAM macro (``make views`` counts them,
+release run). The macros' typical-only views therefore shape no arc of the
 model, and the models say so in their ``comment`` attribute. A model at a
 corner where a port path reached a macro would say there that those arcs are
 estimates.
@@ -264,8 +275,8 @@ estimates.
 The model leaves out:
 
 - every path inside the block, the crossing between ``clk`` and ``ring_clk``
-  and every SRAM path. The block closes them alone, and in the run of 3925c9f
-  it had not (setup -93.8 ps at SS, hold -45.2 ps at FF),
+  and every SRAM path. The block closes them alone: sign-off of the release
+  run read +2.5 ps of setup at SS and +1.9 ps of hold at FF,
 - the 5% derates, the 10% on the SRAMs and the clock uncertainty, which the
   top applies to the arcs as to its own cells,
 - the drivers and loads of the block's constraints. Arcs start from an ideal
@@ -302,9 +313,9 @@ Every fourth M6 and M7 track stays empty across the block for the
 accelerator's network-on-chip and clock spine. M6 runs horizontally and M7
 vertically, both at a 0.064 um pitch with the first track 0.016 um from the
 block's origin. The reserved tracks are the fourth of each group, with centres
-at 0.208 + 0.256 k um (y on M6, x on M7): 1,084 on M6 and 774 on M7, run of
-3925c9f. ``make rules`` counted no wire, via, strap or pin of the block on
-them in that run.
+at 0.208 + 0.256 k um (y on M6, x on M7): 1,084 on M6 and 774 on M7, release
+run. ``make rules`` counted no wire, via, strap or pin of the block on them in
+that run.
 
 The abstract obstructs M6 and M7 everywhere else, so the openings are free to
 any net of the top unless the top's flow keeps them for those two. Each opening is 0.096 um
@@ -369,16 +380,16 @@ the functional mode.
 ========================================== ====== ================================
 Chains                                     Flops  ``scan_out`` against ``scan_in``
 ========================================== ====== ================================
-0, 2, 3, 4, 7, 12, 13, 15                  1,536  Same polarity
-1, 5, 6, 8, 9, 10, 11, 14                  1,537  Inverted
+0, 1, 2, 3, 6, 7, 8, 9, 10, 11, 12, 13     1,538  Same polarity
+4, 5, 14, 15                               1,539  Inverted
 ========================================== ====== ================================
 
-Chain 13 ends with the 224 ``ring_clk`` flops, behind a lockup latch
-(``scan_lockup_13_0``, a ``DLLx1``) on the clock of the flop before it. The
+Chain 15 ends with the 224 ``ring_clk`` flops, behind a lockup latch
+(``scan_lockup_15_0``, a ``DLLx1``) on the clock of the flop before it. The
 scan ports sit on the south edge: ``scan_in`` from 0.8 to 2.2 um,
-``scan_en`` at 6.3 um and ``scan_out`` from 135.9 to 140.4 um. The chain
-lengths come from the flow's scan report of the run of 3925c9f, and the shift
-simulation of the final netlist (``make scan-shift``) passes on all 16 chains.
+``scan_en`` at 3.9 um and ``scan_out`` from 136.1 to 140.1 um. The chain
+lengths come from the flow's scan report of the release run, and the shift
+simulation of its final netlist (``make scan-shift``) passes on all 16 chains.
 
 The kit's Liberty puts a ``when`` condition on the clock arcs of the clock
 gates (``ICGx*``), and OpenSTA then passes no edge through a gate whose ``SE``

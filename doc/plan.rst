@@ -497,6 +497,10 @@ On the whole run of 011b80b the counts are 103,580 after synthesis, 112,499
 after placement, 132,624 after the clock tree (9,596 hold cells), 138,531
 after global routing (12,060 hold cells, 10,332 of them HB4xp67), 394
 threshold swaps in the ECO and 331,313 with fill (runs/full_run_011b80b.rst).
+On the release run of b0b0636 they are 103,580, 112,499, 132,715 after the
+clock tree (9,628 hold cells, 59 far-register buffers), 138,412 after global
+routing (11,932 hold cells, 10,394 of them HB4xp67), 393 threshold swaps and
+331,309 with fill (runs/release_1_0.rst).
 
 The hold buffers of the clock-tree stage are the remainder of that stage's
 change. The resizer's own line in that log reports 2,599, which does not match
@@ -823,7 +827,9 @@ flow's stages, runs/eco_threshold_swaps_b54fbd0.rst). On the whole run of
 011b80b they took setup from -26.7 to +2.1 ps and hold at FF from -8.4 to
 -1.2 ps with 394 cells changed; the hold misses left are scan paths whose
 launching registers are already RVT with nothing between
-(runs/full_run_011b80b.rst).
+(runs/full_run_011b80b.rst). On the release run of b0b0636, whose global
+route repairs after the trunk pass, they took setup from -35.3 to +4.5 ps and
+hold at FF from -2.3 to +2.1 ps with 393 cells changed (runs/release_1_0.rst).
 Clock buffers and clock gates keep their threshold. Up to commit 07ede6e the
 swaps were chosen on a new global route of the routed placement, which saw
 no setup miss where the extraction of the run of b54fbd0 showed -20.6 ps.

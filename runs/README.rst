@@ -281,6 +281,14 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on every route
      - 0 after 8 rounds
      - 21,174 without fill
+   * - release_1_0 (release 1.0, b0b0636: ``make signoff`` in a clean clone at ``FLOW_THREADS=12``, then ``signoff run --release``)
+     - every stage to GDS, detailed route of 9 rounds, whole sign-off (SIGNOFF PASS), views, own scripts (trunk layer rule and skew target miss)
+     - +0.0 on the last global route; -35.3 extracted before the ECO, +4.5 after; +2.5 at sign-off
+     - 0.0 after the ECO (extracted)
+     - +5.0 ps (last global route), -2.3 ps extracted before the ECO, +2.1 ps after; +1.9 ps at FF at sign-off
+     - 0 on every route
+     - 0 after 9 rounds
+     - 21,166 without fill
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing
      - not timed

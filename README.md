@@ -10,9 +10,9 @@ and device bias, and converts CXL.mem, CXL.cache and device requests into one
 another. It is one flat block in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with 12
 SRAM macros.
 
-![Layout](runs/detailed_route_incremental_repair.png)
+![Layout](runs/detailed_route_release_1_0.png)
 
-The picture is the detailed route of the whole run of commit 011b80b (runs/full_run_011b80b.rst), before fill.
+The picture is the detailed route of release 1.0 (commit b0b0636, runs/release_1_0.rst), before fill.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, and the notes for the top-level owner in
@@ -20,67 +20,72 @@ table in `doc/design_review.rst`, and the notes for the top-level owner in
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made: it waits
-for a run that gives SIGNOFF PASS. The hand-off views, the integration notes
-and the second fixed latency are ready (below).
+Release 1.0 is commit b0b0636, and it is **not signed off**. Its run from a
+clean clone of that commit (runs/release_1_0.rst) rebuilt every stage from
+synthesis to GDS with `FLOW_THREADS=12 SIGNOFF_FLAGS=--record make signoff`
+(stages 5,892 s, then the sign-off run, the views and the project's
+scripts). The sign-off command gave **SIGNOFF PASS**: 28 checks passed and
+none failed or stood open (signoff 1.6d; not applicable: frozen, antenna,
+rebuilt, levels, faults, record); the lock check passed. Two of the
+project's own scripts miss, so `make signoff` ends in an error and the
+release is not called signed off:
 
-The figures below come from the whole run of commit 011b80b unless a row says
-otherwise (runs/full_run_011b80b.rst). Its stages ran with `make` from
-synthesis in the working checkout with an emptied build folder, the
-floorplan to global routing at `FLOW_THREADS=8` and detailed routing, the
-ECO, fill and GDS at 12; its flow, constraint, RTL and bench files are those
-of 011b80b. The commits after it change records and documents, and a53d3c7 puts one
-loop of flow/eco.tcl into a procedure: run on the routed database of 011b80b,
-that ECO stage chose the same 394 swaps and wrote the same stage report. Then
-`signoff run --record` (signoff 1.6d), `make views` and the project's scripts
-ran side by side on its final database; its figures are in
-`runs/signoff.csv`. The lock check passed.
+- the clock trunk layer rule: 304 trunk nets with 418.08 um of wire off M6
+  and M7;
+- the core clock skew target: 165.9 ps over flops and SRAM clock pins,
+  82.3 ps over flops, against 80 ps.
 
-Sign-off of that run ended in SIGNOFF FAIL with 25 checks passed. Open:
-slack (hold -1.2 ps at FF on 5 endpoints) and clocks (one clock pin at 95.49
-ps at TT against 60). electrical failed only on its pending row, which
-nothing failed under, and the row is removed. Every miss stands in
-`signoff/pending` with its figure and cause.
+`signoff run --release` on the same build also gave SIGNOFF PASS (29 checks,
+the recorded figures among them). The skew and trunk-layer misses stand in
+`signoff/pending` under the project's own keys, with the block size
+(`instances`) and the ECO's missing buffer insertion (`eco_hold_repair`).
 
-Against the run of b54fbd0: registers that the tree builder leaves on branch
-clock nets get a leaf buffer of their own; slew, setup and hold are repaired
-on the second global route inside an incremental route, whose setup repair
-no longer rebuffers (a rebuffered net lost its hold buffers); and the ECO
-chooses threshold swaps on the extracted parasitics. Setup after extraction
-went from -20.6 ps to +2.1 ps, hold at FF from -8.5 ps (40 endpoints) to
--1.2 ps (5), the pins over the slew limit at SS from 91 to none, the
-clock pins over their slew limit from 2 to 1, and the port-register spread
-from 32.8 to 18.2 ps.
+The figures below come from that release run unless a row says otherwise;
+the sign-off figures are in `runs/signoff.csv`. The commits after b0b0636
+change records and documents, and 20fe664 puts the two leaf-buffer steps of
+`flow/cts.tcl` into one procedure: run on the release's scan database, it gave
+the same cells, locations and connections as the script of b0b0636 run again
+beside it (runs/release_1_0.rst, Repeatability).
+
+Against the whole run of 011b80b, two flow changes (commit a23b0d4) closed
+the last two sign-off misses. The repair rounds of the global-route stage
+now run after the pass that routes trunk nets again on M6 and M7, in a
+session that reads the routed database back: that pass had changed the
+delay of gated clock branches after the repair had judged them, and hold at
+FF went from -1.2 ps (5 endpoints) to +1.9 ps. A register more than 25 um
+from its leaf buffer now gets a buffer of its own beside it: the worst
+clock-pin slew went from 95.49 ps (1 pin over 60 at TT) to 41.0 ps. Setup
+after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Header rate | 100% | 100 | bench `test=workload`, whole run (011b80b) |
-| Inbound line rate | 100% | 100 | bench `test=workload`, whole run (011b80b) |
-| Outbound line rate | 100% | 100 | bench `test=workload`, whole run (011b80b) |
-| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, whole run (011b80b) |
-| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, whole run (011b80b); `make compare-latency-fail` |
-| Coverage, all runs | 90% of lines and of branches | 3 of 3 items pass (99.3% of lines, 95.6% of branches) | whole run (011b80b); also in `make ci` |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 (3 proved equivalent, 1 set aside) | whole run (011b80b); also in `make ci` |
-| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,580 synthesized, 138,531 placed before fill (miss; by unit in doc/plan.rst, Size) | whole run (011b80b) |
-| Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | whole run (011b80b) |
-| Starting utilization | 52% | 52.05% (0.5205 in the floorplan check) | floorplan check in `make targets`, `floorplan.rpt`, whole run (011b80b) |
-| Setup, SS, 5% OCV, 35 ps | met at sign-off | +2.1 ps after the ECO (-26.7 before, extracted) | whole run (011b80b) |
-| Hold, every corner | met at sign-off | -1.2 ps at FF (5 endpoints, scan inputs of `inbound_buffer.skid_a_data_q`), met at TT and SS (miss) | whole run (011b80b) |
-| Slew and capacitance | within the limits | none over at any corner (worst 0.2997 ns against 0.32 at SS, 21.19 fF against 23.04) | whole run (011b80b) |
-| Core clock skew | 80 ps | 163.2 ps with SRAM clock pins, 80.3 ps over flops (miss) | `scripts/target_clock_skew.tcl` on `final.spef`, whole run (011b80b) |
-| Port registers around their mean | within 25 ps | 18.2 ps; no port register behind a clock gate | same run |
-| SLVT share | at most 35% | 1.49% | `scripts/target_slvt.tcl`, whole run (011b80b) |
-| Static IR drop | 3% per rail | 1.10% on VDD, 1.10% on VSS | whole run (011b80b) |
-| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | 22.7 ps; 95.49 ps on 1 pin (miss) | whole run (011b80b) |
-| Power | (no limit) | 107.4 mW | whole run (011b80b) |
-| Padding of cells with five or more signal pins | no violation | 0 | `make rules`, whole run (011b80b) |
-| Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, whole run (011b80b) |
-| Clock nets above the leaf buffers on M6 and M7 only | no violation | 296 nets with 373.56 um off M6 and M7 (miss; 363.57 um on b54fbd0) | `make rules`, whole run (011b80b) |
-| Global route overflow | none | 0 on every route | whole run (011b80b) |
-| Detailed route | no violation | 0 after 8 rounds; routing, drc and lvs pass | whole run (011b80b) |
+| Header rate | 100% | 100 | bench `test=workload`, release run (b0b0636) |
+| Inbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636) |
+| Outbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636) |
+| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, release run (b0b0636) |
+| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, release run (b0b0636); `make compare-latency-fail` |
+| Coverage, all runs | 90% of lines and of branches | 3 of 3 items pass (99.3% of lines, 95.6% of branches) | release run (b0b0636); also in `make ci` |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 (3 proved equivalent, 1 set aside) | release run (b0b0636); also in `make ci` |
+| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,580 synthesized, 138,412 placed before fill (miss; by unit in doc/plan.rst, Size) | release run (b0b0636) |
+| Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | release run (b0b0636) |
+| Starting utilization | 52% | 52.05% (0.5205 in the floorplan check) | floorplan check in `make targets`, `floorplan.rpt`, release run (b0b0636) |
+| Setup, SS, 5% OCV, 35 ps | met at sign-off | +2.5 ps at sign-off (+4.5 ps in the ECO stage, -35.3 before it, extracted) | release run (b0b0636) |
+| Hold, every corner | met at sign-off | +1.9 ps at FF, +4.1 ps at TT, +7.9 ps at SS (-1.2 ps at FF on 011b80b) | release run (b0b0636) |
+| Slew and capacitance | within the limits | none over at any corner (worst 0.315 ns against 0.32 at SS on `scan_out_12_buffer/A`, 20.96 fF against 23.04) | release run (b0b0636) |
+| Core clock skew | 80 ps | 165.9 ps with SRAM clock pins, 82.3 ps over flops (miss; 163.2 and 80.3 ps on 011b80b) | `scripts/target_clock_skew.tcl` on `final.spef`, release run (b0b0636) |
+| Port registers around their mean | within 25 ps | 15.9 ps; no port register behind a clock gate | same run |
+| SLVT share | at most 35% | 1.49% | `scripts/target_slvt.tcl`, release run (b0b0636) |
+| Static IR drop | 3% per rail | 1.05% on VDD, 1.09% on VSS | release run (b0b0636) |
+| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | 29.9 ps (21.9 ps for `clk` in func at SS); worst 41.0 ps, none over | release run (b0b0636) |
+| Power | (no limit) | 107.2 mW | release run (b0b0636) |
+| Padding of cells with five or more signal pins | no violation | 0 | `make rules`, release run (b0b0636) |
+| Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, release run (b0b0636) |
+| Clock nets above the leaf buffers on M6 and M7 only | no violation | 304 nets with 418.08 um off M6 and M7 (miss; 373.56 um on 011b80b); none off them after global routing | `make rules`, release run (b0b0636) |
+| Global route overflow | none | 0 on every route | release run (b0b0636) |
+| Detailed route | no violation | 0 after 9 rounds; routing, drc and lvs pass | release run (b0b0636) |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of cbf2207 |
-| Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, whole run (011b80b) |
-| Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, whole run (011b80b) |
+| Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, release run (b0b0636) |
+| Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, release run (b0b0636) |
 
 The block is one flat level, so flat timing across a hierarchy and the
 sharing of the IR-drop limit between levels have nothing to judge here. The
@@ -88,6 +93,8 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 
 ### Closed
 
+- Every check of the sign-off command on the release build (SIGNOFF PASS,
+  28 checks).
 - The locked limits, the design description and the outline of the RTL freeze
   (the `die_area_um2` goal).
 - All 15 bench runs with the rate and latency figures above, the compare
@@ -99,19 +106,24 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 - The rtl check (6 of 6), with the register copies of the device response
   slots kept apart in synthesis (`flow/synth.tcl`, by the `_copy` in their
   names, since yosys-slang drops the keep attribute).
-- Routing, drc and lvs: no router violation after 8 passes, and the three
+- Routing, drc and lvs: no router violation after 9 passes, and the three
   sign-off checks pass. The pin channel west of the even
   inbound macro, which held all the violations of earlier runs, now holds one
   HB4xp67 hold cell per CXL input port instead of five BUFx2, and a hold cell
   whose output net spans more than 10 um after the first repair call becomes
   a BUFx2.
-- Setup: +2.1 ps at SS after the ECO, which swaps thresholds on the
-  extracted parasitics (doc/plan.rst, Routing).
+- Setup: +2.5 ps at SS at sign-off after the ECO, which swaps thresholds on
+  the extracted parasitics (doc/plan.rst, Routing).
+- Hold at every corner: +1.9 ps at FF. The global-route stage repairs on its
+  route read back after the trunk pass (doc/plan.rst, Routing).
+- Clocks: no clock pin over the slew limit (worst 41.0 ps at TT against 60)
+  and port skew 29.9 ps against 58.8; a register far from its leaf buffer
+  gets a buffer of its own (doc/plan.rst, Clock tree).
 - Electrical: no pin over the slew or capacitance limit at any corner; the
   slew, setup and hold repairs on the second global route run inside an
   incremental route.
-- The port-register spread: 18.2 ps around the mean against 25 ps.
-- Static IR drop (1.10% and 1.10%), equivalence, crossings, parasitics,
+- The port-register spread: 15.9 ps around the mean against 25 ps.
+- Static IR drop (1.05% and 1.09%), equivalence, crossings, parasitics,
   corners, macros, grid, placement, structure, power, size, sdc.
 - The `bi_addr` hold misses: their clock gate has a copy for its far
   registers.
@@ -123,6 +135,8 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
   the rule and target scripts with their failing cases; the four-state
   simulation.
 - Padding and reserved tracks: no violation on the routed block.
+- Release 1.0 (b0b0636) made from a clean clone and recorded
+  (runs/release_1_0.rst), with `signoff run --release` on its build.
 - The hand-off views (`make views`) and the integration notes
   (doc/integration.rst). The LEF obstructs M6 and M7 except on the reserved
   tracks, which stay open for the top's network-on-chip and clock spine, as
@@ -130,23 +144,13 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 
 ### Open
 
-Each item has its row in `signoff/pending`.
+The skew, trunk-layer, size and ECO items have their rows in `signoff/pending`
+(`core_clock_skew`, `clock_trunk_layers`, `instances`, `eco_hold_repair`).
 
-- Hold (-1.2 ps at FF, 5 endpoints): scan paths from
-  `inbound_buffer.skid_b_data_q` into the scan inputs of
-  `inbound_buffer.skid_a_data_q`, whose gated clock arrives about 40 ps
-  later. The launching registers are already RVT and nothing lies between,
-  so the ECO's threshold swaps can't slow them further. An ECO that inserts
-  buffers and routes only the changed nets (commit 4ab24b5) stopped in its
-  detailed route on pins without access points (DRT-1231) in each of three
-  attempts (runs/eco_incremental_route.rst).
-- Clocks: one clock pin over the slew limit (95.49 ps at TT against 60),
-  `bias.write_way[1]`, which the tree builder clustered 30 um from its leaf
-  buffer and the leaf's other registers.
-- The project's skew target: 163.2 ps with the SRAM clock pins and 80.3 ps
-  over flops, against 80 ps. The SRAM clock pins arrive from 279.8 ps, about
-  83 ps ahead of the earliest register (registers up to 443.0 ps).
-- Trunk layers: 296 nets with 373.56 um off M6 and M7. Global routing holds
+- The project's skew target: 165.9 ps with the SRAM clock pins and 82.3 ps
+  over flops, against 80 ps. The SRAM clock pins arrive from 276.9 ps, about
+  84 ps ahead of the earliest register (registers up to 442.8 ps).
+- Trunk layers: 304 nets with 418.08 um off M6 and M7. Global routing holds
   them all on M6 and M7, and the detailed router, which has no layer range
   per net, moves wire down near pins (runs/trunk_layers_71b506b.rst).
 - The block is about 3 times the planned 50,000 instances (doc/plan.rst,
@@ -155,8 +159,10 @@ Each item has its row in `signoff/pending`.
 - The locked limits hold no entry for the SLVT share, the core clock skew or
   the starting utilization, which the specification sets; the project's own
   scripts measure them (`make targets`).
-- Release 1.0: the release run from a clean clone and `signoff run --release`
-  wait for a signed-off layout.
+- The ECO stage swaps thresholds only. An ECO that inserts buffers and
+  routes only the changed nets (commit 4ab24b5) stopped in its detailed
+  route on pins without access points (DRT-1231) in each of three attempts
+  (runs/eco_incremental_route.rst); row `eco_hold_repair`.
 - The bench leaves some of the stop-slot replay unobserved: the order among
   pools that all have room (the specification leaves it free), a snoop ready
   in the same cycle as host or device headers, the RwD data slot bits, and
