@@ -289,6 +289,14 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on every route
      - 0 after 9 rounds
      - 21,166 without fill
+   * - clock_tree_late_gates_trial (clock-tree stage only, from the scan database of the release run; worktree of 20fe664, 12 threads; not kept)
+     - clock tree with 92 late clock gates moved one level up the tree
+     - +2.2 after the clock tree (placement parasitics)
+     - 0.0
+     - +2.4 ps after the clock tree; 11,325 hold cells (9,628 on the release run)
+     - not run
+     - not run
+     - not measured (134,413 cells against 132,715)
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing
      - not timed

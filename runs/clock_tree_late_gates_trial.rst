@@ -1,0 +1,66 @@
+Trial: late gated branches moved up the tree (clock-tree stage, not kept)
+=========================================================================
+
+The core clock skew target misses on the release run (165.9 ps over flops and
+SRAM clock pins, 82.3 ps over flops, against 80 ps; runs/release_1_0.rst).
+This trial looked for the cause on the release run's clock-tree database and
+tried one fix at that stage. Nothing of it is in the flow.
+
+What sets the spread
+--------------------
+
+``scripts/target_clock_skew.tcl`` on the release run's ``cts.odb``
+(placement parasitics, clock wires as M5, SS, late arrival): 163.1 ps over
+all sinks and 94.6 ps over flops; flops from 387.8 to 482.4 ps, SRAM clock
+pins from 319.3 ps. The free registers arrive at 398.5 ps on average (the
+stage's gate-delay step, which found 9 early gates). The latest groups are
+gated: ``engine.g_entry[*].decide`` (sinks at 465 to 481 ps) and
+``tracker.g_entry[*].address`` (424 to 472 ps), about 40 to 80 ps behind the
+free mean; the stage's gate-delay step only delays early gates.
+
+Following the clock input of some gates up to the root on that database:
+
+.. code-block:: text
+
+   memory.g_beat[1].beat_gate        5 buffers from the root
+   bias.write_gate                   6
+   engine.g_entry[16].decide_gate    6
+   tracker.g_entry[10].address_gate  7
+   engine.g_entry[18].decide_gate    8, via x 130 um and back to x 98 um
+   tracker.g_entry[6].address_gate   8
+
+The tree builder reports 34 delay buffers of its own (CTS-0036), and most
+late gates hang one level below one of them.
+
+The trial
+---------
+
+A step after the gate delays of ``flow/cts.tcl`` (a copy in a worktree of
+20fe664, 12 threads, from the release run's scan database): each gate whose
+registers arrive more than 20 ps after the free mean has its clock input
+moved to the ancestor net whose driver output arrives nearest to the gate's
+clock arrival minus its lateness. It moved 92 gates, all one level up, 84 of
+them onto six of the builder's delay nets (24 onto ``delaynet_5_clk``, 20
+each onto ``delaynet_30_clk`` and ``delaynet_24_clk``).
+
+================================ ================ ================
+Figure (clock-tree stage)        release run      trial
+================================ ================ ================
+skew over flops (script)         94.6 ps          120.2 ps
+skew with SRAM clock pins        163.1 ps         188.8 ps
+latest flop                      482.4 ps         508.1 ps
+port-register spread             15.1 ps          15.2 ps
+hold cells                       9,628            11,325
+cells                            132,715          134,413
+worst hold / setup (stage)       -0.7 / +0.6 ps   +2.4 / +2.2 ps
+================================ ================ ================
+
+The moved gates loaded the upper nets with long wires to 20 or more clock
+gates each, which made them slower, and the latest flops came later still.
+The trial is not kept. A next attempt should take the builder's delay
+buffers out of the late branches or give each late group a buffer of its own
+fed from the upper net, and trim the early SRAM clock pins with buffers, as
+the architecture plan asks ("after the tree, early leaf nets are trimmed with
+buffers"), with the hold cost at the SRAM inputs counted (their hold slack at
+FF on the release run is 29 to 95 ps, the setup slack out of the macros 118
+to 513 ps).

@@ -149,7 +149,11 @@ The skew, trunk-layer, size and ECO items have their rows in `signoff/pending`
 
 - The project's skew target: 165.9 ps with the SRAM clock pins and 82.3 ps
   over flops, against 80 ps. The SRAM clock pins arrive from 276.9 ps, about
-  84 ps ahead of the earliest register (registers up to 442.8 ps).
+  84 ps ahead of the earliest register (registers up to 442.8 ps). The latest
+  flops are gated groups that hang below the tree builder's own delay buffers,
+  up to 8 buffers from the root against 5 for others; moving 92 late gates one
+  level up made the spread worse (120.2 ps over flops at the clock-tree stage
+  against 94.6), so it was not kept (runs/clock_tree_late_gates_trial.rst).
 - Trunk layers: 304 nets with 418.08 um off M6 and M7. Global routing holds
   them all on M6 and M7, and the detailed router, which has no layer range
   per net, moves wire down near pins (runs/trunk_layers_71b506b.rst).
