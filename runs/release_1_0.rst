@@ -121,6 +121,40 @@ power           107.4 mW                           107.2 mW
 The figures of the release column are those of ``build/signoff/dcoh/
 report.json``; ``runs/signoff.csv`` holds the recorded ones.
 
+Views
+-----
+
+``make views`` (inside ``make signoff``) wrote into ``build/dcoh/views``:
+``dcoh.gds``, ``dcoh.lef``, ``dcoh_SS.lib``, ``dcoh_TT.lib``,
+``dcoh_FF.lib`` (each in a session with one corner loaded), ``dcoh.v``,
+``dcoh_SS.spef``, ``dcoh_TT.spef``, ``dcoh_FF.spef`` (sign-off's extraction),
+``dcoh_func.sdc``, ``dcoh_shift.sdc``, the clock insertion delays of each
+corner, ``pin_map.rst`` and ``manifest.txt``. They are not committed.
+
+How each was read back once:
+
+- ``dcoh.lef`` was read into OpenROAD by the read-back step: 198.234 x
+  277.560 um, 2,774 pins (2,772 signal pins and the two supplies); by side
+  1,446 west (M4 987, M6 459), 604 east (M4 389, M6 215), 651 north (M5 429,
+  M7 222) and 71 south (M5 70, M7 1), against about 1,460, 600, 680 and 75
+  in the plan, each on the plan's layers; VDD and VSS with 27 shapes on M8 and
+  19 on M9; obstructions on M1 to M5 and 1,086 on M6 and 776 on M7, around
+  the reserved tracks.
+- The three Liberty models were read into OpenSTA by the same step: 2,772
+  pins each, none only in the abstract or only in the model; 1,396 setup and
+  1,394 hold arcs, 1,310 clock-to-output arcs and the minimum and maximum
+  clock tree path arcs of both clocks.
+- ``dcoh_func.sdc`` and ``dcoh_shift.sdc`` were each read into a fresh
+  session with ``dcoh.v`` and the slow libraries, which stops on any warning:
+  2 clocks, 8,370 lines each, no warning.
+- Outside ``make views``, ``dcoh_func.sdc`` with ``dcoh.v`` and the SS and FF
+  SPEF gave +2.7 ps of setup at SS and +1.5 ps of hold at FF (sign-off's own
+  timing: +2.5 and +1.9 ps).
+
+Not checked by the project: the GDS (sign-off's drc and lvs read the final
+layout), the TT SPEF, and the models' arcs against the block's own timing at
+its ports.
+
 Project scripts
 ---------------
 
