@@ -297,6 +297,14 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - not run
      - not run
      - not measured (134,413 cells against 132,715)
+   * - clock_tree_late_gates_trial, second trial (builder's delay buffers bypassed; clock-tree stage only, worktree of c6537cc, 12 threads; not kept)
+     - clock tree with 13 of the builder's 34 delay buffers taken out
+     - -4.8 after the clock tree (placement parasitics)
+     - -17.1
+     - +1.9 ps after the clock tree; 10,208 hold cells (9,628 on the release run)
+     - not run
+     - not run
+     - not measured (133,281 cells against 132,715)
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing
      - not timed

@@ -1,5 +1,5 @@
-Trial: late gated branches moved up the tree (clock-tree stage, not kept)
-=========================================================================
+Trials: late gated branches at the clock-tree stage (not kept)
+==============================================================
 
 The core clock skew target misses on the release run (165.9 ps over flops and
 SRAM clock pins, 82.3 ps over flops, against 80 ps; runs/release_1_0.rst).
@@ -64,3 +64,34 @@ the architecture plan asks ("after the tree, early leaf nets are trimmed with
 buffers"), with the hold cost at the SRAM inputs counted (their hold slack at
 FF on the release run is 29 to 95 ps, the setup slack out of the macros 118
 to 513 ps).
+
+Second trial: the builder's delay buffers bypassed
+--------------------------------------------------
+
+Same start (a worktree of c6537cc, 12 threads, the release run's scan
+database). After the gate delays, each of the builder's 34 delay buffers
+(``delaybuf_*``) was timed: the mean arrival of the registers below it
+against the free mean, and its own delay (25 to 41 ps at SS). Where the
+registers below were late by more than 0.7 of the buffer's delay, the buffer
+was taken out and its loads joined to its input net: 13 buffers, among them
+``delaybuf_24_clk`` (836 sinks, 49.7 ps late), ``delaybuf_25_clk`` (1,602,
+37.0 ps) and ``delaybuf_26_clk`` (1,736, 33.5 ps). All were judged on the
+timing before any was taken out, so buffers in one chain were all removed.
+
+================================ ================ ================
+Figure (clock-tree stage)        release run      second trial
+================================ ================ ================
+skew over flops (script)         94.6 ps          102.0 ps
+skew with SRAM clock pins        163.1 ps         153.6 ps
+earliest / latest flop           387.8 / 482.4 ps 363.3 / 465.3 ps
+port-register spread             15.1 ps          15.1 ps
+hold cells                       9,628            10,208
+cells                            132,715          133,281
+worst hold / setup (stage)       -0.7 / +0.6 ps   +1.9 / -4.8 ps
+================================ ================ ================
+
+The latest flops came 17 ps earlier, but where two bypassed buffers stood in
+one chain their registers became early, and the spread over flops grew. The
+trial is not kept. A next attempt should take out one buffer of a chain at a
+time and time the tree again before the next, and stop where a group would
+turn early.

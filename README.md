@@ -153,7 +153,9 @@ The skew, trunk-layer, size and ECO items have their rows in `signoff/pending`
   flops are gated groups that hang below the tree builder's own delay buffers,
   up to 8 buffers from the root against 5 for others; moving 92 late gates one
   level up made the spread worse (120.2 ps over flops at the clock-tree stage
-  against 94.6), so it was not kept (runs/clock_tree_late_gates_trial.rst).
+  against 94.6), and taking out 13 of the builder's delay buffers brought the
+  latest flop 17 ps earlier but made others early (102.0 ps over flops); neither
+  was kept (runs/clock_tree_late_gates_trial.rst).
 - Trunk layers: 304 nets with 418.08 um off M6 and M7. Global routing holds
   them all on M6 and M7, and the detailed router, which has no layer range
   per net, moves wire down near pins (runs/trunk_layers_71b506b.rst).
