@@ -55,6 +55,8 @@ cells                            132,715          134,413
 worst hold / setup (stage)       -0.7 / +0.6 ps   +2.4 / +2.2 ps
 ================================ ================ ================
 
+.. image:: clock_tree_late_gates_moved.png
+
 The moved gates loaded the upper nets with long wires to 20 or more clock
 gates each, which made them slower, and the latest flops came later still.
 The trial is not kept. A next attempt should take the builder's delay
@@ -90,8 +92,21 @@ cells                            132,715          133,281
 worst hold / setup (stage)       -0.7 / +0.6 ps   +1.9 / -4.8 ps
 ================================ ================ ================
 
+.. image:: clock_tree_delay_buffers_bypassed.png
+
 The latest flops came 17 ps earlier, but where two bypassed buffers stood in
 one chain their registers became early, and the spread over flops grew. The
 trial is not kept. A next attempt should take out one buffer of a chain at a
 time and time the tree again before the next, and stop where a group would
 turn early.
+
+Pictures
+--------
+
+The two pictures are of the clock-tree databases of the same two trials run
+once more from the same scan database in worktrees of 69858de at 6 threads,
+after the first runs' databases had been removed with their worktrees. The
+reruns wrote the same stage figures (134,413 cells, hold +2.4 ps, setup
++2.2 ps; 133,281 cells, hold +1.9 ps, setup -4.8 ps). The trials change
+only clock connections, so the pictures differ little from the release run's
+placement.
