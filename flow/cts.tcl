@@ -420,37 +420,6 @@ if {$branch_buffers} {
 }
 step_done branch_registers
 
-# TRUNK RULE
-# Nets above the leaf buffers get double spacing, and the global router keeps them on the trunk layers. The plan's
-# double width can't be drawn here: the kit's M6 and M7 width table allows 0.032 um and then 0.16 um and up
-# (LEF58_WIDTHTABLE), and the double-width wires of the first detailed route broke the M6 width rule at 1,260 places
-# and the router's rectangle-only rule on M6 (runs/detailed_route_first.rst). The wires keep the kit's width.
-create_ndr -name clock_trunk \
-    -width [concat {*}[lmap layer $trunk_layers { list $layer [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}] }]] \
-    -spacing [concat {*}[lmap layer $trunk_layers { list $layer [expr {2 * [[[ord::get_db_tech] findLayer $layer] getSpacing] / double($dbu)}] }]]
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set trunk 1
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                set trunk 0
-            }
-        }
-    }
-    if {$trunk && $loads} {
-        $net setNonDefaultRule $trunk_rule
-        incr trunk_nets
-    }
-}
-puts "trunk nets: $trunk_nets"
-
 # PORT BUDGETS
 # The port delays count from the registers' mean clock arrival, which the constraints measure again on the built tree.
 set ::clock_tree_built 1
@@ -460,9 +429,15 @@ read_constraints constraints/func.sdc
 report_clock_skew -digits 1 > $build_dir/cts_skew.rpt
 step_done clock_reports
 
-# EARLY GATED BRANCHES
-# The builder hangs the clock gates on a tree of their own, so their registers arrived up to 85 ps ahead of the free
-# ones and took thousands of hold buffers. Each gate whose registers are early gets clock buffers in front of it.
+# CLOCK ARRIVALS
+# Latency of a pin at the slow corner in ps, midway between early and late as the port budgets measure it.
+proc pin_arrival_ps {pin_name} {
+    set pin [get_pins $pin_name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+# The clock gate above a register clock pin, through buffers; empty for a free register.
 proc clock_gate_of {iterm} {
     while {1} {
         set net [$iterm getNet]
@@ -489,6 +464,161 @@ proc clock_gate_of {iterm} {
         set iterm [$inst findITerm A]
     }
 }
+
+# {register clock pin name -> ps} at the slow corner, and the mean over registers behind no clock gate.
+proc register_arrivals {} {
+    set arrivals [dict create]
+    set free {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        set time [expr {[dict get $corners slow] * 1e12}]
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set arrivals [$iterm getName] $time
+        if {[clock_gate_of $iterm] eq ""} {
+            lappend free $time
+        }
+    }
+    return [list $arrivals [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]]
+}
+
+# Register clock pins anywhere below a clock net, through buffers and clock gates.
+proc registers_below {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[$master isSequential]} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_of {arrivals iterms} {
+    set values {}
+    foreach iterm $iterms {
+        if {[dict exists $arrivals [$iterm getName]]} {
+            lappend values [dict get $arrivals [$iterm getName]]
+        }
+    }
+    if {![llength $values]} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc retime {} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# LATE BRANCHES
+# The tree builder balances gated branches with delay buffers of its own (delaybuf_*, 34 on the release run). On the
+# release run's clock-tree database the latest registers hung one level below such a buffer, 40 to 80 ps after the
+# free registers' mean, and the gate delays below act on early groups only. Where the registers below a
+# delay buffer arrive later than the mean by more than late_bypass_share of the buffer's delay, the buffer is taken out
+# and its loads join its input net. Only the lowest such buffer of a chain goes in one round; the tree is timed again
+# before the next, so that a chain is not emptied on one timing (taking out 13 buffers judged at once turned chained
+# groups early: runs/clock_tree_late_gates_trial.rst).
+proc bypass_late_buffers {round} {
+    global block late_bypass_share
+    lassign [register_arrivals] arrivals mean
+    set candidates [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$input eq "NULL" || $output eq "NULL"} {
+            continue
+        }
+        set late [mean_of $arrivals [registers_below $output]]
+        if {$late eq ""} {
+            continue
+        }
+        set late [expr {$late - $mean}]
+        set delay [expr {[pin_arrival_ps [$inst getName]/Y] - [pin_arrival_ps [$inst getName]/A]}]
+        if {$late > $late_bypass_share * $delay} {
+            dict set candidates [$inst getName] [list $inst $late $delay]
+        }
+    }
+    # Lowest of a chain: no other candidate below it.
+    set bypassed 0
+    dict for {name entry} $candidates {
+        lassign $entry inst late delay
+        set lowest 1
+        set pending [list [[$inst findITerm Y] getNet]]
+        while {[llength $pending] && $lowest} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set below [$iterm getInst]
+                if {[dict exists $candidates [$below getName]]} {
+                    set lowest 0
+                    break
+                }
+                set output [$below findITerm Y]
+                if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+        if {!$lowest} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        puts [format "round %d: delay buffer %s taken out, %d loads, registers below %.1f ps late, its delay %.1f ps" \
+            $round $name [llength $loads] $late $delay]
+        incr bypassed
+    }
+    puts [format "round %d: free registers at %.1f ps, %d late delay buffers, %d taken out" $round $mean \
+        [dict size $candidates] $bypassed]
+    return $bypassed
+}
+
+set bypassed_buffers 0
+for {set round 1} {$round <= 8} {incr round} {
+    set count [bypass_late_buffers $round]
+    if {!$count} {
+        break
+    }
+    incr bypassed_buffers $count
+    retime
+}
+report_clock_skew -digits 1 >> $build_dir/cts_skew.rpt
+step_done late_branches
+
+# EARLY GATED BRANCHES
+# The builder hangs the clock gates on a tree of their own, so their registers arrived up to 85 ps ahead of the free
+# ones and took thousands of hold buffers. Each gate whose registers are early gets clock buffers in front of it.
 
 proc delay_gates {round} {
     global block delay_buffer gate_trim_ps
@@ -531,6 +661,176 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 report_clock_skew -digits 1 >> $build_dir/cts_skew.rpt
 step_done gate_delays
+
+# EARLY LEAF NETS
+# After the gated branches, each leaf net whose registers arrive more than gate_trim_ps before the free registers' mean
+# gets delay buffers in front of its leaf buffer, one for each gate_trim_ps, as the plan trims early leaf nets.
+proc delay_leaves {round} {
+    global block delay_buffer gate_trim_ps
+    lassign [register_arrivals] arrivals mean
+    set inserted 0
+    set leaves 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set registers {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                # The builder's dummy loads (clkload*) drive nothing and leave the net a leaf.
+                set output [[$iterm getInst] findITerm Y]
+                if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] <= 1} {
+                    continue
+                }
+            }
+            if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} {
+                set leaf 0
+                break
+            }
+            if {[$master isSequential]} {
+                lappend registers $iterm
+            }
+        }
+        if {!$leaf || $driver eq "" || ![llength $registers] || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set time [mean_of $arrivals $registers]
+        if {$time eq ""} {
+            continue
+        }
+        set count [expr {int(($mean - $time) / $gate_trim_ps)}]
+        if {$count <= 0} {
+            continue
+        }
+        incr leaves
+        lassign [$driver getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        for {set index 0} {$index < $count} {incr index} {
+            set input [$driver findITerm A]
+            insert_buffer -buffer_cell $delay_buffer -net [[$input getNet] getName] \
+                -load_pins [list "[$driver getName]/A"] -buffer_name clkleafdelay_${round}_[incr ::leaf_delay_count] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            incr inserted
+        }
+    }
+    puts [format "round %d: free registers at %.1f ps, %d early leaf nets, %d delay buffers" $round $mean $leaves $inserted]
+    return $inserted
+}
+
+set leaf_delay_count 0
+for {set round 1} {$round <= 3} {incr round} {
+    if {![delay_leaves $round]} {
+        break
+    }
+    retime
+}
+report_clock_skew -digits 1 >> $build_dir/cts_skew.rpt
+step_done leaf_delays
+
+# SRAM CLOCK LATENCY
+# The SRAM clock pins hang one level above the leaf nets, behind a buffer of their own. On the release run the
+# earliest of them arrived at 276.9 ps against registers up to 442.8 ps (final database, extracted, SS), and with the
+# steps above the two macros of bias way 3 arrived 104 ps before the free registers' mean at this step on the
+# release run's scan database. Each macro's clock is brought toward the free registers' mean by delay
+# buffers in front of its clock buffer, as far as the setup slack out of the macro allows with sram_setup_reserve_ps
+# kept for the stages after the tree. The later capture also gives setup into the macro; hold at its inputs is
+# repaired below and again at global route, there with the macro hold margin.
+proc delay_macro_clocks {round} {
+    global block delay_buffer gate_trim_ps sram_setup_reserve_ps
+    lassign [register_arrivals] arrivals mean
+    set inserted 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin_name [$iterm getName]
+            set time [pin_arrival_ps $pin_name]
+            set paths [find_timing_paths -from [get_pins $pin_name] -path_delay max -group_path_count 1]
+            set slack_out [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : 1e9}]
+            set wanted [expr {min($mean - $time, $slack_out - $sram_setup_reserve_ps)}]
+            set count [expr {int($wanted / $gate_trim_ps)}]
+            puts [format "round %d: %s at %.1f ps, %.1f ps before the mean, setup out %.1f ps: %d delay buffers" \
+                $round $pin_name $time [expr {$mean - $time}] $slack_out [expr {max(0, $count)}]]
+            if {$count <= 0} {
+                continue
+            }
+            set driver ""
+            foreach candidate [[$iterm getNet] getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            lassign [$driver getLocation] x y
+            set dbu [$block getDbUnitsPerMicron]
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $delay_buffer -net [[[$driver findITerm A] getNet] getName] \
+                    -load_pins [list "[$driver getName]/A"] -buffer_name clkmacrodelay_${round}_[incr ::macro_delay_count] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                incr inserted
+            }
+        }
+    }
+    puts [format "round %d: free registers at %.1f ps, %d macro delay buffers" $round $mean $inserted]
+    return $inserted
+}
+
+set macro_delay_count 0
+for {set round 1} {$round <= 3} {incr round} {
+    if {![delay_macro_clocks $round]} {
+        break
+    }
+    retime
+}
+report_clock_skew -digits 1 >> $build_dir/cts_skew.rpt
+step_done macro_clock_delays
+
+
+# TRUNK RULE
+# Nets above the leaf buffers get double spacing, and the global router keeps them on the trunk layers. The plan's
+# double width can't be drawn here: the kit's M6 and M7 width table allows 0.032 um and then 0.16 um and up
+# (LEF58_WIDTHTABLE), and the double-width wires of the first detailed route broke the M6 width rule at 1,260 places
+# and the router's rectangle-only rule on M6 (runs/detailed_route_first.rst). The wires keep the kit's width.
+create_ndr -name clock_trunk \
+    -width [concat {*}[lmap layer $trunk_layers { list $layer [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}] }]] \
+    -spacing [concat {*}[lmap layer $trunk_layers { list $layer [expr {2 * [[[ord::get_db_tech] findLayer $layer] getSpacing] / double($dbu)}] }]]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set trunk 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set trunk 0
+            }
+        }
+    }
+    if {$trunk && $loads} {
+        $net setNonDefaultRule $trunk_rule
+        incr trunk_nets
+    }
+}
+puts "trunk nets: $trunk_nets"
+
+
 
 # REPAIR
 # The fakeram inputs need about 50 ps of hold at every corner, so hold is repaired at both with a small margin.

@@ -121,6 +121,8 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set hold_cell HB4xp67_ASAP7_75t_R           ;# about 38 ps at FF, 2.5 times a BUFx2 in 1.4 times its area
 set hold_cell_reach_um 10.0              ;# a hold cell whose output net spans more becomes a BUFx2
 set gate_trim_ps 20.0                    ;# about one delay buffer at the slow corner
+set late_bypass_share 0.6                ;# a builder delay buffer goes where its registers are later than this share of its delay
+set sram_setup_reserve_ps 60.0           ;# setup slack out of an SRAM kept for the stages after the tree
 set leaf_buffer_reach_um 10.0            ;# a leaf buffer farther than this from its registers' middle moves there
 set leaf_register_reach_um 25.0          ;# a register farther than this from its leaf buffer gets one of its own
 set gate_split_gap_um 30.0               ;# a clock gate whose registers lie in two groups this far apart gets a copy
