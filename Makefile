@@ -21,9 +21,9 @@ GLOBAL_PLACE_INPUTS = $(COMMON) flow/global_place.tcl constraints/func.sdc
 PLACE_INPUTS = $(COMMON) flow/place.tcl constraints/func.sdc
 SCAN_INPUTS = $(COMMON) flow/scan.tcl constraints/func.sdc
 CTS_INPUTS = $(COMMON) flow/cts.tcl constraints/func.sdc
-GLOBAL_ROUTE_INPUTS = $(COMMON) flow/global_route.tcl flow/global_route_repair.tcl constraints/func.sdc
+GLOBAL_ROUTE_INPUTS = $(COMMON) flow/port_reference.tcl flow/global_route.tcl flow/global_route_repair.tcl constraints/func.sdc
 DETAILED_ROUTE_INPUTS = $(COMMON) flow/detailed_route.tcl constraints/func.sdc
-ECO_INPUTS = $(COMMON) flow/eco.tcl flow/eco_apply.tcl constraints/func.sdc
+ECO_INPUTS = $(COMMON) flow/port_reference.tcl flow/eco.tcl flow/eco_apply.tcl constraints/func.sdc
 FINAL_INPUTS = $(COMMON) flow/final.tcl constraints/func.sdc
 
 # $(call stage,NAME,INPUTS,UPSTREAM,OUTPUT,COMMAND)

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/port_reference.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
 # The extracted timing decides whether to repair, and the routes stay as they are.
@@ -18,71 +19,14 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_before.spef
 read_spef -corner slow $build_dir/eco_before.spef
 read_spef -corner fast $build_dir/eco_before.spef
-set setup_before [sta::worst_slack_cmd max]
+# Each pass times the ports against the reference register that sign-off takes at its corner
+# (flow/port_reference.tcl): setup and slew at the slow corner's, hold at the fast corner's.
+use_port_references fast
 set hold_before [sta::worst_slack_cmd min]
+use_port_references slow
+set setup_before [sta::worst_slack_cmd max]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 step_done extraction
-
-# PORT REFERENCE
-# The port delays count from the clock arrival at the register nearest the registers' mean (constraints). With both
-# corners loaded, as here, the constraints take one register for both corners, while sign-off times each corner in a
-# session of its own and takes the register nearest that corner's mean. On the run of 4f291d0 the two registers'
-# late clock arrivals at SS lay 8.4 ps apart, and sign-off found -3.3 ps of setup on 16 paths from mem_wdata_ready
-# where this stage had left +3.6 ps (runs/full_run_4f291d0.rst). Paths from input ports and to output ports are
-# therefore repaired to the setup target plus what the slow corner's own reference takes from them.
-proc reference_arrival {pin side} {
-    return [dict get [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] [list clk slow rise]]
-}
-set session_references [lmap key [array names ::clock_arrival::chosen clk,*] { set ::clock_arrival::chosen($key) }]
-if {[llength $session_references] != 1} {
-    error "expected one reference register of clk in the constraints, found [llength $session_references]"
-}
-set session_reference [lindex $session_references 0]
-lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
-set ranked {}
-dict for {pin corners} $clock_pins {
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {[dict exists $rising clk slow]} {
-        lappend ranked [list [expr {abs([dict get $rising clk slow] - [dict get $clock_means slow])}] \
-            [sta::get_full_name $pin] $pin]
-    }
-}
-set slow_reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
-set input_offset [expr {max(0.0, [reference_arrival $slow_reference max] - [reference_arrival $session_reference max])}]
-set output_offset [expr {max(0.0, [reference_arrival $session_reference min] - [reference_arrival $slow_reference min])}]
-set input_setup_target [sta::time_sta_ui [expr {$eco_setup_margin_ps * 1e-12 + $input_offset}]]
-set output_setup_target [sta::time_sta_ui [expr {$eco_setup_margin_ps * 1e-12 + $output_offset}]]
-puts [format "port reference: %s in the session, %s for the slow corner alone; input paths lose %.1f ps, output paths %.1f ps" \
-    [sta::get_full_name $session_reference] [sta::get_full_name $slow_reference] [expr {$input_offset * 1e12}] \
-    [expr {$output_offset * 1e12}]]
-
-# The setup slack of a path in the timer's unit, less what the slow corner's own reference takes from a path that
-# starts at an input port or ends at an output port.
-proc port_path_slack {path_end} {
-    global input_offset output_offset
-    set slack [sta::time_sta_ui [$path_end slack]]
-    if {[[lindex [[$path_end path] pins] 0] is_top_level_port]} {
-        set slack [expr {$slack - [sta::time_sta_ui $input_offset]}]
-    }
-    if {[[[$path_end vertex] pin] is_top_level_port]} {
-        set slack [expr {$slack - [sta::time_sta_ui $output_offset]}]
-    }
-    return $slack
-}
-
-# Worst setup slack in ps over all paths, with the slow corner's own reference for the port paths.
-proc setup_slack_signoff_reference {} {
-    global input_offset output_offset
-    set worst ""
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-        -slack_max [sta::time_sta_ui [expr {[sta::worst_slack_cmd max] + max($input_offset, $output_offset)}]]] {
-        set slack [port_path_slack $path_end]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return [expr {[sta::time_ui_sta $worst] * 1e12}]
-}
 
 # REPAIR
 # Only threshold swaps, whose cells have the same footprint and pins, so that every wire stays as routed. Hold buffers
@@ -218,17 +162,11 @@ step_done slew_swaps
 # SETUP: every cell on a path that misses the target at the slow corner becomes one step faster, round by round. Cells
 # that the hold pass made slower are left alone.
 proc repair_setup_by_swaps {pass} {
-    global eco_rounds setup_target input_setup_target output_setup_target eco_setup_margin_ps faster_cells slower_cells
+    global eco_rounds setup_target eco_setup_margin_ps faster_cells slower_cells
     set total 0
     for {set round 1} {$round <= $eco_rounds} {incr round} {
-        # Paths from and to ports are found with the wider target and kept if they miss their own.
-        set ends {}
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-            -slack_max [expr {max($setup_target, $input_setup_target, $output_setup_target)}]] {
-            if {[port_path_slack $path_end] < $setup_target} {
-                lappend ends $path_end
-            }
-        }
+        set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+            -slack_max $setup_target]
         # The paths are read in full before the first swap, since a swap rebuilds the timing graph under them.
         set candidates {}
         foreach path_end $ends {
@@ -276,6 +214,7 @@ proc min_setup_slack {inst} {
 
 # HOLD: on each path that misses the target at the fast corner, the cell with the most setup slack at its output
 # becomes one step slower, if that slack exceeds the guard and the cell was not made faster above.
+use_port_references fast
 set hold_swaps 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target]
@@ -319,6 +258,7 @@ step_done hold_swaps
 
 # The hold swaps may take setup below its target where a path crosses a slower cell; setup gets a second pass, which
 # keeps those cells as they are.
+use_port_references slow
 incr setup_swaps [repair_setup_by_swaps 2]
 step_done setup_swaps_again
 
@@ -327,7 +267,9 @@ step_done setup_swaps_again
 # slack that a new session with the same cells did not show (2.1 ps), so no pass may act on the timer after it.
 # Where a path still misses with no cell left to slow (an input port behind RVT hold buffers, or an RVT register
 # straight into a scan input), the capturing register tries its other thresholds, whose hold times differ. A trial
-# stays only if the endpoint's hold slack rises and every signal pin of the register keeps its setup target.
+# stays only if the endpoint's hold slack rises and every signal pin of the register keeps its setup target (timed
+# here with the fast corner's port reference, which differs from the slow corner's by a few ps on port paths).
+use_port_references fast
 set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target]
 set endpoints {}
 foreach path_end $ends {
@@ -386,8 +328,9 @@ dict for {name before} $original_masters {
         lappend swaps [list $name $before $after]
     }
 }
-set setup_after [sta::worst_slack_cmd max]
 set hold_after [sta::worst_slack_cmd min]
+use_port_references slow
+set setup_after [sta::worst_slack_cmd max]
 puts [format "after the swaps: setup %.1f ps, hold %.1f ps, %d cells changed (%d slew, %d setup, %d hold steps), SLVT %.2f%%" \
     [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}] [llength $swaps] $slew_swaps $setup_swaps $hold_swaps \
     [slvt_share]]
@@ -400,8 +343,6 @@ puts $handle [format "setup_before_ps %.1f" [expr {$setup_before * 1e12}]]
 puts $handle [format "hold_before_ps %.1f" [expr {$hold_before * 1e12}]]
 puts $handle [format "setup_after_swaps_ps %.1f" [expr {$setup_after * 1e12}]]
 puts $handle [format "hold_after_swaps_ps %.1f" [expr {$hold_after * 1e12}]]
-puts $handle [format "port_reference_offset_ps %.1f" [expr {max($input_offset, $output_offset) * 1e12}]]
-puts $handle [format "setup_after_swaps_signoff_reference_ps %.1f" [setup_slack_signoff_reference]]
 foreach swap $swaps {
     puts $handle "swap $swap"
 }
