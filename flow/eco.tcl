@@ -19,12 +19,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_before.spef
 read_spef -corner slow $build_dir/eco_before.spef
 read_spef -corner fast $build_dir/eco_before.spef
-# Each pass times the ports against the reference register that sign-off takes at its corner
-# (flow/port_reference.tcl): setup and slew at the slow corner's, hold at the fast corner's.
-use_port_references fast
-set hold_before [sta::worst_slack_cmd min]
+# Ports are timed against the slow corner's own port reference (flow/port_reference.tcl).
 use_port_references slow
 set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 step_done extraction
 
@@ -214,7 +212,6 @@ proc min_setup_slack {inst} {
 
 # HOLD: on each path that misses the target at the fast corner, the cell with the most setup slack at its output
 # becomes one step slower, if that slack exceeds the guard and the cell was not made faster above.
-use_port_references fast
 set hold_swaps 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target]
@@ -258,7 +255,6 @@ step_done hold_swaps
 
 # The hold swaps may take setup below its target where a path crosses a slower cell; setup gets a second pass, which
 # keeps those cells as they are.
-use_port_references slow
 incr setup_swaps [repair_setup_by_swaps 2]
 step_done setup_swaps_again
 
@@ -267,9 +263,7 @@ step_done setup_swaps_again
 # slack that a new session with the same cells did not show (2.1 ps), so no pass may act on the timer after it.
 # Where a path still misses with no cell left to slow (an input port behind RVT hold buffers, or an RVT register
 # straight into a scan input), the capturing register tries its other thresholds, whose hold times differ. A trial
-# stays only if the endpoint's hold slack rises and every signal pin of the register keeps its setup target (timed
-# here with the fast corner's port reference, which differs from the slow corner's by a few ps on port paths).
-use_port_references fast
+# stays only if the endpoint's hold slack rises and every signal pin of the register keeps its setup target.
 set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target]
 set endpoints {}
 foreach path_end $ends {
@@ -328,9 +322,8 @@ dict for {name before} $original_masters {
         lappend swaps [list $name $before $after]
     }
 }
-set hold_after [sta::worst_slack_cmd min]
-use_port_references slow
 set setup_after [sta::worst_slack_cmd max]
+set hold_after [sta::worst_slack_cmd min]
 puts [format "after the swaps: setup %.1f ps, hold %.1f ps, %d cells changed (%d slew, %d setup, %d hold steps), SLVT %.2f%%" \
     [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}] [llength $swaps] $slew_swaps $setup_swaps $hold_swaps \
     [slvt_share]]

@@ -70,8 +70,7 @@ report_worst_slack -min -digits 1
 # inverter, 20 on the single low tie cell, most of the rest on nets of up to 25 loads behind INVx1 and AND3x1 drivers
 # that this repair had passed on the route's estimate. Slew and load are therefore repaired to 20% inside their limits.
 set_max_fanout $repair_max_fanout [current_design]
-# Setup and slew against the slow corner's own port reference, hold below against the fast corner's
-# (flow/port_reference.tcl).
+# Ports are timed against the slow corner's own port reference (flow/port_reference.tcl).
 use_port_references slow
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
@@ -95,7 +94,6 @@ foreach inst [$block getInsts] {
     }
 }
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin_ps}] $macro_clock_pins
-use_port_references fast
 repair_hold_to_margin $route_hold_margin_ps
 unset_clock_uncertainty -hold $macro_clock_pins
 

@@ -63,6 +63,9 @@ foreach net [$block getNets] {
 # stop when one changes no cell. The incremental route prints no congestion table; it writes its congestion report
 # only where it leaves overflow, so that file counts as overflow.
 set incremental_report $build_dir/global_route_congestion_incremental.rpt
+# Ports are timed against the slow corner's own port reference (flow/port_reference.tcl), chosen on this route.
+estimate_parasitics -global_routing
+use_port_references slow
 set rounds_run 0
 if {$last_overflow == 0} {
     for {set round 1} {$round <= $slew_rounds} {incr round} {
@@ -72,10 +75,8 @@ if {$last_overflow == 0} {
         set masters_before [lmap inst [$block getInsts] { [$inst getMaster] getName }]
         file delete -force $incremental_report
         global_route -start_incremental
-        use_port_references slow
         repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
         repair_timing -setup -skip_pin_swap -sequence "vt_swap,sizeup,clone"
-        use_port_references fast
         repair_timing -hold -hold_margin $route_hold_margin_ps
         detailed_placement -max_displacement {1500 300}
         global_route -end_incremental -congestion_report_file $incremental_report
@@ -98,14 +99,10 @@ step_done incremental_repair
 check_placement -verbose
 
 # TIMING ON THE ROUTE
-# Hold with the fast corner's port reference, setup and slew with the slow corner's.
 estimate_parasitics -global_routing
-use_port_references fast
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-    > $build_dir/global_route_paths.rpt
-set worst_hold [sta::worst_slack_cmd min]
-use_port_references slow
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $build_dir/global_route_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     >> $build_dir/global_route_paths.rpt
 
 lassign [[$block getGCellGrid] getGridX] first_cell second_cell
@@ -113,7 +110,7 @@ set trunk_nets_left [llength [trunk_nets_off_layers [expr {$second_cell - $first
 
 write_stage_report global_route [dict create trunk_nets [dict get $first trunk_nets] \
     slew_violations [sta::max_slew_violation_count] \
-    worst_hold_slack_ps [format %.1f [expr {$worst_hold * 1e12}]] \
+    worst_hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] \
     overflow_before_repair [dict get $first overflow_before_repair] overflow $last_overflow \
     repair_rounds $rounds_run \
     trunk_nets_routed_again [dict get $first trunk_nets_routed_again] trunk_nets_off_layers $trunk_nets_left]

@@ -4,13 +4,16 @@
 # are, that is one register for both corners; sign-off times each corner in a session of its own and takes the register
 # nearest that corner's mean. On the run of 4f291d0 the two registers' late clock arrivals at SS lay 8.4 ps apart, and
 # sign-off found -3.3 ps of setup on 16 paths from mem_wdata_ready into mem_wdata_data, whose cells were all SLVT
-# already, where the flow's stages had seen +5.1 ps (runs/full_run_4f291d0.rst). The timer keeps one reference register
-# per port and clock edge, so a session cannot hold both corners' references at once: use_port_references gives every
-# port delay of the constraints the register that sign-off takes at the named corner, and the flow names the slow
-# corner before setup and slew repair and the fast corner before hold repair. The port delay lines are read from the
-# constraints file; any other use of a variable that at_mean_arrival sets fails. The delays are given again with
-# -add_delay, which changes the reference in place: an input delay with a reference register must not be removed
-# (the constraints' own note on OpenSTA).
+# already, where the flow's stages had seen +5.1 ps (runs/full_run_4f291d0.rst). use_port_references gives every port
+# delay of the constraints the register that sign-off takes at the named corner. The timer keeps one reference register
+# per port and clock edge, so a session holds one corner's: the flow's sessions that repair take the slow corner's,
+# where the difference cost setup, once their parasitics are loaded. Changing it back and forth within one session is
+# not done: in a trial ECO the timer read -4824.4 ps of setup after the fast corner's register had been given and the
+# slow corner's given back. On the final database of 4f291d0, paths from input ports had at least 13.6 ps of hold
+# slack at FF with the fast corner's register. The port delay lines are read from the constraints file; any other use
+# of a variable that at_mean_arrival sets fails. The delays are given again with -add_delay, which changes the
+# reference in place: an input delay with a reference register must not be removed (the constraints' own note on
+# OpenSTA).
 
 proc corner_reference_register {clock corner} {
     lassign [::clock_arrival::measure $clock] name pins means
