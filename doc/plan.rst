@@ -700,6 +700,39 @@ middle of their registers.
   groups at x 71 to 73 and 131 to 149 um, and its first tree buffer clocked
   both about 74 ps late, which was the worst hold miss of that run (-35.7 ps
   at FF).
+- Three trims follow the gate delays' measurement of the built tree, each
+  timed again between its rounds, all at the slow corner against the mean
+  arrival of the registers behind no clock gate (the free mean, 398.5 ps on
+  the run of 4f291d0):
+
+  - Late branches. The builder balances gated branches with delay buffers of
+    its own (34 on the release run). Where the registers below one arrive
+    later than the free mean by more than 0.6 of its delay, it is taken out
+    and its loads join its input net, the lowest of a chain first, one per
+    chain in a round. On the release run's tree the latest registers hung
+    below such buffers, 40 to 80 ps after the free mean; taking 13 of them out
+    at once on one timing made chained groups early (runs/
+    clock_tree_late_gates_trial.rst). On 4f291d0 14 went in the first round
+    and 4 in the second.
+  - Early gated branches get delay buffers in front of their gate as before
+    (65 on 4f291d0), then every leaf net whose registers arrive more than
+    20 ps before the free mean gets delay buffers in front of its leaf buffer,
+    one for each 20 ps (31 on 4f291d0).
+  - SRAM clock latency. The chosen latency of every SRAM clock pin is the free
+    mean, the same as the registers', so the SRAM pins need no offset and count
+    in the core skew with the flops. A pin that arrives earlier gets delay
+    buffers in front of its clock buffer, one for each 20 ps, as far as the
+    setup slack out of that macro allows with 60 ps kept for the stages after
+    the tree. A later macro clock adds setup slack into the macro and takes
+    hold slack at its inputs, which hold repair restores. On 4f291d0 bias way
+    3 (tag and data macros) arrived 104 ps early with 413 and 559 ps of setup
+    slack out and took five buffers each; bias way 0's data macro and the even
+    outbound macro took one each; the other eight were within 20 ps of the
+    mean or later. The macros' setup slack out was 155 to 559 ps at that
+    point, so no macro was held back by the reserve.
+
+  The nets that these buffers add above a leaf buffer take the trunk rule,
+  which is set after the trims.
 - Port delays count from the mean arrival at the registers, which the
   constraints measure again once the tree is built. Setup and hold are then
   repaired at both corners.
@@ -830,6 +863,20 @@ launching registers are already RVT with nothing between
 (runs/full_run_011b80b.rst). On the release run of b0b0636, whose global
 route repairs after the trunk pass, they took setup from -35.3 to +4.5 ps and
 hold at FF from -2.3 to +2.1 ps with 393 cells changed (runs/release_1_0.rst).
+Ports are timed as sign-off times them. The constraints count port delays
+from the clock arrival at the register nearest the registers' mean; with both
+corners in one session they take one register for both, while sign-off times
+each corner alone and takes the register nearest that corner's mean. On the
+run of 4f291d0 the two registers' late arrivals at SS lay 8.4 ps apart, and
+sign-off found -3.3 ps of setup on 16 paths from ``mem_wdata_ready``, all of
+whose cells were SLVT already, where every stage had seen +5.1 ps. The timer
+keeps one reference register per port and clock edge, so the global-route
+sessions and the ECO give the port delays the slow corner's register, where
+the difference cost setup, once their parasitics are loaded
+(``flow/port_reference.tcl``). On that run's final database a session given
+that register read -3.31 ps, sign-off's own figure. Paths from input ports
+had at least 13.6 ps of hold slack at FF there with the fast corner's own
+register.
 Clock buffers and clock gates keep their threshold. Up to commit 07ede6e the
 swaps were chosen on a new global route of the routed placement, which saw
 no setup miss where the extraction of the run of b54fbd0 showed -20.6 ps.

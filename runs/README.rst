@@ -305,6 +305,14 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - not run
      - not run
      - not measured (133,281 cells against 132,715)
+   * - full_run_4f291d0 (``make signoff`` in a clean clone of 4f291d0 at ``FLOW_THREADS=10``; the ECO again at 203d62d)
+     - every stage to GDS, detailed route of 9 rounds, whole sign-off (SIGNOFF FAIL on slack); skew script by hand on the final database (63.3 ps)
+     - -6.4 after the clock tree, +0.7 on the last global route; -31.0 extracted before the ECO, +3.6 after; -3.31 at sign-off (16 input-port paths)
+     - -15.2 after the clock tree; 0.0 after the ECO (extracted)
+     - +2.9 ps after the clock tree (10,572 hold cells), +5.0 ps on the last global route (13,888), +2.1 ps after the ECO; +2.1 ps at FF at sign-off
+     - 0 on every route
+     - 0 after 9 rounds
+     - 21,362 without fill
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing
      - not timed

@@ -110,3 +110,12 @@ reruns wrote the same stage figures (134,413 cells, hold +2.4 ps, setup
 +2.2 ps; 133,281 cells, hold +1.9 ps, setup -4.8 ps). The trials change
 only clock connections, so the pictures differ little from the release run's
 placement.
+
+Third attempt: kept
+-------------------
+
+Commit 4f291d0 takes the builder's late delay buffers out one per chain,
+timing the tree again between rounds, and then trims early leaf nets and
+early SRAM clock pins with delay buffers (doc/plan.rst, Clock tree). Its
+whole run is runs/full_run_4f291d0.rst: 53.4 ps over all clock sinks at the
+clock-tree stage, and 63.3 ps on the final extracted database, against 80 ps.

@@ -47,6 +47,18 @@ change records and documents, and 20fe664 puts the two leaf-buffer steps of
 the same cells, locations and connections as the script of b0b0636 run again
 beside it (runs/release_1_0.rst, Repeatability).
 
+Since release 1.0 the flow has changed in two places, and no run of the
+current commit has finished yet. Commit 4f291d0 trims the clock tree after the
+build (the builder's late delay buffers taken out one per chain, early leaf
+nets and early SRAM clock pins delayed; doc/plan.rst, Clock tree): its whole
+run from a clean clone (runs/full_run_4f291d0.rst) met the core clock skew
+target with 63.3 ps over all clock sinks against 80 ps (165.9 ps on the
+release), but sign-off failed on setup by 3.31 ps at 16 paths from the input
+port `mem_wdata_ready`, which the flow's stages had seen at +5.1 ps, because
+their sessions took another port reference register than sign-off does at
+SS. Commit efb3c34 makes the global-route sessions and the ECO take sign-off's
+SS register (doc/plan.rst, Routing).
+
 Against the whole run of 011b80b, two flow changes (commit a23b0d4) closed
 the last two sign-off misses. The repair rounds of the global-route stage
 now run after the pass that routes trunk nets again on M6 and M7, in a
@@ -83,7 +95,7 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 | Clock nets above the leaf buffers on M6 and M7 only | no violation | 304 nets with 418.08 um off M6 and M7 (miss; 373.56 um on 011b80b); none off them after global routing | `make rules`, release run (b0b0636) |
 | Global route overflow | none | 0 on every route | release run (b0b0636) |
 | Detailed route | no violation | 0 after 9 rounds; routing, drc and lvs pass | release run (b0b0636) |
-| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of 69858de |
+| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of efb3c34 |
 | Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, release run (b0b0636) |
 | Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, release run (b0b0636) |
 
@@ -196,7 +208,7 @@ only), ImageMagick (for `make image` only), and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls (13 min 40 s in a clean clone of 7da9d6d with an empty HOME at `FLOW_THREADS=8`, rc 0; 14 min 58 s on 3b456d1, 16 min 39 s on 0059e1b at `FLOW_THREADS=4`): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
+| `make ci` | The test command that `.ci/run` calls (18 min 26 s in a clean clone of efb3c34 with an empty HOME at `FLOW_THREADS=4`, rc 0, beside a flow run of ten threads; 13 min 40 s on 7da9d6d at `FLOW_THREADS=8`): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `global_route`, `detailed_route`, `eco`, `final`, `gds` | One flow stage each, saved under `build/dcoh/`, rerun only when the content of its inputs changes |
 | `make views` | Hand-off views from the final database into `build/dcoh/views`: LEF abstract, timing model at SS, TT and FF (one corner a session), netlist, SPEF of each corner, standalone SDC of each mode, clock insertion delays, pin map, GDS, and a read-back of the LEF and models |
 | `make signoff` | Every stage to GDS, the whole `signoff run`, the views on its parasitics, then the project's own scripts and their failing cases; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
