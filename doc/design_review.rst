@@ -96,8 +96,10 @@ row marked open has no passing test yet.
        behind a clock gate, port registers spread 15.9 ps against 25 ps, port
        skew 29.9 ps at sign-off against 58.8, and core skew 165.9 ps with the
        SRAM clock pins, 82.3 ps over flops; the ``engine.bi_clk`` gate has a
-       copy for its far registers, and hold is met at every corner (open for
-       the core skew)
+       copy for its far registers, and hold is met at every corner; run of
+       efb3c34 (runs/full_run_efb3c34.rst): core skew 62.1 ps over all clock
+       sinks (met), ``clk`` port registers 20.2 ps, ``ring_clk`` port
+       registers 26.4 ps (open)
    * - 9
      - The south edge needs 166.8 um of macros on a 175 um edge before
        channels, and a 10 um channel gives a 64x256 pin edge about 600 tracks

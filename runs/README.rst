@@ -313,6 +313,14 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on every route
      - 0 after 9 rounds
      - 21,362 without fill
+   * - full_run_efb3c34 (the clone of 4f291d0 pulled to efb3c34, ``make signoff`` at ``FLOW_THREADS=10`` from the global route on)
+     - global route to GDS, detailed route of 15 rounds, whole sign-off (SIGNOFF FAIL on slack and electrical); skew and trunk scripts by hand on the final database
+     - +0.4 on the last global route (slow corner's port reference); -25.0 extracted before the ECO, +2.8 after; +2.8 at sign-off
+     - 0.0 after the ECO (extracted)
+     - +5.0 ps on the last global route (13,530 hold cells); -5.7 ps extracted before the ECO, -0.003 ps after; -0.003 ps at FF at sign-off (1 endpoint)
+     - 0 on every route
+     - 0 after 15 rounds
+     - 21,341 without fill
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing
      - not timed

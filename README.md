@@ -36,9 +36,9 @@ release is not called signed off:
   82.3 ps over flops, against 80 ps.
 
 `signoff run --release` on the same build also gave SIGNOFF PASS (29 checks,
-the recorded figures among them). The skew and trunk-layer misses stand in
-`signoff/pending` under the project's own keys, with the block size
-(`instances`) and the ECO's missing buffer insertion (`eco_hold_repair`).
+the recorded figures among them). For the current commit, `signoff/pending`
+holds `instances`, `port_register_spread`, `clock_trunk_layers`,
+`eco_hold_repair`, `electrical` and `slack`, each with its figure and run.
 
 The figures below come from that release run unless a row says otherwise;
 the sign-off figures are in `runs/signoff.csv`. The commits after b0b0636
@@ -47,17 +47,33 @@ change records and documents, and 20fe664 puts the two leaf-buffer steps of
 the same cells, locations and connections as the script of b0b0636 run again
 beside it (runs/release_1_0.rst, Repeatability).
 
-Since release 1.0 the flow has changed in two places, and no run of the
-current commit has finished yet. Commit 4f291d0 trims the clock tree after the
-build (the builder's late delay buffers taken out one per chain, early leaf
-nets and early SRAM clock pins delayed; doc/plan.rst, Clock tree): its whole
-run from a clean clone (runs/full_run_4f291d0.rst) met the core clock skew
-target with 63.3 ps over all clock sinks against 80 ps (165.9 ps on the
-release), but sign-off failed on setup by 3.31 ps at 16 paths from the input
-port `mem_wdata_ready`, which the flow's stages had seen at +5.1 ps, because
-their sessions took another port reference register than sign-off does at
-SS. Commit efb3c34 makes the global-route sessions and the ECO take sign-off's
-SS register (doc/plan.rst, Routing).
+The current flow (commit efb3c34) is **not signed off** either. Since release
+1.0 it changes two things:
+
+- Commit 4f291d0 trims the clock tree after the build: the builder's late
+  delay buffers are taken out one per chain, and early leaf nets and early
+  SRAM clock pins get delay buffers (doc/plan.rst, Clock tree). Its whole run
+  from a clean clone (runs/full_run_4f291d0.rst) met the core clock skew
+  target for the first time, 63.3 ps over all clock sinks against 80 ps
+  (165.9 ps on release 1.0), but sign-off failed on setup by 3.31 ps at 16
+  paths from the input port `mem_wdata_ready`, which the flow's stages had
+  seen at +5.1 ps: with both corners loaded they took another port reference
+  register than sign-off takes at SS.
+- Commit efb3c34 gives the global-route sessions and the ECO sign-off's SS
+  register (doc/plan.rst, Routing). Its run from the global route on, in the
+  same build (runs/full_run_efb3c34.rst), closed setup, and sign-off gave
+  **SIGNOFF FAIL** on two checks, each by a small margin: `electrical`, 7
+  scan-enable pins of `outbound_buffer.skid_*_data_q[150]` over the slew
+  limit (0.3757 ns against 0.32 at SS), because the global-route repair
+  holds `scan_en` at 0 and so leaves that net alone; and `slack`, hold at FF
+  -0.003 ps at one scan input (`engine.entry_addr[726]`), which the ECO's
+  threshold swaps could not lift. On that run the core clock skew is 62.1 ps
+  (target met), but the `ring_clk` port registers spread 26.4 ps around their
+  mean against 25 ps, and the trunk layer rule misses with 315 nets and
+  441.87 um.
+
+Release 1.0 remains the last build that the sign-off command passes.
+The README's table gives release 1.0's figures unless a row names another run.
 
 Against the whole run of 011b80b, two flow changes (commit a23b0d4) closed
 the last two sign-off misses. The repair rounds of the global-route stage
@@ -84,15 +100,15 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 | Setup, SS, 5% OCV, 35 ps | met at sign-off | +2.5 ps at sign-off (+4.5 ps in the ECO stage, -35.3 before it, extracted) | release run (b0b0636) |
 | Hold, every corner | met at sign-off | +1.9 ps at FF, +4.1 ps at TT, +7.9 ps at SS (-1.2 ps at FF on 011b80b) | release run (b0b0636) |
 | Slew and capacitance | within the limits | none over at any corner (worst 0.315 ns against 0.32 at SS on `scan_out_12_buffer/A`, 20.96 fF against 23.04) | release run (b0b0636) |
-| Core clock skew | 80 ps | 165.9 ps with SRAM clock pins, 82.3 ps over flops (miss; 163.2 and 80.3 ps on 011b80b) | `scripts/target_clock_skew.tcl` on `final.spef`, release run (b0b0636) |
-| Port registers around their mean | within 25 ps | 15.9 ps; no port register behind a clock gate | same run |
+| Core clock skew | 80 ps | 62.1 ps over all clock sinks, flops and SRAM clock pins alike, on the run of efb3c34 (63.3 ps on 4f291d0; 165.9 ps with SRAM clock pins and 82.3 ps over flops on release 1.0, a miss) | `scripts/target_clock_skew.tcl` on `final.spef`, runs of efb3c34 and b0b0636 |
+| Port registers around their mean | within 25 ps | release 1.0: 15.9 ps; efb3c34: 20.2 ps for `clk`, 26.4 ps for `ring_clk` (miss); no port register behind a clock gate | same script, runs of b0b0636 and efb3c34 |
 | SLVT share | at most 35% | 1.49% | `scripts/target_slvt.tcl`, release run (b0b0636) |
 | Static IR drop | 3% per rail | 1.05% on VDD, 1.09% on VSS | release run (b0b0636) |
 | Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | 29.9 ps (21.9 ps for `clk` in func at SS); worst 41.0 ps, none over | release run (b0b0636) |
 | Power | (no limit) | 107.2 mW | release run (b0b0636) |
 | Padding of cells with five or more signal pins | no violation | 0 | `make rules`, release run (b0b0636) |
 | Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, release run (b0b0636) |
-| Clock nets above the leaf buffers on M6 and M7 only | no violation | 304 nets with 418.08 um off M6 and M7 (miss; 373.56 um on 011b80b); none off them after global routing | `make rules`, release run (b0b0636) |
+| Clock nets above the leaf buffers on M6 and M7 only | no violation | 304 nets with 418.08 um off M6 and M7 on release 1.0, 315 nets with 441.87 um on efb3c34 (miss); none off them after global routing | `make rules` (release), the rule script on the final database (efb3c34) |
 | Global route overflow | none | 0 on every route | release run (b0b0636) |
 | Detailed route | no violation | 0 after 9 rounds; routing, drc and lvs pass | release run (b0b0636) |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of efb3c34 |
@@ -156,19 +172,21 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 
 ### Open
 
-The skew, trunk-layer, size and ECO items have their rows in `signoff/pending`
-(`core_clock_skew`, `clock_trunk_layers`, `instances`, `eco_hold_repair`).
+The rows of `signoff/pending` on the current commit: `instances`,
+`port_register_spread`, `clock_trunk_layers`, `eco_hold_repair`,
+`electrical` and `slack`.
 
-- The project's skew target: 165.9 ps with the SRAM clock pins and 82.3 ps
-  over flops, against 80 ps. The SRAM clock pins arrive from 276.9 ps, about
-  84 ps ahead of the earliest register (registers up to 442.8 ps). The latest
-  flops are gated groups that hang below the tree builder's own delay buffers,
-  up to 8 buffers from the root against 5 for others; moving 92 late gates one
-  level up made the spread worse (120.2 ps over flops at the clock-tree stage
-  against 94.6), and taking out 13 of the builder's delay buffers brought the
-  latest flop 17 ps earlier but made others early (102.0 ps over flops); neither
-  was kept (runs/clock_tree_late_gates_trial.rst).
-- Trunk layers: 304 nets with 418.08 um off M6 and M7. Global routing holds
+- Sign-off of the current flow (run of efb3c34): 7 scan-enable pins over the
+  slew limit, because the global-route repair holds `scan_en` at 0 (the
+  clock-tree stage frees it for its repair, the global route does not), and
+  one hold miss of -0.003 ps at FF that the ECO's swaps could not lift.
+- The `ring_clk` port registers spread 26.4 ps against 25 on the run of
+  efb3c34, where the `ring_clk` tree's skew rose from 10.2 ps (4f291d0) to
+  37.9 ps; the cause is not traced.
+- The core clock skew target is met on the current flow (62.1 ps, run of
+  efb3c34) but not on release 1.0 (165.9 ps).
+- Trunk layers: 315 nets with 441.87 um off M6 and M7 on the run of efb3c34
+  (304 and 418.08 um on release 1.0). Global routing holds
   them all on M6 and M7, and the detailed router, which has no layer range
   per net, moves wire down near pins (runs/trunk_layers_71b506b.rst).
 - The block is about 3 times the planned 50,000 instances (doc/plan.rst,
