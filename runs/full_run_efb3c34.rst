@@ -98,7 +98,8 @@ Project scripts
 ---------------
 
 The make's own scripts run after the views; the two below were run by hand
-on the final database before that (one thread each):
+on the final database before that (one thread each). The views and the other
+scripts of that make were not read before this record was written.
 
 - Core clock skew target (``scripts/target_clock_skew.tcl``, ``final.spef``,
   SS): **62.1 ps** over all clock sinks, flops and SRAM clock pins alike
