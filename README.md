@@ -121,6 +121,12 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 
 ### Closed
 
+The items below were closed on release 1.0 (b0b0636, runs/release_1_0.rst),
+with its figures. On the current flow (run of efb3c34,
+runs/full_run_efb3c34.rst) the core clock skew target is closed as well
+(62.1 ps), setup holds (+2.8 ps at sign-off), and `electrical` (slew) and
+`slack` (hold) are open again; see Open.
+
 - Every check of the sign-off command on the release build (SIGNOFF PASS,
   28 checks).
 - The locked limits, the design description and the outline of the RTL freeze
