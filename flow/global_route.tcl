@@ -72,7 +72,12 @@ report_worst_slack -min -digits 1
 set_max_fanout $repair_max_fanout [current_design]
 # Ports are timed against the slow corner's own port reference (flow/port_reference.tcl).
 use_port_references slow
+# scan_en is freed for this repair as in the clock-tree stage (flow/common.tcl): held at 0, its nets are constant and
+# the repair passes them. On the run of efb3c34 one of them, a BUFx16f with a 32 fF wire across the odd outbound macro,
+# left 7 scan-enable pins over the slew limit at SS at sign-off (runs/full_run_efb3c34.rst).
+free_scan_enable
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 step_done repair_setup
 

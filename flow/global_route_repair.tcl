@@ -75,7 +75,10 @@ if {$last_overflow == 0} {
         set masters_before [lmap inst [$block getInsts] { [$inst getMaster] getName }]
         file delete -force $incremental_report
         global_route -start_incremental
+        # scan_en is freed for the slew repair, as in the first session (flow/global_route.tcl).
+        free_scan_enable
         repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+        set_case_analysis 0 [get_ports scan_en]
         repair_timing -setup -skip_pin_swap -sequence "vt_swap,sizeup,clone"
         repair_timing -hold -hold_margin $route_hold_margin_ps
         detailed_placement -max_displacement {1500 300}

@@ -114,8 +114,9 @@ set hold_margin_ps 5.0
 # Hold is repaired before detailed routing on placement parasitics, since on global-route parasitics the repair inserted
 # no buffer in 23 minutes. The SRAM data inputs get a larger margin, set as hold uncertainty on the macros' clock pins
 # in the repair session only, because the placement estimate reads the SRAM clock buffers' nets about 35 ps short of
-# their extracted delay. Both are derived in the physical plan.
-set route_hold_margin_ps 5.0
+# their extracted delay. Both are derived in the physical plan. The register margin was 5 ps up to commit efb3c34,
+# whose run left hold at FF at -5.7 ps before the ECO and -0.003 ps at sign-off, with five endpoints within 1.1 ps.
+set route_hold_margin_ps 8.0
 set macro_hold_margin_ps 35.0
 set delay_buffer BUFx2_ASAP7_75t_L
 set hold_cell HB4xp67_ASAP7_75t_R           ;# about 38 ps at FF, 2.5 times a BUFx2 in 1.4 times its area
