@@ -246,7 +246,10 @@ its ends are near the south edge, where the scan ports are. The 224 flops of
 ``ring_clk`` close one chain behind a lockup latch (``DLLx1``) on the clock of
 the flop before it. Each chain then holds 1,536 or 1,537 flops. The
 functional constraints hold ``scan_en`` at 0, and the flow frees the net only
-while it is buffered. Each ``scan_out`` is driven by an AND of the chain's
+while it is buffered and while slew and load are repaired at the global route.
+Up to commit efb3c34 only the clock-tree stage freed it; on that run one of
+its nets, a BUFx16f driving a 32 fF wire across the odd outbound macro, left
+7 scan-enable pins over the slew limit at sign-off. Each ``scan_out`` is driven by an AND of the chain's
 last output with ``scan_en``, so it stays low in the functional mode as the
 interface requires.
 
@@ -757,7 +760,7 @@ placement parasitics, and the design is then routed globally again. Slew and
 load are repaired to 20% inside their limits on the first route, with no net
 over 64 loads, and to 30% after the hold buffers on the second route. That
 second repair, a setup repair that only swaps thresholds, sizes up and clones,
-a hold repair to 5 ps and the legalizer run inside an incremental global
+a hold repair to 8 ps and the legalizer run inside an incremental global
 route, which routes only the nets that they change, in up to three rounds
 that end when one changes no cell. A repair followed by a whole new route
 moves other nets: with one such round at 20%, the last route of the run of
@@ -783,7 +786,7 @@ extraction after detailed routing showed -8.4 ps on the same endpoints
 endpoints with less than 15 ps of hold slack on the read-back route, that
 route and the extraction differed by 0.3 ps at the median and 4.7 ps at the
 99th percentile, so the read-back route is the one to repair on, with the
-5 ps margin. On the routed database of 011b80b the second session added 59
+5 ps margin of that run. On the routed database of 011b80b the second session added 59
 cells in three rounds and left hold at +5.0 ps, setup at +0.2 ps, no pin over
 the slew limit and no trunk net off M6 and M7. Setup is repaired
 again on the second route as well, because on the run of 52c849d the first
@@ -810,7 +813,7 @@ than 10 um therefore becomes a BUFx2 after the first call, and the later
 calls make up the delay; on the run of b54fbd0 that took setup after
 extraction to -20.6 ps.
 
-Hold is repaired there with 5 ps of margin at register pins and 40 ps at the
+Hold is repaired there with 8 ps of margin at register pins and 40 ps at the
 SRAM data inputs. The SRAM margin is the constraints' 8 ps of hold uncertainty
 raised by 35 ps on the macros' clock pins, in the repair session only. Up to
 commit fa42a8e the margins were written in ns while the resizer reads the
@@ -831,8 +834,13 @@ The SRAM gap lies on the clock side. The estimate reads the net from an SRAM's
 own clock buffer to its clock pin short (32.6 ps against 48.0 ps extracted at
 the data macro of bias way 1), so 35 ps covers 99% of those pins. With 15 ps
 at every register as well, the repair on the global-route database of 71b506b
-inserted 20,184 hold buffers and still missed its margin, so the registers keep
-5 ps and the ECO stage repairs what is left on the extracted routes. The
+inserted 20,184 hold buffers and still missed its margin, so the registers kept
+5 ps and the ECO stage repairs what is left on the extracted routes. On the run
+of efb3c34 that left hold at FF at -5.7 ps before the ECO and -0.003 ps at
+sign-off, where five endpoints were within 1.1 ps of zero: the ECO found no
+cell to slow on three of them. From commit 5516f78 the registers get 8 ps at
+the global route, near the gap's 99th percentile above; the clock-tree stage
+keeps 5 ps. The
 resizer can end a hold repair short of its margin and carries on when called
 again, so the flow calls it until the margin is met, four times at most. The kit
 has no antenna diode, so antennas are only counted after detailed routing.

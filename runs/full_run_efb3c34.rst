@@ -106,7 +106,8 @@ scripts of that make were not read before this record was written.
   (target 80 ps), latency 362.5 to 424.5 ps; ``clk`` port registers 20.2 ps
   around their mean (target 25); ``ring_clk`` port registers **26.4 ps**, a
   miss, with the ``ring_clk`` tree's skew at 37.9 ps against 10.2 ps on
-  4f291d0. Which ``ring_clk`` sinks moved was not traced.
+  4f291d0. Which ``ring_clk`` sinks moved was not traced when this record was
+  first written; see Trace of the ring_clk spread below.
 - Trunk layer rule: **fails**, 315 trunk nets with 508 segments and
   441.87 um off M6 and M7.
 
@@ -121,3 +122,30 @@ build is not signed off. The scan-enable net is a flow cause: the
 global-route repair runs with ``scan_en`` held at 0 by the constraints, so
 repair leaves that net's slew alone, while the clock-tree stage frees it for
 its repair. No further run was made in this session.
+
+Trace of the ring_clk spread
+----------------------------
+
+Read afterwards on the same build with probe scripts outside the flow (SS,
+``final.spef`` on the final database, the placement estimate with clock wires
+on M5 on the global-route and clock-tree databases):
+
+- On the extraction the nine registers behind ``clkbuf_leaf_20_ring_clk``
+  (``ring_out_data[3,13,15]``, ``ring.in_data_q[9,10]``, ``ring.word[9,10]``,
+  ``ring_out_valid`` and a dummy load) arrive at 191.4 to 191.7 ps, the
+  earliest ``ring_clk`` registers at 153.8 ps. On the placement estimate of
+  the global-route database every ``ring_clk`` register lay between 156.5 and
+  167.2 ps, and on the clock-tree database between 154.6 and 165.9 ps.
+- The leaf buffer sits at (171, 45) um, in the channel between bias ways 1 and
+  3; its parent ``clkbuf_2_3_0_ring_clk`` sits at (141, 54) um, west of the
+  bias stack. The global route's guides of ``clknet_2_3_0_ring_clk`` run from
+  (136, 61) north on M7 and M6 to y 92 um, above the bias stack (whose top is
+  at 88.3 um), east to x 183 um, and south on M7 over the data macro of way 3
+  to y 45 um: about 135 um for a 35 um span. The routed net has 67.1 um on M6
+  and 88.8 um on M7 and 24.9 fF of wire; the leaf buffer's input sees 82.8 ps
+  of slew and 22.0 ps of wire delay.
+- The macros block M1 to M4 only, so the detour is the router's choice on M6,
+  whose free tracks over the bias stack are shared with the straps, the
+  reserved tracks and the bias signals. Whether the 4f291d0 route took the same
+  way was not read (its databases were replaced by this run).
+
