@@ -884,7 +884,17 @@ the difference cost setup, once their parasitics are loaded
 (``flow/port_reference.tcl``). On that run's final database a session given
 that register read -3.31 ps, sign-off's own figure. Paths from input ports
 had at least 13.6 ps of hold slack at FF there with the fast corner's own
-register.
+register. On the run of 5516f78 they had not: the ECO left hold at +2.0 ps
+with the slow corner's register, and sign-off found -0.75 ps at FF on 11
+paths from ``mem_rdata_data`` into ``line_write_data`` with the fast
+corner's. From the commit after 5516f78 the ECO stage therefore runs its
+script twice: the first pass as above, and a second pass in a session of its
+own on the first pass's result and extraction, with the fast corner's
+registers, which repeats only the hold passes. The cells that the first pass
+made faster keep their threshold, the second pass makes no setup pass, and
+its capturing-register trials keep the setup guard's 25 ps rather than the
+2 ps setup target, since a port path's setup slack there is read against the
+fast corner's register.
 Clock buffers and clock gates keep their threshold. Up to commit 07ede6e the
 swaps were chosen on a new global route of the routed placement, which saw
 no setup miss where the extraction of the run of b54fbd0 showed -20.6 ps.

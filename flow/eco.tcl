@@ -3,8 +3,19 @@ source flow/port_reference.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
 # The extracted timing decides whether to repair, and the routes stay as they are.
+#
+# The stage runs this script twice. The first pass (main) reads the routed database, extracts it and times ports
+# against the slow corner's reference register, as setup needs. The second pass (ports) reads the first pass's
+# result and its extraction, times ports against the fast corner's reference register, which sign-off takes for hold at
+# FF, and repeats only the hold passes. On the run of 5516f78 the first pass left hold at +2.0 ps with the slow
+# corner's register, and sign-off found -0.75 ps at FF on 11 paths from mem_rdata_data into line_write_data with the
+# fast corner's (runs/full_run_5516f78.rst). A session holds one corner's registers (flow/port_reference.tcl).
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "main"}]
+if {$eco_pass ni {main ports}} {
+    error "ECO_PASS must be main or ports, not $eco_pass"
+}
 read_corner_libraries
-read_db $build_dir/detailed_route.odb
+read_db $build_dir/[expr {$eco_pass eq "main" ? "detailed_route" : "eco"}].odb
 keep_repair_cells
 set_cell_padding
 set block [ord::get_db_block]
@@ -15,12 +26,19 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $route_layers -] -clock [join $trunk_layers -]
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
-read_spef -corner slow $build_dir/eco_before.spef
-read_spef -corner fast $build_dir/eco_before.spef
-# Ports are timed against the slow corner's own port reference (flow/port_reference.tcl).
-use_port_references slow
+# The ports pass reads the extraction that the first pass's report session made of its result.
+if {$eco_pass eq "main"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/eco_before.spef
+    set spef $build_dir/eco_before.spef
+} else {
+    set spef $build_dir/eco_after.spef
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+# Ports are timed against the slow corner's own port reference in the first pass and the fast corner's in the second
+# (flow/port_reference.tcl).
+use_port_references [expr {$eco_pass eq "main" ? "slow" : "fast"}]
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
@@ -118,10 +136,28 @@ set setup_target [sta::time_sta_ui [expr {$eco_setup_margin_ps * 1e-12}]]
 set hold_target [sta::time_sta_ui [expr {$eco_hold_margin_ps * 1e-12}]]
 set hold_setup_guard [sta::time_sta_ui [expr {$eco_hold_setup_guard_ps * 1e-12}]]
 set faster_cells {}
+set slew_swaps 0
+set setup_swaps 0
+set slower_cells {}
+
+# In the ports pass the cells that the first pass made faster keep their threshold, as within one pass.
+if {$eco_pass eq "ports"} {
+    set handle [open $build_dir/eco_swaps.txt]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        if {[lindex $line 0] eq "swap"} {
+            lassign $line -> name before after
+            regexp {_(SL|L|R)$} $before -> before_tag
+            regexp {_(SL|L|R)$} $after -> after_tag
+            if {[lsearch $flavour_order $after_tag] < [lsearch $flavour_order $before_tag]} {
+                lappend faster_cells [$block findInst $name]
+            }
+        }
+    }
+    close $handle
+}
 
 # SLEW: the driver of a pin over its limit at the slow corner becomes faster, as long as a faster threshold exists.
-set slew_swaps 0
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$eco_pass eq "main" && $round <= 2} {incr round} {
     tee -quiet -variable slew_report [list report_check_types -max_slew -violators -corner slow]
     set drivers {}
     foreach line [split $slew_report "\n"] {
@@ -191,8 +227,9 @@ proc repair_setup_by_swaps {pass} {
     }
     return $total
 }
-set slower_cells {}
-set setup_swaps [repair_setup_by_swaps 1]
+if {$eco_pass eq "main"} {
+    set setup_swaps [repair_setup_by_swaps 1]
+}
 step_done setup_swaps
 
 # The worst setup slack at any signal pin of a cell, "" where none is timed: a slower register also needs its data
@@ -254,8 +291,11 @@ step_done hold_swaps
 
 
 # The hold swaps may take setup below its target where a path crosses a slower cell; setup gets a second pass, which
-# keeps those cells as they are.
-incr setup_swaps [repair_setup_by_swaps 2]
+# keeps those cells as they are. The ports pass, whose input and output paths are timed against the fast corner's
+# register, leaves setup alone: a cell that it slows keeps the guard's 25 ps of setup slack.
+if {$eco_pass eq "main"} {
+    incr setup_swaps [repair_setup_by_swaps 2]
+}
 step_done setup_swaps_again
 
 # HOLD AT THE CAPTURING REGISTER
@@ -263,7 +303,9 @@ step_done setup_swaps_again
 # slack that a new session with the same cells did not show (2.1 ps), so no pass may act on the timer after it.
 # Where a path still misses with no cell left to slow (an input port behind RVT hold buffers, or an RVT register
 # straight into a scan input), the capturing register tries its other thresholds, whose hold times differ. A trial
-# stays only if the endpoint's hold slack rises and every signal pin of the register keeps its setup target.
+# stays only if the endpoint's hold slack rises and every signal pin of the register keeps its setup target; in the
+# ports pass the setup guard, since a port path's setup slack there is read against the fast corner's register.
+set capture_setup_target [expr {$eco_pass eq "main" ? $setup_target : $hold_setup_guard}]
 set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target]
 set endpoints {}
 foreach path_end $ends {
@@ -295,7 +337,7 @@ foreach iterm $endpoints {
         replace_cell [get_cells [$inst getName]] $trial
         set trial_slack [get_property [get_pins $pin_name] slack_min]
         set setup_slack [min_setup_slack $inst]
-        if {$trial_slack > $best_slack && $setup_slack ne "" && $setup_slack >= $setup_target} {
+        if {$trial_slack > $best_slack && $setup_slack ne "" && $setup_slack >= $capture_setup_target} {
             set best $trial
             set best_slack $trial_slack
         }
@@ -331,13 +373,24 @@ puts [format "after the swaps: setup %.1f ps, hold %.1f ps, %d cells changed (%d
 # APPLY
 # The swaps go onto a fresh copy of the routed database in a second session. In this one the global router's callbacks
 # took the wires off every net of a swapped cell (605 nets, found as opens by sign-off on commit b3f2849).
-set handle [open $build_dir/eco_swaps.txt w]
-puts $handle [format "setup_before_ps %.1f" [expr {$setup_before * 1e12}]]
-puts $handle [format "hold_before_ps %.1f" [expr {$hold_before * 1e12}]]
-puts $handle [format "setup_after_swaps_ps %.1f" [expr {$setup_after * 1e12}]]
-puts $handle [format "hold_after_swaps_ps %.1f" [expr {$hold_after * 1e12}]]
+# The ports pass writes its own file and figures, named with a ports_ prefix; after the first pass's swaps are
+# applied and extracted, it runs in a session of its own.
+if {$eco_pass eq "main"} {
+    set handle [open $build_dir/eco_swaps.txt w]
+    puts $handle [format "setup_before_ps %.1f" [expr {$setup_before * 1e12}]]
+    puts $handle [format "hold_before_ps %.1f" [expr {$hold_before * 1e12}]]
+    puts $handle [format "setup_after_swaps_ps %.1f" [expr {$setup_after * 1e12}]]
+    puts $handle [format "hold_after_swaps_ps %.1f" [expr {$hold_after * 1e12}]]
+} else {
+    set handle [open $build_dir/eco_port_swaps.txt w]
+    puts $handle [format "ports_hold_before_ps %.1f" [expr {$hold_before * 1e12}]]
+    puts $handle [format "ports_hold_after_swaps_ps %.1f" [expr {$hold_after * 1e12}]]
+}
 foreach swap $swaps {
     puts $handle "swap $swap"
 }
 close $handle
-exec openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr
+exec env ECO_PASS=$eco_pass openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr
+if {$eco_pass eq "main"} {
+    exec env ECO_PASS=ports openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+}

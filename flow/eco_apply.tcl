@@ -1,8 +1,13 @@
 source flow/common.tcl
 source flow/port_reference.tcl
 
+# The first pass's swaps go onto the routed database, the ports pass's onto the first pass's result (flow/eco.tcl).
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "main"}]
+if {$eco_pass ni {main ports}} {
+    error "ECO_PASS must be main or ports, not $eco_pass"
+}
 read_corner_libraries
-read_db $build_dir/detailed_route.odb
+read_db $build_dir/[expr {$eco_pass eq "main" ? "detailed_route" : "eco"}].odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -13,7 +18,20 @@ set_propagated_clock [all_clocks]
 set figures [dict create]
 set swapped 0
 set skipped 0
-set handle [open $build_dir/eco_swaps.txt]
+if {$eco_pass eq "ports"} {
+    set handle [open $build_dir/eco_swaps.txt]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        if {[lindex $line 0] ne "swap"} {
+            dict set figures {*}$line
+        } else {
+            incr swapped
+        }
+    }
+    close $handle
+    dict set figures cells_swapped $swapped
+    set swapped 0
+}
+set handle [open $build_dir/[expr {$eco_pass eq "main" ? "eco_swaps" : "eco_port_swaps"}].txt]
 foreach line [split [string trim [read $handle]] "\n"] {
     if {[lindex $line 0] ne "swap"} {
         dict set figures {*}$line
@@ -35,7 +53,7 @@ foreach line [split [string trim [read $handle]] "\n"] {
     incr swapped
 }
 close $handle
-puts "ECO: $swapped cells swapped to another threshold, $skipped left out"
+puts "ECO $eco_pass pass: $swapped cells swapped to another threshold, $skipped left out"
 
 # Every net must keep its wires.
 set unrouted 0
@@ -58,5 +76,10 @@ read_spef -corner slow $build_dir/eco_after.spef
 read_spef -corner fast $build_dir/eco_after.spef
 # Ports are timed against the slow corner's own port reference (flow/port_reference.tcl).
 use_port_references slow
-write_stage_report eco [dict merge $figures [dict create cells_swapped $swapped cells_left_out $skipped \
+if {$eco_pass eq "main"} {
+    set counts [dict create cells_swapped $swapped cells_left_out $skipped]
+} else {
+    set counts [dict create ports_cells_swapped $swapped ports_cells_left_out $skipped]
+}
+write_stage_report eco [dict merge $figures $counts [dict create \
     worst_hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]]]
