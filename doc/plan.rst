@@ -887,7 +887,7 @@ had at least 13.6 ps of hold slack at FF there with the fast corner's own
 register. On the run of 5516f78 they had not: the ECO left hold at +2.0 ps
 with the slow corner's register, and sign-off found -0.75 ps at FF on 11
 paths from ``mem_rdata_data`` into ``line_write_data`` with the fast
-corner's. From the commit after 5516f78 the ECO stage therefore runs its
+corner's. From commit fd9f4cf the ECO stage therefore runs its
 script twice: the first pass as above, and a second pass in a session of its
 own on the first pass's result and extraction, with the fast corner's
 registers, which repeats only the hold passes. The cells that the first pass

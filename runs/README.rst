@@ -321,6 +321,14 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on every route
      - 0 after 15 rounds
      - 21,341 without fill
+   * - full_run_5516f78 (``make signoff`` in a clean clone of 79c4cce, that is 5516f78 with two pending rows out, at ``FLOW_THREADS=10``; stopped in ``make views``)
+     - every stage to GDS, detailed route of 9 rounds, whole sign-off (SIGNOFF FAIL on slack; lock not applicable outside the folder of the locked limits)
+     - -6.4 after the clock tree, +0.4 on the last global route; -38.8 extracted before the ECO, +5.4 after; +5.4 at sign-off
+     - 0.0 after the ECO (extracted)
+     - +2.9 ps after the clock tree (10,572 hold cells), +8.0 ps on the last global route (16,450), +2.0 ps after the ECO; -0.75 ps at FF at sign-off (11 input-port paths)
+     - 0 on every route
+     - 0 after 9 rounds
+     - 21,617 without fill
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing
      - not timed
