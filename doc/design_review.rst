@@ -99,7 +99,11 @@ row marked open has no passing test yet.
        copy for its far registers, and hold is met at every corner; run of
        efb3c34 (runs/full_run_efb3c34.rst): core skew 62.1 ps over all clock
        sinks (met), ``clk`` port registers 20.2 ps, ``ring_clk`` port
-       registers 26.4 ps (open)
+       registers 26.4 ps (a miss); run of fd9f4cf
+       (runs/full_run_fd9f4cf.rst): no port register behind a clock gate,
+       port registers 22.1 ps (``clk``) and 5.0 ps (``ring_clk``), port skew
+       52.5 ps at sign-off, hold met at every corner (+0.19 ps at FF), core
+       skew 81.1 ps (open by 1.1 ps)
    * - 9
      - The south edge needs 166.8 um of macros on a 175 um edge before
        channels, and a 10 um channel gives a 64x256 pin edge about 600 tracks

@@ -329,6 +329,14 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on every route
      - 0 after 9 rounds
      - 21,617 without fill
+   * - full_run_fd9f4cf (clean clone of fd9f4cf with the stages of full_run_5516f78 up to the detailed route copied in, ``make signoff`` at ``FLOW_THREADS=10`` from the ECO on)
+     - ECO of two passes, fill, GDS, whole sign-off (SIGNOFF PASS, 28 checks, lock passed), views and project scripts (clock skew 81.1 ps and trunk rule miss)
+     - -38.8 extracted before the ECO, +5.4 after; +5.4 at sign-off
+     - 0.0 after the ECO (extracted)
+     - +2.0 ps after the first ECO pass (slow corner's port reference), -0.8 and then +2.0 ps in the second (fast corner's); +0.19 ps at FF at sign-off
+     - as full_run_5516f78
+     - as full_run_5516f78
+     - 21,617 without fill
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing
      - not timed

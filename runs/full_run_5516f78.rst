@@ -1,5 +1,5 @@
 Run of 5516f78: scan enable repaired at the global route, hold margin 8 ps
-=======================================================================
+==========================================================================
 
 Commit 5516f78 answers the two sign-off misses of the run of efb3c34
 (runs/full_run_efb3c34.rst): both global-route sessions free ``scan_en`` while

@@ -37,43 +37,55 @@ release is not called signed off:
 
 `signoff run --release` on the same build also gave SIGNOFF PASS (29 checks,
 the recorded figures among them). For the current commit, `signoff/pending`
-holds `instances`, `port_register_spread`, `clock_trunk_layers`,
-`eco_hold_repair`, `electrical` and `slack`, each with its figure and run.
+holds `instances`, `core_clock_skew`, `clock_trunk_layers` and
+`eco_hold_repair`, each with its figure and run.
 
 The figures below come from that release run unless a row says otherwise;
-the sign-off figures are in `runs/signoff.csv`. The commits after b0b0636
-change records and documents, and 20fe664 puts the two leaf-buffer steps of
+`runs/signoff.csv` holds the sign-off figures of the run of fd9f4cf (those of
+release 1.0 up to commit 504206c). Up to 20fe664 the commits after b0b0636
+changed records and documents, and 20fe664 puts the two leaf-buffer steps of
 `flow/cts.tcl` into one procedure: run on the release's scan database, it gave
 the same cells, locations and connections as the script of b0b0636 run again
-beside it (runs/release_1_0.rst, Repeatability).
+beside it (runs/release_1_0.rst, Repeatability). The flow changes after it
+are listed below.
 
-The current flow (commit efb3c34) is **not signed off** either. Since release
-1.0 it changes two things:
+The current flow (commit fd9f4cf) passes the sign-off command. Its run
+(runs/full_run_fd9f4cf.rst), in a clean clone of fd9f4cf with the stages up
+to the detailed route copied from the run of 5516f78, whose inputs are the
+same, gave **SIGNOFF PASS**: 28 checks passed, none failed or stood open,
+the lock check passed (signoff 1.6d; not applicable: frozen, antenna,
+rebuilt, levels, faults, record). Two of the project's own scripts miss, so
+that run is not called signed off either:
+
+- the core clock skew target: 81.1 ps over all clock sinks against 80 ps,
+  set by `bias.check_data` registers behind `clkbuf_leaf_1116_clk_regs` to
+  `clkbuf_leaf_1118_clk_regs`, whose leaf level takes about 80 ps where the
+  other levels take 30 to 47 ps (62.1 ps on efb3c34 and 63.3 ps on 4f291d0,
+  with the same clock tree and other routes);
+- the clock trunk layer rule: 327 trunk nets with 434.57 um of wire off M6
+  and M7.
+
+Since release 1.0 the flow changes these things:
 
 - Commit 4f291d0 trims the clock tree after the build: the builder's late
   delay buffers are taken out one per chain, and early leaf nets and early
   SRAM clock pins get delay buffers (doc/plan.rst, Clock tree). Its whole run
-  from a clean clone (runs/full_run_4f291d0.rst) met the core clock skew
-  target for the first time, 63.3 ps over all clock sinks against 80 ps
-  (165.9 ps on release 1.0), but sign-off failed on setup by 3.31 ps at 16
-  paths from the input port `mem_wdata_ready`, which the flow's stages had
-  seen at +5.1 ps: with both corners loaded they took another port reference
-  register than sign-off takes at SS.
+  (runs/full_run_4f291d0.rst) met the core clock skew target for the first
+  time, 63.3 ps against 80 ps (165.9 ps on release 1.0).
 - Commit efb3c34 gives the global-route sessions and the ECO sign-off's SS
-  register (doc/plan.rst, Routing). Its run from the global route on, in the
-  same build (runs/full_run_efb3c34.rst), closed setup, and sign-off gave
-  **SIGNOFF FAIL** on two checks, each by a small margin: `electrical`, 7
-  scan-enable pins of `outbound_buffer.skid_*_data_q[150]` over the slew
-  limit (0.3757 ns against 0.32 at SS), because the global-route repair
-  holds `scan_en` at 0 and so leaves that net alone; and `slack`, hold at FF
-  -0.003 ps at one scan input (`engine.entry_addr[726]`), which the ECO's
-  threshold swaps could not lift. On that run the core clock skew is 62.1 ps
-  (target met), but the `ring_clk` port registers spread 26.4 ps around their
-  mean against 25 ps, and the trunk layer rule misses with 315 nets and
-  441.87 um.
+  port reference register (doc/plan.rst, Routing), which closed setup from
+  input ports (runs/full_run_efb3c34.rst).
+- Commit 5516f78 frees `scan_en` for the global-route slew repairs and
+  repairs register hold there to 8 ps instead of 5. Its whole run from a
+  clean clone (runs/full_run_5516f78.rst) closed the scan-enable slew and the
+  scan-input hold misses of efb3c34, and sign-off failed only on hold at FF,
+  -0.75 ps on 11 paths from `mem_rdata_data` into `line_write_data`, which
+  sign-off times against the fast corner's port reference register.
+- Commit fd9f4cf gives the ECO a second pass against the fast corner's port
+  reference register, which repeats only the hold swaps. Hold at FF is
+  +0.19 ps at sign-off on that run, a small margin.
 
-Release 1.0 remains the last build that the sign-off command passes.
-The README's table gives release 1.0's figures unless a row names another run.
+The README's table gives release 1.0's figures unless a row names another run; the run of fd9f4cf is named where it differs.
 
 Against the whole run of 011b80b, two flow changes (commit a23b0d4) closed
 the last two sign-off misses. The repair rounds of the global-route stage
@@ -94,23 +106,23 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 | Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, release run (b0b0636); `make compare-latency-fail` |
 | Coverage, all runs | 90% of lines and of branches | 3 of 3 items pass (99.3% of lines, 95.6% of branches) | release run (b0b0636); also in `make ci` |
 | Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 (3 proved equivalent, 1 set aside) | release run (b0b0636); also in `make ci` |
-| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,580 synthesized, 138,412 placed before fill (miss; by unit in doc/plan.rst, Size) | release run (b0b0636) |
+| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,580 synthesized, 138,412 placed before fill on release 1.0, 143,065 on fd9f4cf (miss; by unit in doc/plan.rst, Size) | release run (b0b0636), run of fd9f4cf |
 | Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | release run (b0b0636) |
 | Starting utilization | 52% | 52.05% (0.5205 in the floorplan check) | floorplan check in `make targets`, `floorplan.rpt`, release run (b0b0636) |
-| Setup, SS, 5% OCV, 35 ps | met at sign-off | +2.5 ps at sign-off (+4.5 ps in the ECO stage, -35.3 before it, extracted) | release run (b0b0636) |
-| Hold, every corner | met at sign-off | +1.9 ps at FF, +4.1 ps at TT, +7.9 ps at SS (-1.2 ps at FF on 011b80b) | release run (b0b0636) |
-| Slew and capacitance | within the limits | none over at any corner (worst 0.315 ns against 0.32 at SS on `scan_out_12_buffer/A`, 20.96 fF against 23.04) | release run (b0b0636) |
-| Core clock skew | 80 ps | 62.1 ps over all clock sinks, flops and SRAM clock pins alike, on the run of efb3c34 (63.3 ps on 4f291d0; 165.9 ps with SRAM clock pins and 82.3 ps over flops on release 1.0, a miss) | `scripts/target_clock_skew.tcl` on `final.spef`, runs of efb3c34 and b0b0636 |
-| Port registers around their mean | within 25 ps | release 1.0: 15.9 ps; efb3c34: 20.2 ps for `clk`, 26.4 ps for `ring_clk` (miss); no port register behind a clock gate | same script, runs of b0b0636 and efb3c34 |
-| SLVT share | at most 35% | 1.49% | `scripts/target_slvt.tcl`, release run (b0b0636) |
-| Static IR drop | 3% per rail | 1.05% on VDD, 1.09% on VSS | release run (b0b0636) |
-| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | 29.9 ps (21.9 ps for `clk` in func at SS); worst 41.0 ps, none over | release run (b0b0636) |
-| Power | (no limit) | 107.2 mW | release run (b0b0636) |
+| Setup, SS, 5% OCV, 35 ps | met at sign-off | +2.5 ps at sign-off on release 1.0; +5.4 ps at sign-off on fd9f4cf (-38.8 extracted before the ECO) | release run (b0b0636), run of fd9f4cf |
+| Hold, every corner | met at sign-off | release 1.0: +1.9 ps at FF, +4.1 ps at TT, +7.9 ps at SS; fd9f4cf: +0.19 ps at FF, +7.0 ps at TT, +10.1 ps at SS | release run (b0b0636), run of fd9f4cf |
+| Slew and capacitance | within the limits | none over at any corner (release 1.0: worst 0.315 ns against 0.32 at SS, 20.96 fF against 23.04; fd9f4cf: 0.3012 ns, 22.8 fF) | release run (b0b0636), run of fd9f4cf |
+| Core clock skew | 80 ps | 81.1 ps over all clock sinks, flops and SRAM clock pins alike, on the run of fd9f4cf (miss by 1.1 ps); 62.1 ps on efb3c34 and 63.3 ps on 4f291d0 (met) with the same tree; 165.9 ps, 82.3 ps over flops, on release 1.0 (miss) | `scripts/target_clock_skew.tcl` on `final.spef`, runs of fd9f4cf, efb3c34, 4f291d0 and b0b0636 |
+| Port registers around their mean | within 25 ps | fd9f4cf: 22.1 ps for `clk`, 5.0 ps for `ring_clk`; release 1.0: 15.9 ps; efb3c34: 26.4 ps for `ring_clk` (miss); no port register behind a clock gate | same script, runs of fd9f4cf, b0b0636 and efb3c34 |
+| SLVT share | at most 35% | 1.49% on release 1.0, 1.50% on fd9f4cf | `scripts/target_slvt.tcl`, release run (b0b0636), run of fd9f4cf |
+| Static IR drop | 3% per rail | 1.05% on VDD, 1.09% on VSS on release 1.0; 1.10% on fd9f4cf | release run (b0b0636), run of fd9f4cf |
+| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | release 1.0: 29.9 ps; worst 41.0 ps, none over. fd9f4cf: 52.5 ps (`bias.check_data[46]`); worst 40.3 ps, none over | release run (b0b0636), run of fd9f4cf |
+| Power | (no limit) | 107.2 mW on release 1.0, 107.4 mW on fd9f4cf | release run (b0b0636), run of fd9f4cf |
 | Padding of cells with five or more signal pins | no violation | 0 | `make rules`, release run (b0b0636) |
 | Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, release run (b0b0636) |
-| Clock nets above the leaf buffers on M6 and M7 only | no violation | 304 nets with 418.08 um off M6 and M7 on release 1.0, 315 nets with 441.87 um on efb3c34 (miss); none off them after global routing | `make rules` (release), the rule script on the final database (efb3c34) |
+| Clock nets above the leaf buffers on M6 and M7 only | no violation | 304 nets with 418.08 um off M6 and M7 on release 1.0, 327 nets with 434.57 um on fd9f4cf (miss); none off them after global routing | `make rules`, release run (b0b0636) and run of fd9f4cf |
 | Global route overflow | none | 0 on every route | release run (b0b0636) |
-| Detailed route | no violation | 0 after 9 rounds; routing, drc and lvs pass | release run (b0b0636) |
+| Detailed route | no violation | 0 after 9 rounds; routing, drc and lvs pass | release run (b0b0636); the same on the run of 5516f78, whose route fd9f4cf keeps |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of efb3c34 |
 | Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, release run (b0b0636) |
 | Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, release run (b0b0636) |
@@ -122,10 +134,12 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 ### Closed
 
 The items below were closed on release 1.0 (b0b0636, runs/release_1_0.rst),
-with its figures. On the current flow (run of efb3c34,
-runs/full_run_efb3c34.rst) the core clock skew target is closed as well
-(62.1 ps), setup holds (+2.8 ps at sign-off), and `electrical` (slew) and
-`slack` (hold) are open again; see Open.
+with its figures. On the current flow (run of fd9f4cf,
+runs/full_run_fd9f4cf.rst) every check of the sign-off command passes as
+well (SIGNOFF PASS, 28 checks, lock passed), with setup +5.4 ps and hold
++0.19 ps at FF, and the port-register spread target passes (22.1 ps for
+`clk`, 5.0 ps for `ring_clk`); the core clock skew target, met on the runs
+of 4f291d0 and efb3c34, misses there by 1.1 ps; see Open.
 
 - Every check of the sign-off command on the release build (SIGNOFF PASS,
   28 checks).
@@ -179,19 +193,23 @@ runs/full_run_efb3c34.rst) the core clock skew target is closed as well
 ### Open
 
 The rows of `signoff/pending` on the current commit: `instances`,
-`port_register_spread`, `clock_trunk_layers`, `eco_hold_repair`,
-`electrical` and `slack`.
+`core_clock_skew`, `clock_trunk_layers` and `eco_hold_repair`.
 
-- Sign-off of the current flow (run of efb3c34): 7 scan-enable pins over the
-  slew limit, because the global-route repair holds `scan_en` at 0 (the
-  clock-tree stage frees it for its repair, the global route does not), and
-  one hold miss of -0.003 ps at FF that the ECO's swaps could not lift.
-- The `ring_clk` port registers spread 26.4 ps against 25 on the run of
-  efb3c34, where the `ring_clk` tree's skew rose from 10.2 ps (4f291d0) to
-  37.9 ps; the cause is not traced.
-- The core clock skew target is met on the current flow (62.1 ps, run of
-  efb3c34) but not on release 1.0 (165.9 ps).
-- Trunk layers: 315 nets with 441.87 um off M6 and M7 on the run of efb3c34
+- Core clock skew on the current flow: 81.1 ps against 80 on the run of
+  fd9f4cf. The latest sinks are `bias.check_data` registers behind
+  `clkbuf_leaf_1116_clk_regs` to `clkbuf_leaf_1118_clk_regs` at 441.8 ps,
+  where that leaf level takes about 80 ps; the same tree met the target on
+  the routes of 4f291d0 and efb3c34 (63.3 and 62.1 ps). The routes of that
+  branch were not read. On efb3c34 a trunk net of `ring_clk` that the global
+  route took round the bias stack set the `ring_clk` port-register spread in
+  the same way (runs/full_run_efb3c34.rst).
+- Hold at FF on the current flow is +0.19 ps at sign-off, on input paths from
+  `mem_rdata_data` into `line_write_data`: the ECO's second pass read +2.0 ps
+  on them with both corners loaded.
+- Sign-off's port skew on the run of fd9f4cf is 52.5 ps against 58.8
+  (29.9 ps on release 1.0), set by `bias.check_data[46]`, a register of the
+  same array (whether it hangs on the same leaf buffers was not read).
+- Trunk layers: 327 nets with 434.57 um off M6 and M7 on the run of fd9f4cf
   (304 and 418.08 um on release 1.0). Global routing holds
   them all on M6 and M7, and the detailed router, which has no layer range
   per net, moves wire down near pins (runs/trunk_layers_71b506b.rst).
