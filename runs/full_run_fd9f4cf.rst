@@ -99,3 +99,10 @@ ran), on ``final.odb`` and ``final.spef``:
   434.57 um off M6 and M7; padding and reserved tracks pass. Each rule and
   target script fails on its case.
 - Four-state simulation after reset: passes, and fails on its case.
+- Scan shift on ``final.v``: 16 of 16 chains pass, 1,539 bits each; it fails
+  on its case. The compare-latency and stop-replay cases make the bench fail,
+  as they should.
+
+``make signoff`` ended in an error, from the trunk layer rule and the core
+clock skew target alone. The run is therefore not called signed off, though
+the sign-off command passes.

@@ -124,8 +124,8 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 | Global route overflow | none | 0 on every route | release run (b0b0636) |
 | Detailed route | no violation | 0 after 9 rounds; routing, drc and lvs pass | release run (b0b0636); the same on the run of 5516f78, whose route fd9f4cf keeps |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of efb3c34 |
-| Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, release run (b0b0636) |
-| Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, release run (b0b0636) |
+| Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, release run (b0b0636); the same on the run of fd9f4cf |
+| Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, release run (b0b0636) and run of fd9f4cf |
 
 The block is one flat level, so flat timing across a hierarchy and the
 sharing of the IR-drop limit between levels have nothing to judge here. The
