@@ -90,7 +90,7 @@ ran), on ``final.odb`` and ``final.spef``:
   ``clkbuf_leaf_1116_clk_regs`` to ``clkbuf_leaf_1118_clk_regs`` at 441.7 to
   441.8 ps. ``clkbuf_leaf_1116_clk_regs`` drives its output at 441.2 ps
   against 359.9 ps at the output of its parent ``clkbuf_7_46__f_clk_regs``,
-  about 80 ps for one level where the levels above take 30 to 47 ps. The
+  about 80 ps for one level where the levels above take 29 to 47 ps. The
   routes of that branch were not read. The same clock tree gave 63.3 ps
   (4f291d0) and 62.1 ps (efb3c34) on other routes.
 - SLVT share 1.50% (2,151 of 143,065 cells; target 35%); starting

@@ -60,7 +60,7 @@ that run is not called signed off either:
 - the core clock skew target: 81.1 ps over all clock sinks against 80 ps,
   set by `bias.check_data` registers behind `clkbuf_leaf_1116_clk_regs` to
   `clkbuf_leaf_1118_clk_regs`, whose leaf level takes about 80 ps where the
-  other levels take 30 to 47 ps (62.1 ps on efb3c34 and 63.3 ps on 4f291d0,
+  other levels take 29 to 47 ps (62.1 ps on efb3c34 and 63.3 ps on 4f291d0,
   with the same clock tree and other routes);
 - the clock trunk layer rule: 327 trunk nets with 434.57 um of wire off M6
   and M7.
