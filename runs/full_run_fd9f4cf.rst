@@ -91,8 +91,15 @@ ran), on ``final.odb`` and ``final.spef``:
   441.8 ps. ``clkbuf_leaf_1116_clk_regs`` drives its output at 441.2 ps
   against 359.9 ps at the output of its parent ``clkbuf_7_46__f_clk_regs``,
   about 80 ps for one level where the levels above take 29 to 47 ps. The
-  routes of that branch were not read. The same clock tree gave 63.3 ps
-  (4f291d0) and 62.1 ps (efb3c34) on other routes.
+  parent sits at (142.3, 49.4) um, west of the bias stack's second row, and its
+  eight leaf buffers at x 170.9 to 176.5 um, in the channel between the tag
+  and data macros of way 3; its routed net has 116.8 um on M7 and 42.6 um on
+  M6 for a span of about 34 by 24 um. This is the pattern of the ``ring_clk``
+  trunk net of efb3c34 (runs/full_run_efb3c34.rst): a tree net that crosses
+  the bias stack to that channel takes a long way round on the upper layers,
+  which the clock-tree stage, estimating straight M5 wires, does not see. The
+  same clock tree gave 63.3 ps (4f291d0) and 62.1 ps (efb3c34) on other
+  routes.
 - SLVT share 1.50% (2,151 of 143,065 cells; target 35%); starting
   utilization 0.5205 in the floorplan check (target 0.52).
 - Rule scripts: trunk layers **fail** with 327 trunk nets, 515 segments and

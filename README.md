@@ -199,10 +199,14 @@ The rows of `signoff/pending` on the current commit: `instances`,
   fd9f4cf. The latest sinks are `bias.check_data` registers behind
   `clkbuf_leaf_1116_clk_regs` to `clkbuf_leaf_1118_clk_regs` at 441.8 ps,
   where that leaf level takes about 80 ps; the same tree met the target on
-  the routes of 4f291d0 and efb3c34 (63.3 and 62.1 ps). The routes of that
-  branch were not read. On efb3c34 a trunk net of `ring_clk` that the global
-  route took round the bias stack set the `ring_clk` port-register spread in
-  the same way (runs/full_run_efb3c34.rst).
+  the routes of 4f291d0 and efb3c34 (63.3 and 62.1 ps). Their parent sits
+  west of the bias stack and the leaves in the channel between the tag and
+  data macros of way 3; the net has 159 um on M6 and M7 for a span of about
+  34 by 24 um. On efb3c34 a `ring_clk` trunk net into the same channel took
+  the same kind of way round and set the `ring_clk` port-register spread
+  (runs/full_run_efb3c34.rst). The clock-tree stage estimates straight M5
+  wires and does not see these routes; a tree whose channel leaves are fed
+  from inside the channel is the next step, not yet tried.
 - Hold at FF on the current flow is +0.19 ps at sign-off, on input paths from
   `mem_rdata_data` into `line_write_data`: the ECO's second pass read +2.0 ps
   on them with both corners loaded.
