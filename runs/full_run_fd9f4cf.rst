@@ -18,7 +18,11 @@ make signoff`` from 07:37 UTC: the ECO, fill and GDS ran again, then the whole
 scripts with their failing cases. A clean clone of fd9f4cf would rebuild the
 same stages from synthesis on; commits 5516f78 and fd9f4cf differ in the ECO
 scripts and documents only. The stage before the ECO is as in
-runs/full_run_5516f78.rst (pictures there).
+runs/full_run_5516f78.rst (global and detailed route pictures there); the
+picture below is the final database of this run, with fill, drawn by
+``flow/image.tcl``.
+
+.. image:: final_fd9f4cf.png
 
 ECO
 ---
