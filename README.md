@@ -123,7 +123,7 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 | Clock nets above the leaf buffers on M6 and M7 only | no violation | 304 nets with 418.08 um off M6 and M7 on release 1.0, 327 nets with 434.57 um on fd9f4cf (miss); none off them after global routing | `make rules`, release run (b0b0636) and run of fd9f4cf |
 | Global route overflow | none | 0 on every route | release run (b0b0636) |
 | Detailed route | no violation | 0 after 9 rounds; routing, drc and lvs pass | release run (b0b0636); the same on the run of 5516f78, whose route fd9f4cf keeps |
-| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of efb3c34 |
+| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of c4d15dd |
 | Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, release run (b0b0636); the same on the run of fd9f4cf |
 | Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, release run (b0b0636) and run of fd9f4cf |
 
@@ -254,7 +254,7 @@ only), ImageMagick (for `make image` only), and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls (23 min 48 s in a clean clone of 504206c with an empty HOME at `FLOW_THREADS=4`, rc 0, beside a flow run of ten threads; 13 min 40 s on 7da9d6d at `FLOW_THREADS=8`): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
+| `make ci` | The test command that `.ci/run` calls (21 min 1 s in a clean clone of c4d15dd with an empty HOME at `FLOW_THREADS=8`, rc 0, alone on the machine, against the aim of 20 minutes; 23 min 48 s on 504206c at `FLOW_THREADS=4` beside a flow run of ten threads; 13 min 40 s on 7da9d6d at `FLOW_THREADS=8`): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `global_route`, `detailed_route`, `eco`, `final`, `gds` | One flow stage each, saved under `build/dcoh/`, rerun only when the content of its inputs changes |
 | `make views` | Hand-off views from the final database into `build/dcoh/views`: LEF abstract, timing model at SS, TT and FF (one corner a session), netlist, SPEF of each corner, standalone SDC of each mode, clock insertion delays, pin map, GDS, and a read-back of the LEF and models |
 | `make signoff` | Every stage to GDS, the whole `signoff run`, the views on its parasitics, then the project's own scripts and their failing cases; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
