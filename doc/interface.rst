@@ -36,7 +36,8 @@ only with a credit in hand.
 Credits are zero while ``rst_n`` is low. After reset ends the block returns
 the initial credits of each inbound channel as one pulse per cycle. The link
 must reset its own credit counters together with ``rst_n``, and it must never
-send on an inbound channel without a credit.
+send on an inbound channel without a credit. The link sends no outbound credit
+pulse before the block's first inbound credit pulse after ``rst_n`` rises.
 
 Valid/ready channels
 ~~~~~~~~~~~~~~~~~~~~
@@ -151,23 +152,23 @@ Port                                    Dir   Meaning
 Memory controller (east)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-======================================= ===== ==========================================
-Port                                    Dir   Meaning
-======================================= ===== ==========================================
-``mem_req_valid``, ``mem_req_ready``    out,in Request handshake
-``mem_req_write``                       out   1 for a write, 0 for a read
-``mem_req_addr[33:0]``                  out   DPA[39:6]
-``mem_req_tag[7:0]``                    out   Read tag, returned with the data
-``mem_wdata_valid``, ``mem_wdata_ready`` out,in Write data handshake
-``mem_wdata_data[255:0]``               out   Data beat
-``mem_wdata_byte_en[31:0]``             out   Byte enables of this beat
-``mem_wdata_last``                      out   High on beat 1
-``mem_rdata_valid``, ``mem_rdata_ready`` in,out Read data handshake
-``mem_rdata_tag[7:0]``                  in    Tag of the read
-``mem_rdata_data[255:0]``               in    Data beat
-``mem_rdata_error``                     in    Uncorrectable error, becomes poison
-``mem_rdata_last``                      in    High on beat 1
-======================================= ===== ==========================================
+========================================== ====== ==========================================
+Port                                       Dir    Meaning
+========================================== ====== ==========================================
+``mem_req_valid``, ``mem_req_ready``       out,in Request handshake
+``mem_req_write``                          out    1 for a write, 0 for a read
+``mem_req_addr[33:0]``                     out    DPA[39:6]
+``mem_req_tag[7:0]``                       out    Read tag, returned with the data
+``mem_wdata_valid``, ``mem_wdata_ready``   out,in Write data handshake
+``mem_wdata_data[255:0]``                  out    Data beat
+``mem_wdata_byte_en[31:0]``                out    Byte enables of this beat
+``mem_wdata_last``                         out    High on beat 1
+``mem_rdata_valid``, ``mem_rdata_ready``   in,out Read data handshake
+``mem_rdata_tag[7:0]``                     in     Tag of the read
+``mem_rdata_data[255:0]``                  in     Data beat
+``mem_rdata_error``                        in     Uncorrectable error, becomes poison
+``mem_rdata_last``                         in     High on beat 1
+========================================== ====== ==========================================
 
 The memory controller must meet these rules:
 
@@ -184,33 +185,33 @@ The memory controller must meet these rules:
 Device fabric (north)
 ~~~~~~~~~~~~~~~~~~~~~
 
-======================================= ===== ==========================================
-Port                                    Dir   Meaning
-======================================= ===== ==========================================
-``dev_req_valid``, ``dev_req_ready``    in,out Device request handshake
-``dev_req_opcode[2:0]``                 in    Request kind
-``dev_req_tag[7:0]``                    in    Device tag, returned on ``dev_rsp``
-``dev_req_addr[39:0]``                  in    HPA[45:6]
-``dev_wdata_valid``, ``dev_wdata_ready`` in,out Device data handshake
-``dev_wdata_id[5:0]``                   in    Id of the back-invalidate that the line answers
-``dev_wdata_data[255:0]``               in    Data beat
-``dev_wdata_last``                      in    High on beat 1
-``dev_rsp_valid``, ``dev_rsp_ready``    out,in Response handshake
-``dev_rsp_opcode[1:0]``                 out   DATA or ACK
-``dev_rsp_tag[7:0]``                    out   Device tag of the request
-``dev_rsp_state[1:0]``                  out   Granted state, with DATA
-``dev_rsp_data[255:0]``                 out   Data beat, with DATA
-``dev_rsp_poison``                      out   Poison, with DATA
-``dev_rsp_last``                        out   High on the last transfer
-``dev_bi_valid``, ``dev_bi_ready``      out,in Back-invalidate handshake
-``dev_bi_opcode[1:0]``                  out   INVALIDATE, DOWNGRADE, PROBE or PULL
-``dev_bi_id[5:0]``                      out   Back-invalidate id
-``dev_bi_addr[39:0]``                   out   HPA[45:6]
+========================================== ====== ==========================================
+Port                                       Dir    Meaning
+========================================== ====== ==========================================
+``dev_req_valid``, ``dev_req_ready``       in,out Device request handshake
+``dev_req_opcode[2:0]``                    in     Request kind
+``dev_req_tag[7:0]``                       in     Device tag, returned on ``dev_rsp``
+``dev_req_addr[39:0]``                     in     HPA[45:6]
+``dev_wdata_valid``, ``dev_wdata_ready``   in,out Device data handshake
+``dev_wdata_id[5:0]``                      in     Id of the back-invalidate that the line answers
+``dev_wdata_data[255:0]``                  in     Data beat
+``dev_wdata_last``                         in     High on beat 1
+``dev_rsp_valid``, ``dev_rsp_ready``       out,in Response handshake
+``dev_rsp_opcode[1:0]``                    out    DATA or ACK
+``dev_rsp_tag[7:0]``                       out    Device tag of the request
+``dev_rsp_state[1:0]``                     out    Granted state, with DATA
+``dev_rsp_data[255:0]``                    out    Data beat, with DATA
+``dev_rsp_poison``                         out    Poison, with DATA
+``dev_rsp_last``                           out    High on the last transfer
+``dev_bi_valid``, ``dev_bi_ready``         out,in Back-invalidate handshake
+``dev_bi_opcode[1:0]``                     out    INVALIDATE, DOWNGRADE, PROBE or PULL
+``dev_bi_id[5:0]``                         out    Back-invalidate id
+``dev_bi_addr[39:0]``                      out    HPA[45:6]
 ``dev_bi_rsp_valid``, ``dev_bi_rsp_ready`` in,out Back-invalidate response handshake
-``dev_bi_rsp_id[5:0]``                  in    Id of the back-invalidate
-``dev_bi_rsp_state[1:0]``               in    State the device had: I, S, E or M
-``dev_bi_rsp_dirty``                    in    1 when the line follows on ``dev_wdata``
-======================================= ===== ==========================================
+``dev_bi_rsp_id[5:0]``                     in     Id of the back-invalidate
+``dev_bi_rsp_state[1:0]``                  in     State the device had: I, S, E or M
+``dev_bi_rsp_dirty``                       in     1 when the line follows on ``dev_wdata``
+========================================== ====== ==========================================
 
 Device request opcodes are READ_SHARED (0), READ_OWN (1), WRITE_LINE (2) and
 CLEAN_EVICT (3). Other values are logged as errors and answered with ACK.
@@ -254,7 +255,8 @@ Address decoding
 The HDM decoder holds eight ranges. Range *i* is enabled when its
 ``RANGE_CTRL.enable`` is set and its size is not zero. A host line address
 falls in range *i* when ``RANGE_BASE`` <= HPA[45:28] < ``RANGE_BASE`` +
-``RANGE_SIZE``. The lowest enabled range that holds the address is used.
+``RANGE_SIZE``. The sum ``RANGE_BASE`` + ``RANGE_SIZE`` is taken without
+wrapping. The lowest enabled range that holds the address is used.
 Overlapping ranges are a programming error.
 
 Within the range, with offset = HPA - base, W ways and a granularity of G bytes
@@ -284,7 +286,9 @@ order, and bytes 0 to 31 of a line are beat 0.
 The block caches table words. It reads a word from memory when a lookup
 misses, and writes a changed word through to memory when a flip completes.
 Software that changes the table in memory directly must first set
-``CONTROL.bias_invalidate`` with no traffic in flight.
+``CONTROL.bias_invalidate`` with no traffic in flight. A new ``BIAS_BASE``
+applies to cached words only after ``bias_invalidate``, set with no traffic in
+flight.
 
 Transactions
 ------------
@@ -311,7 +315,7 @@ MemWr, MemWrPtl (RwD)         device       INVALIDATE, dirty data written, then 
                                            NDR Cmp, device-to-host flip
 MemRdFwd, MemWrFwd            any          Completes the block's own ownership request for the line
                                            (CQID in ``tag[11:0]``). No response
-MemSpecRd                     any          Dropped. No response
+MemSpecRd                     any          Dropped, not logged. No response
 other opcode                  any          Error logged, NDR Cmp
 decode error, read            none         Error logged, DRS with zero data and poison
 decode error, other           none         Error logged, NDR Cmp, nothing written
@@ -323,6 +327,9 @@ is free. Responses to different requests may come in any order.
 
 A write is acknowledged (NDR Cmp) once both its beats have been accepted on
 ``mem_wdata``. A read's DRS carries the memory controller's error as poison.
+An error on a bias-table read is ignored: the word is used as read. A
+poisoned write is carried out with its data and logged (code 3), and
+``mem_wdata`` carries no poison.
 
 Device requests
 ~~~~~~~~~~~~~~~
@@ -341,8 +348,9 @@ READ_SHARED                   host              D2H RdShared, DATA with the stat
 READ_OWN                      host              D2H RdOwn, DATA with the state that GO grants
 WRITE_LINE                    host              D2H DirtyEvict. On GO_WritePull, PULL, and the line
                                                 goes out on D2H Data with the UQID from RspData,
-                                                bogus if the PULL is answered clean, then ACK. On
-                                                GO_WritePull_Drop, ACK alone
+                                                bogus if the PULL is answered clean, then ACK. ACK
+                                                goes out no earlier than the line's first D2H Data
+                                                beat. On GO_WritePull_Drop, ACK alone
 CLEAN_EVICT                   host              D2H CleanEvictNoData, ACK on GO
 ============================= ================= =================================================
 
@@ -373,6 +381,7 @@ SnpCur      S or E, clean               RspVHitV
 SnpCur      M, dirty                    RspVFwdV, line on D2H Data
 =========== =========================== =====================================================
 
+A dirty answer gives the M, dirty row, also for I, dirty from an evicted copy.
 D2H Rsp and D2H Data carry the snoop's UQID. Their order is free.
 
 Flips
@@ -400,7 +409,9 @@ page starts its page's flip before its response is sent. If a
 device-to-host flip of another page runs, the access waits for it. If a
 host-to-device flip runs, that flip is suspended and later restarts from its
 first line, unless it has every line complete, in which case the access waits
-until its bias bit is written.
+until its bias bit is written. An access to a page whose flip to host already
+runs is served as for device bias. Whether it starts a second flip of the page
+is free.
 
 The block relies on two ordering rules of the link. M2S Req messages arrive in
 the order the host sent them, so a MemRdFwd reaches the block before a later
@@ -430,6 +441,8 @@ picks among the channels. The order among channels within one cycle is free.
   inside the block.
 - Responses (H2D Rsp, H2D Data, ``mem_rdata``, ``dev_bi_rsp``, ``dev_wdata``)
   never wait for a request.
+- Headers of M2S Req and M2S RwD are not ordered by arrival against each other:
+  a read sees a host write of its line once the write's NDR has been sent.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -442,12 +455,16 @@ controller that accepts a request per cycle.
 A host MemRd to a host-bias page that hits the bias cache and meets no earlier
 request is presented on ``mem_req`` 7 cycles after it is presented on
 ``cxl_m2s_req`` (cycle 0 to cycle 7), and in 8 cycles when a bias fill or bias
-write takes its lookup slot or its cycle at the memory port.
+write takes its lookup slot or its cycle at the memory port. The figure assumes
+that no earlier request waits for ``mem_req``. A read queues behind those that
+do.
 
 Device reads of host memory hold a tracker entry each from issue to their last
 ``dev_rsp`` transfer. With E general entries and a host round trip of R cycles
 they run at most at E / R lines per cycle, which is 12 / 150 for the
-planned sizes and a 150-cycle round trip.
+planned sizes and a 150-cycle round trip. The snoop and walker pools keep 4
+and 8 entries at every ``TRACKER_ENTRIES``, and the general pool has the rest
+(E = ``TRACKER_ENTRIES`` - 12).
 
 Registers
 ---------
@@ -479,11 +496,17 @@ Ways codes are those of the CXL HDM decoder: 0 for 1 way, 1 for 2, 2 for 4,
 3 for 8, 4 for 16, 8 for 3, 9 for 6 and 10 for 12. Granularity codes 0 to 6
 give 256 B to 16 KB. Other codes disable the range. Error codes are 1 for a
 host decode error, 2 for an unsupported opcode, 3 for poisoned write data and
-4 for an unsupported device opcode. Only the first error is kept until it is
-cleared. With ``stop_on_error`` set, clearing ``ERROR_INFO`` does not re-arm the
-log, so it keeps its first error until ``stop_on_error`` is cleared too.
+4 for an unsupported device opcode. A request with both an unsupported opcode
+and a decode error is logged with code 1. Only the first error is kept until it
+is cleared. The first error is the first that the block processes, which across
+channels may differ from the order of arrival. With ``stop_on_error`` set, the
+first logged error freezes the log: writing 1 to valid clears valid but leaves
+the code and address, and no error is logged until ``stop_on_error`` is
+cleared.
 
-All registers reset to zero with ``rst_n``, except ``ID`` and ``ENTRIES``.
+Bits outside the listed fields read as zero and ignore writes. A write to a
+read-only register changes nothing and is answered OK. All registers reset to
+zero with ``rst_n``, except ``ID`` and ``ENTRIES``.
 Range registers must not change while the block has traffic to that range.
 
 Ring frames
@@ -533,8 +556,9 @@ Reset                      Effect
                            after it.
 ``ring_rst_n`` low         The ring node returns to idle and ``ring_out_valid`` is
                            low. A register access in flight completes inside the
-                           core, but its response is lost. Registers keep their
-                           values.
+                           core, but its response is lost. A request held during
+                           ``rst_n`` is dropped, without a response. Registers
+                           keep their values.
 ========================== ========================================================
 
 Minimum lengths: ``rst_n`` low for 64 ``clk`` cycles (75 ns, which spans

@@ -116,6 +116,9 @@ Walker                8                       Flip lines in flight
 General               12                      Host and device requests
 ===================== ======================= ============================================
 
+The snoop and walker pools keep 4 and 8 entries at every ``TRACKER_ENTRIES``,
+and the general pool has the rest (E = ``TRACKER_ENTRIES`` - 12).
+
 A general header is issued by the arbiter only when a general entry is free
 for it, counting the header already in the compare cycle. A host header also
 leaves the last general entry free, so that host reads held back by S2M DRS

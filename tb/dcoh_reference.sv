@@ -366,7 +366,7 @@ package dcoh_reference;
     if (!known) begin
       result.outcome = OUTCOME_BAD_OPCODE;
       result.ndr = 1'b1;
-      result.error_code = ERROR_OPCODE;
+      result.error_code = (target.hit && target.mine) ? ERROR_OPCODE : ERROR_DECODE;
       return result;
     end
     if (!(target.hit && target.mine)) begin
