@@ -68,6 +68,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The ring handshake passes sync_2ff on request and acknowledge and the data is held until acknowledged, so the crossing is bounded to one core period.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_clocks clk]
-# The synchronizers make the hold check between the two clocks meaningless.
+# The ring paths between the two clocks pass sync_2ff or hold their data until acknowledged, which leaves their hold
+# check meaningless. The only other paths between the clocks are the scan paths of chain 15, which shift mode times.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

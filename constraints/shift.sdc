@@ -49,8 +49,9 @@ set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" dev_*]
 # The tester budget is not fixed yet, so the scan ports take half a shift period.
 set_input_delay {*}$core -max 5000 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 5000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set core_scan_out [lsearch -all -inline -not -exact [lmap port [get_ports scan_out*] {get_full_name $port}] {scan_out[15]}]
+set_output_delay {*}$core -max 5000 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # RING CLOCK: SOUTH, REGISTER RING
 set ring [at_mean_arrival ring_clk]
@@ -59,15 +60,16 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
+# RING CLOCK: SOUTH, SCAN
+# Chain 15 ends on the ring_clk flops, so its output counts from the ring_clk registers.
+set_output_delay {*}$ring -max 5000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
+
 # RESETS
 # Both resets are asynchronous at the port and enter through reset_sync, so they are bounded to one shift period and have no hold check.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # RING CROSSING
-# The ring handshake passes sync_2ff on request and acknowledge and the data is held until acknowledged, so the crossing is bounded to one shift period.
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks clk]
-# The synchronizers make the hold check between the two clocks meaningless.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# One test clock drives both clock ports, and the scan enable's case analysis leaves only the scan paths of chain 15
+# between the two trees. They are timed as one clock, setup and hold, so no crossing exception is set in this mode.

@@ -29,9 +29,10 @@ session of its own (``flow/views.tcl``, logs in ``build/dcoh/views_*.log``).
 File                                                 Contents
 ==================================================== ==================================================
 ``dcoh.gds``                                         The final layout, fill included
-``dcoh.lef``                                         Abstract: outline, signal pins, supply pins on M8
-                                                     and M9, obstructions on M1 to M7 with the reserved
-                                                     tracks open and the keep-out closed
+``dcoh.lef``                                         Abstract: outline without the keep-out, signal
+                                                     pins, supply pins on M8 and M9, obstructions on M1
+                                                     to M7 with the reserved tracks and the keep-out
+                                                     open
 ``dcoh_SS.lib``, ``dcoh_TT.lib``, ``dcoh_FF.lib``    Timing model of each corner, in ps and fF
 ``dcoh.v``                                           Final netlist with the scan chains and the fill,
                                                      decap and tap cells
@@ -247,11 +248,14 @@ Ports                                               Clock        Input (ps) Outp
 ``ring_in_*``, ``ring_out_*`` (south)               ``ring_clk`` 4,500      4,500       8 fF
 ``scan_en``, ``scan_in*``, ``scan_out*``, ``func``  ``clk``      588        588         8 fF
 ``scan_en``, ``scan_in*``, ``scan_out*``, ``shift`` ``clk``      5,000      5,000       8 fF
+``scan_out[15]``, ``shift``                         ``ring_clk``            5,000       8 fF
 =================================================== ============ ========== =========== ====
 
 The driver is ``BUFx2_ASAP7_75t_L`` on every input, the clocks and resets
 included. In scan shift the interfaces keep their functional budgets with both
-clocks at 10 ns.
+clocks at 10 ns. Chain 15 ends on ``ring_clk`` flops, so in scan shift
+``scan_out[15]`` counts from the ``ring_clk`` registers and the other scan
+outputs from the ``clk`` registers.
 
 Timing model
 ------------
@@ -302,9 +306,17 @@ Keep-out
 
 The north-east corner of the die, from (178.234, 257.560) to (198.234,
 277.560) um, is kept for the chip's thermal and process monitor. The block has
-no cells there and routing obstructions on M1 to M7 over it, and the abstract
-closes M1 to M7 over it, the reserved tracks included. No pin stands within
-2 um of it. The block's M8 and M9 supply straps run over it.
+no cells there and no routing on M1 to M7. The abstract leaves the corner out
+of its outline (``OVERLAP`` shapes cover the rest of the die) and out of every
+obstruction, so the top's placer can put the monitor there and its router can
+reach the monitor's pins. The corner is free for the monitor and for nothing
+else of the top. No pin of the block stands within 2 um of it. The block's M8
+and M9 supply straps run over it.
+
+The kit's technology LEF has its ``OVERLAP`` layer commented out, and a reader
+then drops the outline with a warning (OpenROAD ODB-0176). The top's
+technology LEF must define that layer (``LAYER OVERLAP TYPE OVERLAP``), as the
+read-back of ``make views`` does in a copy of the kit's file.
 
 Reserved tracks
 ---------------
@@ -385,7 +397,11 @@ Chains                                     Flops  ``scan_out`` against ``scan_in
 ========================================== ====== ================================
 
 Chain 15 ends with the 224 ``ring_clk`` flops, behind a lockup latch
-(``scan_lockup_15_0``, a ``DLLx1``) on the clock of the flop before it. The
+(``scan_lockup_15_0``, a ``DLLx1``) on the clock of the flop before it.
+``dcoh_shift.sdc`` times the two trees as one test clock, with hold, so the
+latch into the first ``ring_clk`` flop and the last ``ring_clk`` flop to
+``scan_out[15]`` are checked like any other scan path. In the functional mode
+the crossing exceptions between the clocks also cover these two scan paths. The
 scan ports sit on the south edge: ``scan_in`` from 0.8 to 2.2 um,
 ``scan_en`` at 3.9 um and ``scan_out`` from 136.1 to 140.1 um. The chain
 lengths come from the flow's scan report of the release run, and the shift

@@ -102,6 +102,46 @@ if {$step eq "abstract"} {
         puts $lef "    END\n  END [$bterm getName]"
     }
 
+    # KEEP-OUT
+    # The keep-out is the placement blockage of the floorplan. It is left out of the outline and of every obstruction,
+    # so that the top can place its monitor there and route to its pins.
+    set keepouts [$block getBlockages]
+    if {[llength $keepouts] != 1} {
+        error "expected the keep-out as the only placement blockage, found [llength $keepouts]"
+    }
+    set keepout [[lindex $keepouts 0] getBBox]
+    set keepout_box [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
+    proc outside_keepout {box} {
+        global keepout_box
+        lassign $box x1 y1 x2 y2
+        lassign $keepout_box kx1 ky1 kx2 ky2
+        if {$kx1 >= $x2 || $kx2 <= $x1 || $ky1 >= $y2 || $ky2 <= $y1} {
+            return [list $box]
+        }
+        set pieces {}
+        if {$y1 < $ky1} {
+            lappend pieces [list $x1 $y1 $x2 $ky1]
+        }
+        if {$ky2 < $y2} {
+            lappend pieces [list $x1 $ky2 $x2 $y2]
+        }
+        set low [expr {max($y1, $ky1)}]
+        set high [expr {min($y2, $ky2)}]
+        if {$x1 < $kx1} {
+            lappend pieces [list $x1 $low $kx1 $high]
+        }
+        if {$kx2 < $x2} {
+            lappend pieces [list $kx2 $low $x2 $high]
+        }
+        return $pieces
+    }
+    proc obstruction {box} {
+        global lef
+        foreach piece [outside_keepout $box] {
+            puts $lef "      [rect $piece]"
+        }
+    }
+
     # OBSTRUCTIONS
     # The signal layers are closed over the whole block, except the reserved M6 and M7 tracks, which stay open for the
     # top's network-on-chip and clock spine. Each opening reaches to the wires of the neighbouring tracks, and those
@@ -110,11 +150,14 @@ if {$step eq "abstract"} {
     # asks the same spacing of them.
     set top_level [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
     puts $lef "  OBS"
+    puts $lef "    LAYER OVERLAP ;"
+    obstruction $die_box
     for {set level 1} {$level <= $top_level} {incr level} {
         set layer [$tech findRoutingLayer $level]
         set layer_name [$layer getName]
         if {$layer_name ni $reserved_layers} {
-            puts $lef "    LAYER $layer_name ;\n      [rect $die_box]"
+            puts $lef "    LAYER $layer_name ;"
+            obstruction $die_box
             continue
         }
         set pitch [expr {round([dict get $track_pitch $layer_name] * $dbu)}]
@@ -128,29 +171,20 @@ if {$step eq "abstract"} {
         for {} {$center - $half_gap < $high} {incr center [expr {$reserved_period * $pitch}]} {
             set end [expr {max($low, $center - $half_gap)}]
             if {$end > $start} {
-                puts $lef "      [rect [expr {$horizontal ? [list [$die xMin] $start [$die xMax] $end] : [list $start [$die yMin] $end [$die yMax]]}]]"
+                obstruction [expr {$horizontal ? [list [$die xMin] $start [$die xMax] $end] : [list $start [$die yMin] $end [$die yMax]]}]
             }
             set start [expr {min($high, $center + $half_gap)}]
             incr openings
         }
         if {$start < $high} {
-            puts $lef "      [rect [expr {$horizontal ? [list [$die xMin] $start [$die xMax] $high] : [list $start [$die yMin] $high [$die yMax]]}]]"
+            obstruction [expr {$horizontal ? [list [$die xMin] $start [$die xMax] $high] : [list $start [$die yMin] $high [$die yMax]]}]
         }
         note [format "reserved      %s: %d open tracks, pitch %s um" $layer_name $openings [um [expr {$reserved_period * $pitch}]]]
     }
 
-    # The keep-out is the placement blockage of the floorplan. Nothing of the block or the top may route there.
-    set keepouts [$block getBlockages]
-    if {[llength $keepouts] != 1} {
-        error "expected the keep-out as the only placement blockage, found [llength $keepouts]"
-    }
-    set box [[lindex $keepouts 0] getBBox]
-    for {set level 1} {$level <= $top_level} {incr level} {
-        puts $lef "    LAYER [[$tech findRoutingLayer $level] getName] ;\n      [rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]"
-    }
     puts $lef "  END\nEND $design\n\nEND LIBRARY"
     close $lef
-    note "keep-out      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] um, M1 to [lindex $signal_layers 1]"
+    note "keep-out      [um [$keepout xMin]] [um [$keepout yMin]] [um [$keepout xMax]] [um [$keepout yMax]] um, open in the outline and on M1 to [lindex $signal_layers 1]"
     step_done abstract
 
     file copy -force $build_dir/final.v $views_dir/$design.v
@@ -344,7 +378,19 @@ if {$step eq "check_constraints"} {
 # The abstract and the three models in a fresh session, with the pins by side and layer beside the floorplan plan's
 # sides and approximate counts. Nothing here passes or fails on a figure.
 if {$step eq "readback"} {
-    read_lef $tech_lef
+    # The kit's technology LEF has its OVERLAP layer commented out, and without it the outline of the abstract is
+    # dropped. The read-back uses a copy with that layer defined, as the top's technology LEF must.
+    set handle [open $tech_lef]
+    set tech_text [read $handle]
+    close $handle
+    set overlap_layer "#LAYER OVERLAP\n#  TYPE OVERLAP ;\n#END OVERLAP\n"
+    if {[string first $overlap_layer $tech_text] < 0} {
+        error "$tech_lef has no commented OVERLAP layer to open"
+    }
+    set handle [open $work_dir/tech_overlap.lef w]
+    puts -nonewline $handle [string map [list $overlap_layer "LAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP\n"] $tech_text]
+    close $handle
+    read_lef $work_dir/tech_overlap.lef
     read_lef $views_dir/$design.lef
     set master [[ord::get_db] findMaster $design]
     if {$master eq "NULL"} {
@@ -413,10 +459,16 @@ if {$step eq "readback"} {
         puts [format "supply %-4s %-3s %4d shapes" [lindex $key 1] [lindex $key 2] [dict get $counts $key]]
     }
     set obstructions [dict create]
+    set over_keepout 0
+    lassign [lindex [split [exec grep {^keep-out} $views_dir/manifest.txt] "\n"] end] - kx1 ky1 kx2 ky2
     foreach box [$master getObstructions] {
         dict incr obstructions [[$box getTechLayer] getName]
+        if {[um [$box xMax]] > $kx1 && [um [$box xMin]] < $kx2 && [um [$box yMax]] > $ky1 && [um [$box yMin]] < $ky2} {
+            incr over_keepout
+        }
     }
     puts "obstructions by layer: $obstructions"
+    puts "obstructions over the keep-out ($kx1 $ky1 $kx2 $ky2 um): $over_keepout"
 
     foreach corner $view_corners {
         read_liberty $views_dir/${design}_$corner.lib
