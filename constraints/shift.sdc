@@ -71,5 +71,8 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # RING CROSSING
-# One test clock drives both clock ports, and the scan enable's case analysis leaves only the scan paths of chain 15
-# between the two trees. They are timed as one clock, setup and hold, so no crossing exception is set in this mode.
+# One test clock drives both clock ports, so the scan paths between the two trees are timed as on one clock, hold
+# included: the lockup latch of chain 15 into its first ring_clk flop, and the chain's last flop to scan_out[15]. While
+# scan_en selects SI, the D inputs of the core's ring capture flops (the synchronizer's first stage and the registers
+# that hold a request until acknowledged) carry no data, and their hold check against the early ring_clk tree is removed.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {registers.request_sync_stage.first_stage*/D registers.held_*/D}]

@@ -400,8 +400,12 @@ Chain 15 ends with the 224 ``ring_clk`` flops, behind a lockup latch
 (``scan_lockup_15_0``, a ``DLLx1``) on the clock of the flop before it.
 ``dcoh_shift.sdc`` times the two trees as one test clock, with hold, so the
 latch into the first ``ring_clk`` flop and the last ``ring_clk`` flop to
-``scan_out[15]`` are checked like any other scan path. In the functional mode
-the crossing exceptions between the clocks also cover these two scan paths. The
+``scan_out[15]`` are checked like any other scan path. Its one crossing
+exception removes the hold check from ``ring_clk`` into the ``D`` inputs of
+the core's ring capture flops (``registers.request_sync_stage.first_stage``
+and ``registers.held_*``), which carry no data while ``scan_en`` selects
+``SI``. In the functional mode the crossing exceptions between the clocks also
+cover the two scan paths. The
 scan ports sit on the south edge: ``scan_in`` from 0.8 to 2.2 um,
 ``scan_en`` at 3.9 um and ``scan_out`` from 136.1 to 140.1 um. The chain
 lengths come from the flow's scan report of the release run, and the shift
