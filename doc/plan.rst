@@ -105,6 +105,11 @@ to its parked header and stays valid, so that a compare in the retirement
 cycle still sees it, and the parked header is replayed ahead of new headers. A
 second header that finds the slot full is held in its channel's stop register
 and the channel stops until the replay is accepted. Only that channel stops.
+A stopped header whose entry is freed goes round again and owns no entry until
+it is compared again, so the compare also checks the line address of each such
+stop register, and a later header to that line stops behind it. Snoops do so
+only behind snoops, device requests not behind host requests, and walker lines
+never.
 
 The entries are split into pools by index.
 

@@ -13,6 +13,7 @@ module conflict_tracker
   input  logic in_valid,
   input  header_t in_header,
   input  logic [LINE_ADDR_BITS-1:0] compare_addr [GROUPS],
+  input  logic [LINE_ADDR_BITS-1:0] stop_compare_addr,
   input  logic in_host,                            // class of in_header, decoded by the arbiter
   input  logic in_snoop,
   input  logic in_walker,
@@ -181,6 +182,8 @@ module conflict_tracker
   logic [N-1:0] stop_blocker_one_q [SLOTS];       // the same entry, one-hot
   logic [SLOTS-1:0] same_pool_q;                  // the header may take its blocker's entry
   logic [SLOTS-1:0] stop_older_q [SLOTS];          // [i][j]: slot i stopped before slot j
+  logic [SLOTS-1:0] stop_behind_q [SLOTS];         // released stops that the slot waits behind
+  logic [SLOTS-1:0] offered_q;                    // slot whose header is in the compare
   logic [SLOTS-1:0] waiting_q;                    // valid and not ready, kept as a register of its own
   logic [SLOTS-1:0] waiting;
   logic [SLOTS-1:0] same_pool;
@@ -218,7 +221,9 @@ module conflict_tracker
   logic [N-1:0] blocker_q;
   logic [N-1:1] blocker_upper_q;
   logic park_q;
-  logic stop_q;
+  logic stop_q;                                   // stopped on an entry
+  logic behind_q;                                 // stopped behind a released stop register
+  logic [SLOTS-1:0] behind_hit_q;
   logic [N-1:0] pending_hit;
   logic [N-1:0] pending_park_q;
   logic [N-1:0] pending_stop_q;
@@ -281,8 +286,34 @@ module conflict_tracker
   end
 
   assign blocking = hit & ~(is_snoop ? host_wait : walker_own);
-  assign conflict = |blocking;
   assign blocker = lowest(blocking);
+
+  // RELEASED STOP REGISTERS
+  // A stopped header released by the end of its blocking entry owns no entry until it is compared
+  // again, so a later header to its line finds it here and stops behind it. A re-offered header
+  // follows only the stops older than its own. A snoop follows only snoops, since it never waits
+  // for a request of the block's own, and a device request follows no host request, which may
+  // wait for the general entry that is kept for device requests. Walker lines follow none, since
+  // a host request released here may wait for room that only the end of the flip frees. The stop
+  // register in the compare, and the one whose outcome is applied now, are covered by the entries.
+  localparam logic [SLOTS-1:0] HOST_SLOTS = STOP_POOL_SLOTS[0];
+  localparam logic [SLOTS-1:0] SNOOP_SLOTS = STOP_POOL_SLOTS[1];
+  logic [SLOTS-1:0] earlier;
+  logic [SLOTS-1:0] earlier_hit;
+  logic behind;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      earlier[k] = stop_valid_q[k] && stop_ready_q[k] && !offered_q[k] && !pending_offered_q[k]
+                && (!(|offered_q) || (|(stop_older_q[k] & offered_q)))
+                && (!is_snoop || SNOOP_SLOTS[k])
+                && (is_m2s || is_snoop || !HOST_SLOTS[k]) && !is_walker;
+      earlier_hit[k] = earlier[k] && (stop_header_q[k].addr == stop_compare_addr);
+    end
+  end
+
+  assign behind = |earlier_hit;
+  assign conflict = (|blocking) || behind;
 
   // Only a host header parks, behind a general entry whose slot is free and not promised to a
   // stopped header. A walker header that conflicts is not issued, and the walker tries the line
@@ -296,7 +327,7 @@ module conflict_tracker
   logic [N-1:0] free_walker_one;
   logic [N-1:0] free_one;
 
-  assign park = fresh && conflict && is_m2s && !(|(blocking & (full | ~GENERAL_POOL)));
+  assign park = fresh && conflict && is_m2s && !behind && !(|(blocking & (full | ~GENERAL_POOL)));
   assign stop = fresh && conflict && !park && !is_walker;
   assign retry = fresh && conflict && is_walker;
   assign allocate = fresh && !conflict;
@@ -307,7 +338,6 @@ module conflict_tracker
   assign free_walker_one = lowest(~valid_q & WALKER_POOL);
   assign free_one = is_snoop ? free_snoop_one : (is_walker ? free_walker_one : free_general_one);
 
-  logic [SLOTS-1:0] offered_q;
   logic snoop_passing_q;
   logic [N-1:0] passed_q;
 
@@ -320,13 +350,15 @@ module conflict_tracker
       walker_retry <= 1'b0;
       park_q <= 1'b0;
       stop_q <= 1'b0;
+      behind_q <= 1'b0;
       pending_offered_q <= '0;
     end else begin
       out_valid <= in_valid && (owned || is_completion || allocate);
       snoop_passing_q <= allocate && is_snoop;
       walker_retry <= retry;
       park_q <= park;
-      stop_q <= stop;
+      stop_q <= stop && !behind;
+      behind_q <= stop && behind;
       pending_offered_q <= in_valid ? offered_q : '0;
     end
   end
@@ -340,6 +372,7 @@ module conflict_tracker
     walker_retry_own <= (in_header.opcode == WALK_OWN);
     blocking_q <= blocking;
     blocker_upper_q <= blocker[N-1:1];
+    behind_hit_q <= earlier_hit;
     passed_q <= hit & host_wait;
     pending_same_pool_q <= |(blocker & (is_snoop ? SNOOP_POOL : GENERAL_POOL));
   end
@@ -395,7 +428,8 @@ module conflict_tracker
     for (int k = 0; k < SLOTS; k++) begin
       take_slot[k] = oldest_same_pool[k] && (|(pass_stopped & stop_blocker_one_q[k]));
       release_slot[k] = waiting[k]
-                     && (|((free_now | ((k / 2 == CHANNEL_H2D_REQ) ? host_wait : '0)) & stop_blocker_one_q[k]));
+                     && ((|((free_now | ((k / 2 == CHANNEL_H2D_REQ) ? host_wait : '0)) & stop_blocker_one_q[k]))
+                         || (|(stop_behind_q[k] & pending_offered_q)));
     end
     take_header = '0;
     for (int k = 0; k < SLOTS; k++) begin
@@ -508,7 +542,9 @@ module conflict_tracker
 
   // STOP SLOT UPDATE
   // A pending stop goes into a free slot of its channel. A header sent round again that stops
-  // once more keeps its slot with the new blocker.
+  // once more keeps its slot with the new blocker. A blocking entry freed in the compare cycle or
+  // in this one releases the header at once, because the entry number may already belong to
+  // another line. A header behind a released stop waits until that stop has been compared again.
   logic pending_stop;
   logic pending_free;
   logic [SLOTS-1:0] push_slot;
@@ -518,8 +554,8 @@ module conflict_tracker
   logic stop_load;
   logic [SLOTS-1:0] replay_from_stop_q;
 
-  assign pending_stop = stop_q;
-  assign pending_free = |(free_now & pending_stop_q);
+  assign pending_stop = stop_q || behind_q;
+  assign pending_free = |((free_now | ~valid_q) & pending_stop_q);
 
   always_comb begin
     push_slot = '0;
@@ -595,7 +631,8 @@ module conflict_tracker
       if (push_slot[k] || restop_slot[k]) begin
         stop_blocker_q[k] <= encode(pending_stop_q);
         stop_blocker_one_q[k] <= pending_stop_q;
-        same_pool_q[k] <= pending_same_pool_q;
+        stop_behind_q[k] <= behind_q ? behind_hit_q : '0;
+        same_pool_q[k] <= pending_same_pool_q && !behind_q;
       end
     end
   end
@@ -637,7 +674,7 @@ module conflict_tracker
   logic taking_general;
   logic taking_snoop;
   logic taking_walker;
-  logic [2:0] general_room_q;
+  logic [3:0] general_room_q;                     // one to four entries free
   logic [1:0] snoop_room_q;
   logic [1:0] walker_room_q;
   logic general_freed;
@@ -665,7 +702,7 @@ module conflict_tracker
     end else begin
       claimed_q <= parked_valid | pending_park_q | reserved_same_pool | pending_stop_same_pool;
       held_q <= (park || stop) ? blocker : '0;
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 4; k++) begin
         general_room_q[k] <= taking_general ? (general_open >= 8'(k + 2)) : (general_open >= 8'(k + 1));
       end
       for (int k = 0; k < 2; k++) begin
@@ -678,7 +715,7 @@ module conflict_tracker
   assign general_freed = |(retire_free & GENERAL_POOL);
   assign snoop_freed = |(retire_free & SNOOP_POOL);
   assign walker_freed = |(retire_free & WALKER_POOL);
-  assign general_room = general_room_q | ({general_room_q[1:0], 1'b1} & {3{general_freed}});
+  assign general_room = general_room_q[2:0] | ({general_room_q[1:0], 1'b1} & {3{general_freed}});
   assign snoop_room = snoop_room_q | ({snoop_room_q[0], 1'b1} & {2{snoop_freed}});
   assign walker_room = walker_room_q | ({walker_room_q[0], 1'b1} & {2{walker_freed}});
 
@@ -694,11 +731,15 @@ module conflict_tracker
 
   // REPLAY REGISTER
   // Entry replays go first, then device requests back from a flip wait, then ready stopped
-  // headers. The last two own no entry, so they wait for two free entries in their pool, and a
-  // host header for three, since the last general entry is kept for device requests. They count
-  // only the registered room, which keeps the room of entries freed now off the header muxes. The
-  // entry to replay is picked from the next state of the replay flags into a register, so it is
-  // the lowest entry with its flag set in this cycle. Its bit 0 is replay_pending_q[0] itself.
+  // headers. The last two own no entry. Before a loaded header reaches the compare, the header
+  // in the compare and the one that the arbiter grants or the replay register hands over in this
+  // cycle may each take a general entry. A device header therefore waits for two free general
+  // entries beyond a general header in the compare, and a host header for three, since the last
+  // general entry is kept for device requests. A stopped snoop waits for two snoop entries,
+  // because the snoop channel gets no grant while one of its headers is stopped. Only the
+  // registered room is counted, which keeps the room of entries freed now off the header muxes.
+  // The entry to replay is picked from the next state of the replay flags into a register, so it
+  // is the lowest entry with its flag set in this cycle. Its bit 0 is replay_pending_q[0] itself.
   logic [N-1:0] replay_pick;
   logic [N-1:1] replay_pick_upper_q;
   logic replay_any;
@@ -708,6 +749,13 @@ module conflict_tracker
   logic [STOP_POOLS-1:0] pool_room;
   logic [STOP_POOLS-1:0] stop_pool_taken;
   logic load_enable;
+  logic replay_waiter_q;                          // the replay register holds a waiter
+  logic device_room;
+  logic host_room;
+  logic device_compare;
+  logic device_next;
+  logic [4:0] device_claims;
+  logic device_stop_room;
   logic waiter_load;
   header_t own_header;
   header_t stop_header;
@@ -731,7 +779,19 @@ module conflict_tracker
 
   assign load_enable = (!replay_valid || replay_ready) && !reset_q;
   assign replay_load = load_enable ? replay_pick : '0;
-  assign waiter_load = load_enable && !replay_any && waiter_valid && general_room_q[1];
+  assign device_room = taking_general ? general_room_q[2] : general_room_q[1];
+  assign host_room = taking_general ? general_room_q[3] : general_room_q[2];
+
+  // A waiter that meets an earlier request takes a device stop register, so one must be left for
+  // it after the stopped device headers, the one being stopped, a device header in the compare and
+  // the next header to reach it, which is either the waiter now in the replay register or a grant
+  // of the device channel.
+  assign device_compare = taking_general && !is_m2s && !(|offered_q);
+  assign device_next = replay_valid ? replay_waiter_q : !channel_stop[CHANNEL_DEV_REQ];
+  assign device_claims = {stop_valid_q[2*CHANNEL_DEV_REQ +: 2], stopping_q[CHANNEL_DEV_REQ], device_compare,
+                          device_next};
+  assign device_stop_room = !(|(device_claims & (device_claims - 5'd1)));
+  assign waiter_load = load_enable && !replay_any && waiter_valid && device_room && device_stop_room;
   assign waiter_ready = waiter_load;
 
   // The stop pick is the lowest ready slot whose pool has room. The room bits leave their
@@ -739,7 +799,7 @@ module conflict_tracker
   // chosen from the slot flags alone, and the room bits only choose among the pools at the end:
   // a pool is taken when it has room and no other pool with room has a lower ready slot.
   assign stop_open = stop_ready_q & ~stop_sent_q;
-  assign pool_room = {general_room_q[1], snoop_room_q[1], general_room_q[2]};
+  assign pool_room = {device_room, snoop_room_q[1], host_room};
 
   always_comb begin
     for (int p = 0; p < STOP_POOLS; p++) begin
@@ -780,9 +840,11 @@ module conflict_tracker
     if (reset_q) begin
       replay_valid <= 1'b0;
       replay_from_stop_q <= '0;
+      replay_waiter_q <= 1'b0;
     end else if (load_enable) begin
       replay_valid <= replay_any || waiter_load || stop_load;
       replay_from_stop_q <= stop_load ? stop_pick : '0;
+      replay_waiter_q <= waiter_load;
     end
   end
 
@@ -829,6 +891,29 @@ module conflict_tracker
       room_general: assert (ones((~valid_q | free_now) & GENERAL_POOL) >= ones(N'(general_room)));
       room_snoop: assert (ones((~valid_q | free_now) & SNOOP_POOL) >= ones(N'(snoop_room)));
       room_walker: assert (ones((~valid_q | free_now) & WALKER_POOL) >= ones(N'(walker_room)));
+      host_reserve: assert (!(allocate && is_m2s) || (ones(~valid_q & GENERAL_POOL) >= 8'd2));
+    end
+  end
+
+  // A waiting stop register is behind an entry of its line or behind released stops of its line
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset_q) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        if (waiting_q[k]) begin
+          stop_blocked: assert ((|stop_blocker_one_q[k]) != (|stop_behind_q[k]));
+          for (int e = 0; e < N; e++) begin
+            if (stop_blocker_one_q[k][e]) begin
+              stop_blocker_line: assert (valid_q[e] && (own_q[e].addr == stop_header_q[k].addr));
+            end
+          end
+          for (int j = 0; j < SLOTS; j++) begin
+            if (stop_behind_q[k][j]) begin
+              stop_behind_line: assert (stop_valid_q[j] && stop_ready_q[j] && stop_older_q[j][k]
+                                        && (stop_header_q[j].addr == stop_header_q[k].addr));
+            end
+          end
+        end
+      end
     end
   end
 

@@ -221,6 +221,7 @@ module dcoh
   logic compare_valid;
   header_t compare_header;
   logic [LINE_ADDR_BITS-1:0] compare_addr [GROUPS];
+  logic [LINE_ADDR_BITS-1:0] stop_compare_addr;
   logic [CHANNELS-1:0] channel_stop;
   logic [2:0] general_room;
   logic [1:0] snoop_room;
@@ -892,7 +893,8 @@ module dcoh
     .out_walker(compare_walker),
     .out_completion(compare_completion),
     .decode_addr(decode_addr),
-    .compare_addr(compare_addr)
+    .compare_addr(compare_addr),
+    .stop_compare_addr(stop_compare_addr)
   );
 
   hdm_decoder decoder (
@@ -970,6 +972,7 @@ module dcoh
     .in_valid(compare_valid),
     .in_header(compare_header),
     .compare_addr(compare_addr),
+    .stop_compare_addr(stop_compare_addr),
     .in_host(compare_host),
     .in_snoop(compare_snoop),
     .in_walker(compare_walker),

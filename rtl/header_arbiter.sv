@@ -46,7 +46,8 @@ module header_arbiter
   output logic out_walker,
   output logic out_completion,                   // forward completion or dropped read
   output logic [LINE_ADDR_BITS-1:0] decode_addr,
-  output logic [LINE_ADDR_BITS-1:0] compare_addr [GROUPS]
+  output logic [LINE_ADDR_BITS-1:0] compare_addr [GROUPS],
+  output logic [LINE_ADDR_BITS-1:0] stop_compare_addr   // for the tracker's stop registers
 );
 
   logic reset_q;
@@ -212,9 +213,9 @@ module header_arbiter
   end
 
   // ADDRESS COPIES
-  // One copy drives each group of eight tracker entries, one the HDM decoder and one the header
-  // for the tracker's entry writes. The keep on each process reaches its flops, so synthesis
-  // merges none of them and each copy drives only its own loads.
+  // One copy drives each group of eight tracker entries, one the tracker's stop registers, one
+  // the HDM decoder and one the header for the tracker's entry writes. The keep on each process
+  // reaches its flops, so synthesis merges none of them and each copy drives only its own loads.
   logic [LINE_ADDR_BITS-1:0] address_copy [GROUPS];
 
   (* keep *)
@@ -235,5 +236,14 @@ module header_arbiter
   end
 
   assign compare_addr = address_copy;
+
+  logic [LINE_ADDR_BITS-1:0] stop_address_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stop_address_copy <= picked.addr;
+  end
+
+  assign stop_compare_addr = stop_address_copy;
 
 endmodule
