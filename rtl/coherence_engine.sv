@@ -117,6 +117,9 @@ module coherence_engine
   output logic [DEVICE_SLOT_BITS-1:0] d2h_data_slot,
   output logic d2h_data_bogus,
   output logic d2h_data_zero,                      // no line to send, two zero beats
+  output logic [ENTRY_BITS-1:0] d2h_data_entry,
+  input  logic d2h_data_sent,                      // pulse, the first beat of a line is on D2H Data
+  input  logic [ENTRY_BITS-1:0] d2h_data_sent_entry,
 
   // CXL INGRESS
   input  logic host_rsp_valid,
@@ -610,6 +613,7 @@ module coherence_engine
   logic [N-1:0] answer_entry;
   logic [N-1:0] done_entry;
   logic [N-1:0] response_entry;
+  logic [N-1:0] sent_entry;
 
   assign decide_entry = decide ? decode(h_entry) : '0;
   assign go_entry = host_rsp_valid ? decode(host_rsp_entry) : '0;
@@ -634,6 +638,7 @@ module coherence_engine
     answer_slot <= bi_answer_slot;
   end
   assign done_entry = mp_done ? decode(mp_done_entry) : '0;
+  assign sent_entry = d2h_data_sent ? (decode(d2h_data_sent_entry) & GENERAL_POOL) : '0;
   assign response_entry = rsp_done ? decode(rsp_done_entry) : '0;
 
   // PICKERS
@@ -1029,6 +1034,7 @@ module coherence_engine
       d2h_data_slot <= d2h_data_payload_slot;
       d2h_data_bogus <= d2h_data_payload_bogus;
       d2h_data_zero <= d2h_data_payload_zero;
+      d2h_data_entry <= encode(pick_q[PICK_D2H_DATA]);
     end
     if (rsp_load) begin
       rsp_opcode <= rsp_payload_opcode;
@@ -1326,7 +1332,7 @@ module coherence_engine
                     have_go_q[e] <= 1'b1;
                     if (kind_q[e] == K_REMOTE_CLEAN) begin
                       state_q[e] <= S_RSP;
-                    end else if ((kind_q[e] == K_REMOTE_WRITE) && have_data_q[e]) begin
+                    end else if ((kind_q[e] == K_REMOTE_WRITE) && (have_data_q[e] || sent_entry[e])) begin
                       state_q[e] <= S_RSP;
                     end else if ((kind_q[e] == K_REMOTE_READ) && (have_data_q[e] || data_entry[e])) begin
                       state_q[e] <= S_RSP;
@@ -1348,10 +1354,15 @@ module coherence_engine
                 endcase
               end else if (data_entry[e] && have_go_q[e] && (kind_q[e] == K_REMOTE_READ)) begin
                 state_q[e] <= S_RSP;
+              end else if (sent_entry[e] && have_go_q[e] && (kind_q[e] == K_REMOTE_WRITE)) begin
+                state_q[e] <= S_RSP;
               end
               if (data_entry[e]) begin
                 have_data_q[e] <= 1'b1;
                 poison_q[e] <= poison_q[e] || host_data_poison;
+              end
+              if (sent_entry[e]) begin
+                have_data_q[e] <= 1'b1;
               end
               if (go_entry[e] && (host_rsp_opcode == H2D_GO) && (host_rsp_data[3:0] == GO_ERROR)) begin
                 poison_q[e] <= 1'b1;
@@ -1374,8 +1385,9 @@ module coherence_engine
                 if (kind_q[e] == K_SNOOP) begin
                   state_q[e] <= S_RETIRE;
                 end else begin
-                  state_q[e] <= (have_go_q[e] || go_now[e]) ? S_RSP : S_GO;
-                  have_data_q[e] <= 1'b1;
+                  // The write's ACK waits for its line's first beat on D2H Data, which may still
+                  // wait in the egress queue for a link credit
+                  state_q[e] <= S_GO;
                 end
               end
             end
@@ -1677,12 +1689,25 @@ module coherence_engine
   end
 
   // PROTOCOL CHECKS
+  // Write lines handed to the egress whose first beat is not yet on D2H Data
+  logic [N-1:0] line_queued_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      line_queued_q <= '0;
+    end else begin
+      line_queued_q <= (line_queued_q | (grant_d2h_data & GENERAL_POOL)) & ~sent_entry;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (checks_armed && !reset_q) begin
       pool_kind: assert (!decide || (((|(decide_entry & SNOOP_POOL)) == (next_kind == K_SNOOP))
                                      && ((|(decide_entry & WALKER_POOL))
                                          == ((next_kind == K_WALK_OWN) || (next_kind == K_WALK_INVALIDATE)))));
       waiter_room: assert (!waiter_push || ((waiter_tail_q - waiter_head_q) != (WAITER_BITS + 1)'(WAITERS)));
+      ack_after_data: assert (!(|(grant_rsp & line_queued_q)));
+      sent_queued: assert (!(|(sent_entry & ~line_queued_q)));
     end
   end
 

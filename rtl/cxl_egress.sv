@@ -43,6 +43,9 @@ module cxl_egress
   input  logic [DEVICE_SLOT_BITS-1:0] d2h_data_slot,
   input  logic d2h_data_bogus,
   input  logic d2h_data_zero,                    // no line to send, two zero beats
+  input  logic [ENTRY_BITS-1:0] d2h_data_entry,
+  output logic d2h_data_sent,                    // pulse, with the first beat on the port
+  output logic [ENTRY_BITS-1:0] d2h_data_sent_entry,
 
   // OUTBOUND BUFFER READERS
   output logic drs_read_request,
@@ -132,6 +135,7 @@ module cxl_egress
   typedef struct packed {
     logic [11:0] uqid;
     logic bogus;
+    logic [ENTRY_BITS-1:0] entry;
   } d2h_data_t;
 
   logic reset_q;
@@ -449,6 +453,7 @@ module cxl_egress
     data_read_in.zero = d2h_data_zero;
     data_port_in.uqid = d2h_data_uqid;
     data_port_in.bogus = d2h_data_bogus;
+    data_port_in.entry = d2h_data_entry;
   end
 
   assign data_pending = (data_issue_q != data_tail_q) && (data_credits_q != '0) && !data_zero_second_q;
@@ -475,6 +480,7 @@ module cxl_egress
       data_zero_second_q <= 1'b0;
       d2h_data_ready <= 1'b0;
       cxl_d2h_data_valid <= 1'b0;
+      d2h_data_sent <= 1'b0;
     end else begin
       data_head_q <= data_head_q + (POINTER_BITS + 1)'(data_head_done);
       data_issue_q <= (data_read_grant || data_zero_second_q) ? data_issue_q + (POINTER_BITS + 1)'(1) : data_issue_q;
@@ -483,6 +489,7 @@ module cxl_egress
       data_zero_second_q <= data_zero_start;
       d2h_data_ready <= (data_count_next < (POINTER_BITS + 1)'(DEPTH));
       cxl_d2h_data_valid <= data_beat_valid || data_zero_start || data_zero_second_q;
+      d2h_data_sent <= (data_beat_valid && !beat_last) || data_zero_start;
     end
   end
 
@@ -494,8 +501,10 @@ module cxl_egress
   end
 
   // D2H DATA PORT REGISTER
+  // The engine hears of a line's first beat in the cycle in which that beat is on the port
   always_ff @(posedge clk) begin
     cxl_d2h_data_data <= beat_data & {DATA_BITS{data_beat_valid}};
+    d2h_data_sent_entry <= data_front.entry;
     if (data_beat_valid || data_zero_start || data_zero_second_q) begin
       cxl_d2h_data_uqid <= data_front.uqid;
       cxl_d2h_data_bogus <= data_front.bogus;

@@ -367,6 +367,9 @@ module dcoh
   logic [DEVICE_SLOT_BITS-1:0] d2h_data_slot;
   logic d2h_data_bogus;
   logic d2h_data_zero;
+  logic [ENTRY_BITS-1:0] d2h_data_entry;
+  logic d2h_data_sent;
+  logic [ENTRY_BITS-1:0] d2h_data_sent_entry;
 
   // DEVICE PORT REQUESTS
   logic bi_valid;
@@ -583,6 +586,9 @@ module dcoh
     .d2h_data_slot(d2h_data_slot),
     .d2h_data_bogus(d2h_data_bogus),
     .d2h_data_zero(d2h_data_zero),
+    .d2h_data_entry(d2h_data_entry),
+    .d2h_data_sent(d2h_data_sent),
+    .d2h_data_sent_entry(d2h_data_sent_entry),
     .drs_read_request(outbound_read_request[0]),
     .drs_read_slot(outbound_read_slot[0]),
     .drs_read_grant(outbound_read_grant[0]),
@@ -1095,6 +1101,9 @@ module dcoh
     .d2h_data_slot(d2h_data_slot),
     .d2h_data_bogus(d2h_data_bogus),
     .d2h_data_zero(d2h_data_zero),
+    .d2h_data_entry(d2h_data_entry),
+    .d2h_data_sent(d2h_data_sent),
+    .d2h_data_sent_entry(d2h_data_sent_entry),
     .host_rsp_valid(host_rsp_valid),
     .host_rsp_opcode(host_rsp_opcode),
     .host_rsp_data(host_rsp_data),
