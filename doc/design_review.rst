@@ -140,7 +140,7 @@ row marked open has no passing test yet.
      - serious
      - M2S headers never park behind walker entries. Host accesses in the
        window are served as host bias, MemRdFwd completes the line, and a line
-       that the host reads again is requested again.
+       that the host reads after its MemRdFwd is requested again.
      - Message model. Bench run ``flip_h2d``.
      - model and bench ``flip_h2d`` pass
    * - 13

@@ -381,13 +381,24 @@ Flips
 A host-to-device flip makes a host-bias page device-bias. The block sends
 D2H RdOwnNoData for each of the page's 64 lines, at most 7 at a time. The
 host completes each one with M2S MemRdFwd (or MemWrFwd) carrying the CQID in
-``tag[11:0]``. A host access to a line of the page during the flip is served
-as host bias, and if it is a read the block requests that line again. When every line is complete the block
+``tag[11:0]``, and the line is complete once that message is compared. The
+host must answer a RdOwnNoData only when it holds no copy of the line and will
+keep none from the reads of the line that it sent before the answer. A host
+access to a line of the page during the flip is served as host bias. A host
+read compared after its line is complete makes the line incomplete again, and
+the block requests that line again. A read compared before that needs nothing
+more. When every line is complete the block
 writes the bias bit and then serves the waiting device request. A host access
-to the page that arrives after every line is complete waits until the bias bit
+to the page compared after every line is complete waits until the bias bit
 is written and is then served as an access to a device-bias page. If the page
 went back to host bias before the waiting device request is served, that
 request starts a new flip.
+
+While the host reads one line of the page, at any rate, the block therefore
+requests that line again only until every other line of the page is complete,
+and at most once more after that. Reads spread over several lines of the page
+can still hold the flip open, since each of those lines can be read again
+after it completes.
 
 A device-to-host flip makes a device-bias page host-bias. The block sends an
 INVALIDATE for each of the page's 64 lines, writes dirty data to memory, and

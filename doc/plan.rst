@@ -453,7 +453,7 @@ Unit                       Cells    Flops  Cells    Routed   Why it is large
                                                              read mux over every register.
 ``cxl_egress``             3,586    1,080  3.3      4,767    The S2M DRS and D2H Data port registers are
                                                              256 bits each. The queues hold slot numbers.
-``flip_walker``            2,562    452    5.7      2,857    Five 64-bit line maps (busy, done and redo),
+``flip_walker``            2,562    452    5.7      2,857    Four 64-bit line maps (busy and done),
                                                              read at the sweep pointer and written by line
                                                              events through 64-way decoders.
 ``header_arbiter``         1,227    316    3.9      1,678    Six channels into one header register, and

@@ -62,6 +62,8 @@ module coherence_engine
   output logic line_to_device,
   output logic line_done,
   output logic line_open,                          // the entry is freed, its RdOwnNoData still open
+  output logic forward_valid,                      // a line of the flip to device got its MemRdFwd
+  output logic [5:0] forward_line,
   output logic late_forward_valid,                 // the MemRdFwd of such a line came
   output logic [5:0] late_forward_line,
 
@@ -1129,13 +1131,27 @@ module coherence_engine
     end
   end
 
+  // MemRdFwd of a line of the flip to device, passed to the walker in the next cycle
+  logic [N-1:0] forward_own;
+  logic [5:0] forward_own_line;
+
+  always_comb begin
+    forward_own_line = '0;
+    for (int e = 0; e < N; e++) begin
+      forward_own[e] = WALKER_POOL[e] && forward_entry[e] && (state_q[e] == S_FWD);
+      forward_own_line = forward_own_line | (forward_own[e] ? entry_tag[e][5:0] : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       flip_start_valid <= 1'b0;
       redo_valid <= 1'b0;
+      forward_valid <= 1'b0;
     end else begin
       flip_start_valid <= (decide && start_flip) || (|grant_flip);
       redo_valid <= decide && redo;
+      forward_valid <= |forward_own;
     end
   end
 
@@ -1153,6 +1169,7 @@ module coherence_engine
     host_start_page_q <= flip_page;
     host_start_range_q <= flip_range;
     redo_line <= stage6_dpa[5:0];
+    forward_line <= forward_own_line;
   end
 
   assign flip_start_page = flip_start_to_device ? device_start_page_q : host_start_page_q;

@@ -436,6 +436,8 @@ module dcoh
   logic line_event_to_device;
   logic line_event_done;
   logic line_event_open;
+  logic forward_valid;
+  logic [5:0] forward_line;
   logic late_forward_valid;
   logic [5:0] late_forward_line;
   logic redo_valid;
@@ -1052,6 +1054,8 @@ module dcoh
     .line_to_device(line_event_to_device),
     .line_done(line_event_done),
     .line_open(line_event_open),
+    .forward_valid(forward_valid),
+    .forward_line(forward_line),
     .late_forward_valid(late_forward_valid),
     .late_forward_line(late_forward_line),
     .mp_req_valid(mp_req_valid),
@@ -1173,6 +1177,8 @@ module dcoh
     .line_to_device(line_event_to_device),
     .line_done(line_event_done),
     .line_open(line_event_open),
+    .forward_valid(forward_valid),
+    .forward_line(forward_line),
     .late_forward_valid(late_forward_valid),
     .late_forward_line(late_forward_line),
     .redo_valid(redo_valid),

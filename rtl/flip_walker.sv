@@ -44,6 +44,8 @@ module flip_walker
   input  logic line_to_device,
   input  logic line_done,                       // the line completed, else it was dropped
   input  logic line_open,                       // the entry was freed with the line still open
+  input  logic forward_valid,                   // pulse, a line of the flip to device got its MemRdFwd
+  input  logic [5:0] forward_line,
   input  logic late_forward_valid,              // pulse, an open line got its MemRdFwd
   input  logic [5:0] late_forward_line,
   input  logic redo_valid,                      // pulse, a host read of the flip page
@@ -88,12 +90,13 @@ module flip_walker
   logic [PAGE_LINES-1:0] host_busy_q;
   logic [PAGE_LINES-1:0] device_done_q;
   logic [PAGE_LINES-1:0] device_busy_q;
-  logic [PAGE_LINES-1:0] device_redo_q;
   logic [COUNT_BITS-1:0] in_flight_q;
   logic [COUNT_BITS-1:0] open_q;                // lines of the flip to device freed before their MemRdFwd
   logic device_closing_q;
   logic device_all_done_q;                      // every done bit set, registered from the next value
   logic device_idle_q;                          // no line busy, likewise
+  logic device_one_left_q;                      // exactly one done bit clear, likewise
+  logic device_sealed_q;                        // the last line is complete, the close is to come
 
   // ISSUE
   // Lines are taken in order by a pointer that sweeps the page until every line is done. The
@@ -215,10 +218,12 @@ module flip_walker
         accept_host[pointer_q] = 1'b1;
       end
     end
+    if (forward_valid) begin
+      complete_device[forward_line] = 1'b1;
+    end
     if (line_valid) begin
       if (line_to_device) begin
         end_device[line_number] = !line_open;
-        complete_device[line_number] = line_done;
       end else begin
         end_host[line_number] = 1'b1;
         complete_host[line_number] = line_done;
@@ -243,13 +248,18 @@ module flip_walker
   write_state_t write_state;
   logic host_complete;
   logic device_complete;
+  logic device_sealing;
   logic write_finished;
 
   assign host_complete = host_issuing && (&host_done_q) && !(|host_busy_q);
   // A host read decided in the cycle before can still clear a done bit, so its redo holds the
   // close back by a cycle.
   assign device_complete = device_issuing && device_all_done_q && device_idle_q && !redo_valid;
-  assign to_device_closing = device_closing_q || device_complete;
+  // The MemRdFwd of the last open line seals the flip in the cycle after its decision, so the
+  // next host access waits for the bias write and can't open a line again. The bias write still
+  // waits until every line event is in.
+  assign device_sealing = device_issuing && device_one_left_q && forward_valid && !redo_valid && !start_valid;
+  assign to_device_closing = device_closing_q || device_sealed_q || device_sealing || device_complete;
   assign write_finished = (write_state == WRITE_WAIT) && bias_write_done;
   assign bias_write_valid = (write_state == WRITE_REQUEST);
 
@@ -297,7 +307,7 @@ module flip_walker
       to_device_suspended <= 1'b0;
       host_busy_q <= '0;
       device_busy_q <= '0;
-      device_redo_q <= '0;
+      device_sealed_q <= 1'b0;
       in_flight_q <= '0;
       open_q <= '0;
     end else begin
@@ -305,7 +315,11 @@ module flip_walker
       in_flight_q <= in_flight_q + COUNT_BITS'(accept) - COUNT_BITS'(line_valid) - COUNT_BITS'(retry_valid);
       host_busy_q <= (host_busy_q | accept_host) & ~end_host;
       device_busy_q <= device_busy_next;
-      device_redo_q <= (device_redo_q | (redo & device_busy_q)) & ~end_device;
+      if (device_sealing) begin
+        device_sealed_q <= 1'b1;
+      end else if (write_finished || (start_valid && start_to_device)) begin
+        device_sealed_q <= 1'b0;
+      end
 
       // Start
       if (start_valid && start_to_device) begin
@@ -358,13 +372,29 @@ module flip_walker
     device_done_q <= device_done_next;
   end
 
-  // The close of a flip to device reads its done and busy bits reduced a cycle ahead
+  // Exactly one bit clear, by a tree of pairs
+  function automatic logic one_clear(input logic [PAGE_LINES-1:0] bits);
+    logic [PAGE_LINES-1:0] none;
+    logic [PAGE_LINES-1:0] one;
+    none = bits;
+    one = ~bits;
+    for (int width = 1; width < PAGE_LINES; width = width * 2) begin
+      for (int i = 0; i < PAGE_LINES; i = i + 2 * width) begin
+        one[i] = (one[i] && none[i + width]) || (none[i] && one[i + width]);
+        none[i] = none[i] && none[i + width];
+      end
+    end
+    return one[0];
+  endfunction
+
+  // The close of a flip to device reads its done and busy bits reduced a cycle ahead. A line is
+  // done at its MemRdFwd, and a host read of the line decided after that clears the bit again.
   always_comb begin
     device_busy_next = reset_q ? '0 : ((device_busy_q | accept_device) & ~end_device);
     if (reset_q || (start_valid && start_to_device) || (write_finished && to_host_closing)) begin
       device_done_next = '0;
     end else if (device_issuing) begin
-      device_done_next = (device_done_q | (complete_device & ~device_redo_q)) & ~redo;
+      device_done_next = (device_done_q | complete_device) & ~redo;
     end else begin
       device_done_next = device_done_q;
     end
@@ -373,6 +403,35 @@ module flip_walker
   always_ff @(posedge clk) begin
     device_all_done_q <= &device_done_next;
     device_idle_q <= !(|device_busy_next);
+    device_one_left_q <= one_clear(device_done_next);
+  end
+
+  // PROTOCOL CHECKS
+  // The checks start once reset_q has been seen high, because reset_q itself starts random in simulation.
+  logic checks_armed = 1'b0;
+  logic [4:0] sealed_cycles;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q || !device_sealed_q || device_closing_q) begin
+      sealed_cycles <= '0;
+    end else if (sealed_cycles != '1) begin
+      sealed_cycles <= sealed_cycles + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset_q) begin
+      forward_open: assert (!(forward_valid && device_issuing)
+                            || (device_busy_q[forward_line] && !device_done_q[forward_line]));
+      closing_redo: assert (!redo_valid || !(device_sealed_q || device_closing_q));
+      sealed_close: assert (sealed_cycles < 5'd16);
+    end
   end
 
 endmodule
