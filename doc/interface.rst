@@ -383,7 +383,9 @@ D2H RdOwnNoData for each of the page's 64 lines, at most 7 at a time. The
 host completes each one with M2S MemRdFwd (or MemWrFwd) carrying the CQID in
 ``tag[11:0]``. A host access to a line of the page during the flip is served
 as host bias, and if it is a read the block requests that line again. When every line is complete the block
-writes the bias bit and then serves the waiting device request. A host access
+writes the bias bit and then serves the waiting device request. A bias bit
+counts as written once both beats of its table write have been accepted on
+``mem_wdata``. A host access
 to the page that arrives after every line is complete waits until the bias bit
 is written and is then served as an access to a device-bias page. If the page
 went back to host bias before the waiting device request is served, that

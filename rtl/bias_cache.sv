@@ -45,6 +45,7 @@ module bias_cache (
   output logic [2:0] memory_word,
   output logic [1:0] memory_fill_id,
   output logic [63:0] memory_data,
+  input  logic memory_write_done,               // pulse, both beats of the bias write accepted
 
   // FILL DATA
   input  logic fill_valid,
@@ -76,7 +77,8 @@ module bias_cache (
     WRITE_SRAM,
     WRITE_SRAM_QUEUED,
     WRITE_SEND,
-    WRITE_ACCEPT
+    WRITE_ACCEPT,
+    WRITE_LAND
   } write_state_t;
 
   logic rst_q;
@@ -135,7 +137,8 @@ module bias_cache (
   logic [63:0] operation_data;
   logic [1:0] operation_write_way;
 
-  assign write_holds_set = (write_state != WRITE_IDLE) && (write_state != WRITE_SEND) && (write_state != WRITE_ACCEPT);
+  assign write_holds_set = (write_state != WRITE_IDLE) && (write_state != WRITE_SEND) && (write_state != WRITE_ACCEPT)
+                        && (write_state != WRITE_LAND);
   assign select_read = write_state == WRITE_READ;
   assign select_write = write_state == WRITE_SRAM;
 
@@ -554,6 +557,9 @@ module bias_cache (
   end
 
   // BIAS WRITE
+  // The write is done only once the memory controller has accepted both beats of its data, since
+  // a reset drops it before that. The next write waits for it, so the memory port holds one
+  // immediate write at a time.
   assign bias_write_ready = write_state == WRITE_IDLE;
 
   always_ff @(posedge clk) begin
@@ -607,8 +613,13 @@ module bias_cache (
             write_state <= WRITE_ACCEPT;
           end
         end
-        default: begin
+        WRITE_ACCEPT: begin
           if (memory_ready) begin
+            write_state <= WRITE_LAND;
+          end
+        end
+        default: begin
+          if (memory_write_done) begin
             write_state <= WRITE_IDLE;
             bias_write_done <= 1'b1;
           end
@@ -666,6 +677,22 @@ module bias_cache (
         stall_request <= 1'b1;
         stall_spacing <= '0;
       end
+    end
+  end
+
+  // PROTOCOL CHECKS
+  // The checks start once rst_q has been seen high, because rst_q itself starts random in simulation.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst_q) begin
+      write_lands_once: assert (!memory_write_done || (write_state == WRITE_LAND));
     end
   end
 

@@ -328,6 +328,7 @@ module dcoh
   logic mp_req_notify;
   logic mp_done;
   logic [ENTRY_BITS-1:0] mp_done_entry;
+  logic mp_word_done;
   logic host_line_valid;
   logic host_line_ready;
   logic [15:0] host_line_tag;
@@ -715,6 +716,7 @@ module dcoh
     .mp_req_notify(mp_req_notify),
     .mp_done(mp_done),
     .mp_done_entry(mp_done_entry),
+    .mp_word_done(mp_word_done),
     .mem_req_valid(mem_req_valid),
     .mem_req_ready(mem_req_ready),
     .mem_req_write(mem_req_write),
@@ -955,6 +957,7 @@ module dcoh
     .memory_word(bias_memory_word),
     .memory_fill_id(bias_memory_fill_id),
     .memory_data(bias_memory_data),
+    .memory_write_done(mp_word_done),
     .fill_valid(fill_valid),
     .fill_id(fill_id),
     .fill_data(fill_word)

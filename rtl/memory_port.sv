@@ -28,6 +28,7 @@ module memory_port
   input  logic mp_req_notify,
   output logic mp_done,                          // pulse, both beats of a notified write accepted
   output logic [ENTRY_BITS-1:0] mp_done_entry,
+  output logic mp_word_done,                     // pulse, both beats of an immediate write accepted
 
   // MEMORY CONTROLLER PORT
   output logic mem_req_valid,
@@ -131,6 +132,7 @@ module memory_port
   typedef struct packed {
     logic [ENTRY_BITS-1:0] entry;
     logic notify;
+    logic immediate;
   } write_done_t;
 
   logic reset_q;
@@ -527,6 +529,7 @@ module memory_port
     source_in.slot = front.slot;
     done_in.entry = front.entry;
     done_in.notify = front.notify;
+    done_in.immediate = front.immediate;
   end
 
   // The tail entry is free while the queue has space, so it is loaded whether or not a write issues
@@ -538,7 +541,8 @@ module memory_port
   end
 
   // IMMEDIATE WORD
-  // One immediate write is outstanding at a time, so one register holds its word.
+  // One register holds the word, as the bias cache hands over its next immediate write only
+  // after mp_word_done of the one before.
   logic [63:0] word_q;
   logic [2:0] word_select_q;
 
@@ -722,6 +726,7 @@ module memory_port
       beat_tail_q <= '0;
       mem_wdata_valid <= 1'b0;
       mp_done <= 1'b0;
+      mp_word_done <= 1'b0;
     end else begin
       write_head_q <= write_head_q + (WRITE_BITS + 1)'(wdata_departs && mem_wdata_last);
       write_accept_q <= write_accept_q + (WRITE_BITS + 1)'(write_accepted);
@@ -734,6 +739,7 @@ module memory_port
       beat_tail_q <= beat_tail_q + (BEAT_BITS + 1)'(beat_push);
       mem_wdata_valid <= wdata_load || (mem_wdata_valid && !mem_wdata_ready);
       mp_done <= wdata_departs && mem_wdata_last && write_front.notify;
+      mp_word_done <= wdata_departs && mem_wdata_last && write_front.immediate;
     end
   end
 
@@ -757,11 +763,25 @@ module memory_port
   end
 
   // PROTOCOL CHECKS
+  // An immediate write is open from its hand-over to the acceptance of its last beat
+  logic immediate_open_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      immediate_open_q <= 1'b0;
+    end else if (request_accept && mp_req_write && mp_req_immediate) begin
+      immediate_open_q <= 1'b1;
+    end else if (wdata_departs && mem_wdata_last && write_front.immediate) begin
+      immediate_open_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (checks_armed && !reset_q) begin
       read_slot_in_pool: assert (!read_pool_take || (read_pool_slot < SLOT_BITS'(READ_SLOTS)));
       beat_from_last_grant: assert (!(inbound_beat_valid && last_outbound_q) && !(outbound_beat_valid && !last_outbound_q));
       beat_outside_word: assert (!(buffer_beat && word_beat));
+      one_immediate_write: assert (!(request_accept && mp_req_write && mp_req_immediate && immediate_open_q));
     end
   end
 
