@@ -301,14 +301,14 @@ Request                       Page bias    Outcome
 ============================= ============ =======================================================
 MemRd, MemRdData              host         Memory read, then S2M DRS MemData (two beats)
 MemRd, MemRdData              device       INVALIDATE to the device, dirty data written to memory,
-                                           memory read, S2M DRS MemData, device-to-host flip of
-                                           the page
+                                           device-to-host flip of the page, memory read, S2M DRS
+                                           MemData
 MemInv, MemInvNT              host         S2M NDR Cmp
-MemInv, MemInvNT              device       INVALIDATE, dirty data written to memory, NDR Cmp,
-                                           device-to-host flip
+MemInv, MemInvNT              device       INVALIDATE, dirty data written to memory,
+                                           device-to-host flip, NDR Cmp
 MemWr, MemWrPtl (RwD)         host         Memory write with the byte enables, then NDR Cmp
-MemWr, MemWrPtl (RwD)         device       INVALIDATE, dirty data written, then the host's write,
-                                           NDR Cmp, device-to-host flip
+MemWr, MemWrPtl (RwD)         device       INVALIDATE, dirty data written, device-to-host flip,
+                                           then the host's write, NDR Cmp
 MemRdFwd, MemWrFwd            any          Completes the block's own ownership request for the line
                                            (CQID in ``tag[11:0]``). No response
 MemSpecRd                     any          Dropped. No response
@@ -398,8 +398,9 @@ then writes the bias bit.
 One flip runs at a time. A device request to a host-bias page while a flip
 runs, or to a page under a flip, waits, and the device channel stops
 (``dev_req_ready`` low) until the flip ends. A host access to a device-bias
-page starts its page's flip before its response is sent. If a
-device-to-host flip of another page runs, the access waits for it. If a
+page starts its page's flip, unless that flip already runs, and its response
+is sent only after the flip has written the bias bit. If a device-to-host flip
+of another page runs, the access waits for it. If a
 host-to-device flip runs, that flip is suspended and later restarts from its
 first line, unless it has every line complete, in which case the access waits
 until its bias bit is written.

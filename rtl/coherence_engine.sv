@@ -57,6 +57,8 @@ module coherence_engine
   output logic [2:0] flip_start_range,
   output logic redo_valid,
   output logic [5:0] redo_line,
+  output logic held_line_valid,                    // a host access waiting for the flip to host holds this line
+  output logic [5:0] held_line,
   output logic line_valid,
   output logic [5:0] line_number,
   output logic line_to_device,
@@ -178,7 +180,7 @@ module coherence_engine
   localparam state_t S_IDLE = 5'd0;               // free, or waiting for its header's decision
   localparam state_t S_FILL = 5'd1;               // bias word missed, replays after the fill
   localparam state_t S_WALKER = 5'd2;             // replays after a flip ends
-  localparam state_t S_FLIP = 5'd3;               // host access after its invalidate, starts its flip
+  localparam state_t S_FLIP = 5'd3;               // host access after its invalidate, waits for its flip
   localparam state_t S_BI = 5'd4;
   localparam state_t S_BI_WAIT = 5'd5;
   localparam state_t S_DIRTY = 5'd6;              // writes back-invalidate data to memory
@@ -404,7 +406,7 @@ module coherence_engine
   logic [N-1:0] served_q;
 
   // A host access starts its page's flip to host unless another flip to host runs or a flip to
-  // device is writing its bias bit. One whose page is already flipping is served at once.
+  // device is writing its bias bit. One whose page is already flipping waits for that flip.
   assign flip_allowed = !to_host_active && !to_device_closing && !flip_start_valid;
 
   always_comb begin
@@ -1152,6 +1154,60 @@ module coherence_engine
   assign flip_start_page = flip_start_to_device ? device_start_page_q : host_start_page_q;
   assign flip_start_range = flip_start_to_device ? device_start_range_q : host_start_range_q;
 
+  // FLIP TO HOST END
+  // The walker clears to_host_closing as it raises flip_end, so the registered copy tells which
+  // direction ended. The flip_end of a flip to host comes after its bias write's data is accepted.
+  logic host_closing_q;
+  logic host_flip_end;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      host_closing_q <= 1'b0;
+    end else begin
+      host_closing_q <= to_host_closing;
+    end
+  end
+
+  assign host_flip_end = flip_end && host_closing_q;
+
+  // LINES HELD FOR A FLIP TO HOST
+  // A host access answered only after the flip of its page keeps its line, so the walker's header
+  // for that line is sent back by the tracker until the flip ends. The line was already cleared by
+  // the access's own INVALIDATE, so the general entries are scanned in turn and each one waiting
+  // for the running flip reports its line to the walker as complete.
+  localparam int FIRST_GENERAL = SNOOP_ENTRIES + WALKER_LINES;
+  localparam int GENERAL_ENTRIES = N - FIRST_GENERAL;
+  localparam int SCAN_BITS = $clog2(GENERAL_ENTRIES);
+
+  logic [SCAN_BITS-1:0] held_scan_q;            // general entry, counted from the first
+  logic held_pick_valid;
+  logic [5:0] held_pick_line;
+
+  always_comb begin
+    held_pick_valid = 1'b0;
+    held_pick_line = '0;
+    for (int g = 0; g < GENERAL_ENTRIES; g++) begin
+      if (held_scan_q == SCAN_BITS'(g)) begin
+        held_pick_valid = flip_served[FIRST_GENERAL + g];
+        held_pick_line = dpa_q[FIRST_GENERAL + g][5:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      held_scan_q <= '0;
+      held_line_valid <= 1'b0;
+    end else begin
+      held_scan_q <= (held_scan_q == SCAN_BITS'(GENERAL_ENTRIES - 1)) ? '0 : held_scan_q + 1'b1;
+      held_line_valid <= held_pick_valid && to_host_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_line <= held_pick_line;
+  end
+
   // ERRORS
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -1238,9 +1294,11 @@ module coherence_engine
               end
             end
           end
+          // The access that starts the flip stays here too, and every access of the page leaves
+          // when the flip's bias write has reached memory.
           S_FLIP: begin
             if (GENERAL_POOL[e]) begin
-              if (flip_served[e] || grant_flip[e]) begin
+              if (flip_served[e] && host_flip_end) begin
                 state_q[e] <= (kind_q[e] == K_HOST_INV) ? S_NDR : S_MEM;
               end
             end
@@ -1426,7 +1484,7 @@ module coherence_engine
 
   // PAGES UNDER A FLIP TO HOST
   // The page compare of every entry is registered. An entry waiting in S_FLIP sees the flip one
-  // cycle late, which costs a cycle at most, and after the flip ends its page is host bias.
+  // cycle late, which costs a cycle at most, and still sees it in the cycle of its flip_end.
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
       served_q[e] <= GENERAL_POOL[e] && to_host_active && (to_host_page == dpa_q[e][DPA_LINE_BITS-1:6]);

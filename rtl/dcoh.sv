@@ -438,6 +438,8 @@ module dcoh
   logic [5:0] late_forward_line;
   logic redo_valid;
   logic [5:0] redo_line;
+  logic held_line_valid;
+  logic [5:0] held_line;
   logic map_valid;
   logic map_ready;
   logic [2:0] map_range;
@@ -1044,6 +1046,8 @@ module dcoh
     .flip_start_range(flip_start_range),
     .redo_valid(redo_valid),
     .redo_line(redo_line),
+    .held_line_valid(held_line_valid),
+    .held_line(held_line),
     .line_valid(line_event_valid),
     .line_number(line_event_number),
     .line_to_device(line_event_to_device),
@@ -1171,6 +1175,8 @@ module dcoh
     .late_forward_line(late_forward_line),
     .redo_valid(redo_valid),
     .redo_line(redo_line),
+    .held_valid(held_line_valid),
+    .held_line(held_line),
     .retry_valid(walker_retry),
     .retry_line(walker_retry_line),
     .retry_own(walker_retry_own),

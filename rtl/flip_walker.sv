@@ -48,6 +48,8 @@ module flip_walker
   input  logic [5:0] late_forward_line,
   input  logic redo_valid,                      // pulse, a host read of the flip page
   input  logic [5:0] redo_line,
+  input  logic held_valid,                      // a host access waiting for the flip to host holds this line
+  input  logic [5:0] held_line,
   input  logic retry_valid,                     // pulse, the compare sent a line header back
   input  logic [5:0] retry_line,
   input  logic retry_own,
@@ -237,6 +239,9 @@ module flip_walker
     if (redo_valid) begin
       redo[redo_line] = 1'b1;
     end
+    if (held_valid) begin
+      complete_host[held_line] = 1'b1;
+    end
   end
 
   // BIAS WRITE AND FLIP END
@@ -373,6 +378,24 @@ module flip_walker
   always_ff @(posedge clk) begin
     device_all_done_q <= &device_done_next;
     device_idle_q <= !(|device_busy_next);
+  end
+
+  // PROTOCOL CHECKS
+  // The checks start once reset_q has been seen high, because reset_q itself starts random in simulation.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // A held line is reported from a registered scan, so it may come in the cycle of flip_end
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset_q) begin
+      held_in_flip: assert (!held_valid || to_host_active || flip_end);
+      host_end_after_lines: assert (!(write_finished && to_host_closing) || ((&host_done_q) && !(|host_busy_q)));
+    end
   end
 
 endmodule
