@@ -272,9 +272,9 @@ give up their entries with the CQID kept open, as described under Tracker. A
 MemRdFwd on an open CQID only ends its line, whether the entry is free or holds
 a line of the flip to host. The model checks that the device and the
 host never both own a line, that every read returns the last written value,
-that no device copy exists in a host-bias page, that no state receives a
-message it does not expect, and that everything drains once the agents have
-spent a budget of six actions.
+that no device copy exists in a host-bias page and no host copy in a
+device-bias page, that no state receives a message it does not expect, and
+that everything drains once the agents have spent a budget of six actions.
 
 The pipeline model steps the header pipeline one cycle per rule, with the
 arbiter, the compare against the registered entry array with no bypass, one
@@ -285,12 +285,12 @@ the pipeline never stalls for good.
 ================== ================================================ ============ =======
 Run                Size                                             States       Time
 ================== ================================================ ============ =======
-messages_host      1 host line, 1 device line                       3,147,740    26 s
-messages_flip      1 device page of 2 lines                         8,471,168    78 s
-messages_pages     2 device pages of 1 line                         9,398,459    82 s
-messages_one_entry 1 device page of 2 lines, 1 general entry        3,545,117    32 s
-pipeline_order     1 line, 8 headers, 3 general entries             94,110       2 s
-pipeline_two_lines 2 lines, 5 headers                               1,928,894    51 s
+messages_host      1 host line, 1 device line                       1,610,372    22 s
+messages_flip      1 device page of 2 lines                         1,982,092    29 s
+messages_pages     2 device pages of 1 line                         3,230,259    45 s
+messages_one_entry 1 device page of 2 lines, 1 general entry        554,809      8 s
+pipeline_order     1 line, 8 headers, 3 general entries             94,110       3 s
+pipeline_two_lines 2 lines, 5 headers                               1,928,894    108 s
 ================== ================================================ ============ =======
 
 The times are for four threads (``make model THREADS=4``). The message runs use
@@ -308,7 +308,7 @@ RUN=... VARIANT=...``).
 ================== ==================================
 Run                Known-bad rules that fail it first
 ================== ==================================
-messages_host      1, 2, 3, 4, 6, 7, 9, 11
+messages_host      1, 2, 3, 4, 6, 7, 9, 11, 14, 15
 messages_flip      10
 messages_pages     5, 13
 messages_one_entry 12
@@ -351,6 +351,12 @@ What the models decided:
   at once, so it passes.
 - A host access to a page whose host-to-device flip has every line complete
   waits for the bias write and is then served as device bias.
+- A host access to a device-bias page keeps its line until its page's flip to
+  host has written the bias bit, and only then is it answered. Its line counts
+  as complete for that flip, since the access has invalidated it. Answered at
+  the start of the flip, the host held a copy in a page that the table still
+  recorded as device bias. Without the completed line, the flip deadlocked on
+  the line that the access held.
 - MemRdFwd needs no free entry. The link keeps M2S Req in order and delivers a GO
   before a later snoop.
 

@@ -15,6 +15,8 @@ const
   -- 11 every header parks behind any entry and inherits it
   -- 12 the device request hands its entry to the walker's request for its line
   -- 13 a suspended flip's line gives up its entry without keeping its CQID open
+  -- 14 a host access to a device-bias page is answered when its flip starts
+  -- 15 the line of a host access that waits for its flip is not complete for that flip
   HOST_LINES: 1;
   DEVICE_PAGES: 1;
   PAGE_LINES: 2;
@@ -71,8 +73,8 @@ type
   end;
 
   EntryKind: enum { HOST_ACCESS, SNOOP, DEV_LOCAL, DEV_HOST, WALK_TO_DEVICE, WALK_TO_HOST };
-  Phase: enum { REPLAY, WAIT_BI, WAIT_FLIP, WAIT_BIAS, WAIT_GO, WAIT_PULL, WAIT_ACCEPT, WAIT_FWD,
-                WAIT_DATA_RETIRED, WAIT_ACCEPT_RETIRED };
+  Phase: enum { REPLAY, WAIT_BI, WAIT_FLIP, WAIT_FLIP_END, WAIT_BIAS, WAIT_GO, WAIT_PULL, WAIT_ACCEPT,
+                WAIT_FWD, WAIT_DATA_RETIRED, WAIT_ACCEPT_RETIRED };
 
   Entry: record
     kind: EntryKind;
@@ -567,13 +569,29 @@ begin
   Release(e);
 end;
 
--- A host access to a device-bias page must have its page's flip running before it is answered.
+-- A host access to a device-bias page is answered only after its page's flip has written the
+-- bias bit. It keeps its line until then, and that line counts as complete for the flip, because
+-- the access has just invalidated it.
+procedure HoldForFlip(e: EntryId);
+begin
+  if VARIANT = 14 then
+    ServeHost(e);
+  else
+    if VARIANT != 15 then
+      toHost.done[IndexOf(entries[e].line)] := true;
+    end;
+    entries[e].phase := WAIT_FLIP_END;
+  end;
+end;
+
 procedure AfterInvalidate(e: EntryId);
 var
   p: Page;
 begin
   p := PageOf(entries[e].line);
-  if (toHost.active & toHost.page = p) | bias[p] = HOST_BIAS then
+  if toHost.active & toHost.page = p then
+    HoldForFlip(e);
+  elsif bias[p] = HOST_BIAS then
     ServeHost(e);
   elsif toHost.active | (toDevice.active & toDevice.closing) then
     entries[e].phase := WAIT_FLIP;
@@ -581,7 +599,7 @@ begin
     ServeHost(e);
   else
     StartToHost(p);
-    ServeHost(e);
+    HoldForFlip(e);
   end;
 end;
 
@@ -1435,6 +1453,16 @@ rule "host access starts its flip"
 ==>
 begin
   AfterInvalidate(e);
+  CheckFlips();
+end;
+
+rule "host access is answered after its flip"
+  !isundefined(entries[e].kind) & entries[e].phase = WAIT_FLIP_END
+  & !(toHost.active & toHost.page = PageOf(entries[e].line))
+==>
+begin
+  ServeHost(e);
+  CheckFlips();
 end;
 
 -- The line stays busy in the walker until its MemRdFwd comes, which may find the entry taken
@@ -1662,8 +1690,7 @@ invariant "bias"
   forall l: Line do
     !IsHostLine(l) ->
       ((bias[PageOf(l)] = HOST_BIAS & isundefined(queuedBias[PageOf(l)]) -> devState[l] = I)
-     & (bias[PageOf(l)] = DEVICE_BIAS & isundefined(queuedBias[PageOf(l)])
-        & !(toHost.active & toHost.page = PageOf(l)) -> hostCopy[l] = I))
+     & (bias[PageOf(l)] = DEVICE_BIAS & isundefined(queuedBias[PageOf(l)]) -> hostCopy[l] = I))
   end;
 
 function Quiescent(): boolean;
