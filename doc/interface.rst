@@ -305,14 +305,14 @@ Request                       Page bias    Outcome
 ============================= ============ =======================================================
 MemRd, MemRdData              host         Memory read, then S2M DRS MemData (two beats)
 MemRd, MemRdData              device       INVALIDATE to the device, dirty data written to memory,
-                                           memory read, S2M DRS MemData, device-to-host flip of
-                                           the page
+                                           device-to-host flip of the page, memory read, S2M DRS
+                                           MemData
 MemInv, MemInvNT              host         S2M NDR Cmp
-MemInv, MemInvNT              device       INVALIDATE, dirty data written to memory, NDR Cmp,
-                                           device-to-host flip
+MemInv, MemInvNT              device       INVALIDATE, dirty data written to memory,
+                                           device-to-host flip, NDR Cmp
 MemWr, MemWrPtl (RwD)         host         Memory write with the byte enables, then NDR Cmp
-MemWr, MemWrPtl (RwD)         device       INVALIDATE, dirty data written, then the host's write,
-                                           NDR Cmp, device-to-host flip
+MemWr, MemWrPtl (RwD)         device       INVALIDATE, dirty data written, device-to-host flip,
+                                           then the host's write, NDR Cmp
 MemRdFwd, MemWrFwd            any          Completes the block's own ownership request for the line
                                            (CQID in ``tag[11:0]``). No response
 MemSpecRd                     any          Dropped, not logged. No response
@@ -397,8 +397,10 @@ access to a line of the page during the flip is served as host bias. A host
 read compared after its line is complete makes the line incomplete again, and
 the block requests that line again. A read compared before that needs nothing
 more. When every line is complete the block
-writes the bias bit and then serves the waiting device request. A host access
-to the page compared after every line is complete waits until the bias bit
+writes the bias bit and then serves the waiting device request. A bias bit
+counts as written once both beats of its table write have been accepted on
+``mem_wdata``. A host access to the page compared after every line is complete
+waits until the bias bit
 is written and is then served as an access to a device-bias page. If the page
 went back to host bias before the waiting device request is served, that
 request starts a new flip.
@@ -416,8 +418,9 @@ then writes the bias bit.
 One flip runs at a time. A device request to a host-bias page while a flip
 runs, or to a page under a flip, waits, and the device channel stops
 (``dev_req_ready`` low) until the flip ends. A host access to a device-bias
-page starts its page's flip before its response is sent. If a
-device-to-host flip of another page runs, the access waits for it. If a
+page starts its page's flip, unless that flip already runs, and its response
+is sent only after the flip has written the bias bit. If a device-to-host flip
+of another page runs, the access waits for it. If a
 host-to-device flip runs, that flip is suspended and later restarts from its
 first line, unless it has every line complete, in which case the access waits
 until its bias bit is written. An access to a page whose flip to host already

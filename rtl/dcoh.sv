@@ -329,6 +329,7 @@ module dcoh
   logic mp_req_notify;
   logic mp_done;
   logic [ENTRY_BITS-1:0] mp_done_entry;
+  logic mp_word_done;
   logic host_line_valid;
   logic host_line_ready;
   logic [15:0] host_line_tag;
@@ -443,6 +444,8 @@ module dcoh
   logic [5:0] late_forward_line;
   logic redo_valid;
   logic [5:0] redo_line;
+  logic held_line_valid;
+  logic [5:0] held_line;
   logic map_valid;
   logic map_ready;
   logic [2:0] map_range;
@@ -724,6 +727,7 @@ module dcoh
     .mp_req_notify(mp_req_notify),
     .mp_done(mp_done),
     .mp_done_entry(mp_done_entry),
+    .mp_word_done(mp_word_done),
     .mem_req_valid(mem_req_valid),
     .mem_req_ready(mem_req_ready),
     .mem_req_write(mem_req_write),
@@ -965,6 +969,7 @@ module dcoh
     .memory_word(bias_memory_word),
     .memory_fill_id(bias_memory_fill_id),
     .memory_data(bias_memory_data),
+    .memory_write_done(mp_word_done),
     .fill_valid(fill_valid),
     .fill_id(fill_id),
     .fill_data(fill_word)
@@ -1052,6 +1057,8 @@ module dcoh
     .flip_start_range(flip_start_range),
     .redo_valid(redo_valid),
     .redo_line(redo_line),
+    .held_line_valid(held_line_valid),
+    .held_line(held_line),
     .line_valid(line_event_valid),
     .line_number(line_event_number),
     .line_to_device(line_event_to_device),
@@ -1186,6 +1193,8 @@ module dcoh
     .late_forward_line(late_forward_line),
     .redo_valid(redo_valid),
     .redo_line(redo_line),
+    .held_valid(held_line_valid),
+    .held_line(held_line),
     .retry_valid(walker_retry),
     .retry_line(walker_retry_line),
     .retry_own(walker_retry_own),
