@@ -339,6 +339,7 @@ module dcoh_tb;
   longint unsigned header_presented [logic [15:0]];
   longint unsigned snoop_answered [logic [11:0]];       // D2H Rsp
   longint unsigned device_presented [logic [7:0]];
+  longint unsigned host_answered [logic [15:0]];        // S2M NDR, or the last DRS beat
   longint unsigned reads_issued [device_line_t][$];
   longint unsigned writes_issued [device_line_t][$];
 
@@ -358,6 +359,8 @@ module dcoh_tb;
       if (cxl_m2s_req_valid) header_presented[cxl_m2s_req_tag] = core_cycle;
       if (cxl_m2s_rwd_valid && !cxl_m2s_rwd_last) header_presented[cxl_m2s_rwd_tag] = core_cycle;
       if (cxl_d2h_rsp_valid) snoop_answered[cxl_d2h_rsp_uqid] = core_cycle;
+      if (cxl_s2m_ndr_valid) host_answered[cxl_s2m_ndr_tag] = core_cycle;
+      if (cxl_s2m_drs_valid && cxl_s2m_drs_last) host_answered[cxl_s2m_drs_tag] = core_cycle;
       if (dev_req_valid && dev_req_ready) device_presented[dev_req_tag] = core_cycle;
       if (mem_req_valid && mem_req_ready) begin
         if (mem_req_write) writes_issued[mem_req_addr].push_back(core_cycle);
@@ -379,12 +382,15 @@ module dcoh_tb;
   // BIAS TABLE READS
   int table_reads = 0;
   device_line_t table_read_lines [$];
+  longint unsigned table_write_cycle = 0;
 
   always @(posedge clk) begin
     if (rst_n && mem_req_valid && mem_req_ready && !mem_req_write && mem_req_addr[33:19] == bias_base) begin
       table_reads++;
       table_read_lines.push_back(mem_req_addr);
     end
+    if (rst_n && mem_req_valid && mem_req_ready && mem_req_write && mem_req_addr[33:19] == bias_base)
+      table_write_cycle = core_cycle;
   end
 
   // BACK-INVALIDATES AT THE PORT
@@ -466,6 +472,15 @@ module dcoh_tb;
     endcase
     void'(host_snoop(opcode, line));
   endfunction
+
+  // RACE WINDOWS
+  // Cycles from the release of a blocking entry, as timed at the ports, to the presentation of the racing header
+  // whose compare meets the freeing, and the cycles swept on either side of it. The snoop's entry is freed about
+  // three cycles before its D2H Rsp leaves the port, and the write's entry about one before its NDR.
+  localparam int RACE_WINDOW = 4;
+  localparam int SNOOP_RACE_LEAD = -6;
+  localparam int WRITE_RACE_LEAD = -5;
+  localparam int WAITER_RACE_LEAD = -1;
 
   // WATCHDOG
   longint unsigned watchdog_cycles = 600000;
@@ -1461,6 +1476,7 @@ module dcoh_tb;
         park_stop_write(offset, page);
         page++;
       end
+      freed_entry_order_cases();
     endtask
 
     static task automatic device_issue_clean(host_line_t line);
@@ -1635,6 +1651,8 @@ module dcoh_tb;
       snoop_boundary_cases();
       snoop_flip_cases();
       stopped_header_cases();
+      freed_entry_cases();
+      freed_entry_flip_cases();
     endtask
 
     // Races at the boundaries of GO, fill, snoop and write-back
@@ -2023,6 +2041,285 @@ module dcoh_tb;
       $display("note: host and device reads stopped on one snoop, host read compared first in %0d of 4", hosts_first);
     endtask
 
+    // ENTRIES FREED IN THE COMPARE CYCLE
+    // A header compared in the cycle in which the entry that it meets is freed, while a header of another pool waits
+    // on that entry, must be answered like any other, with its own line and in compare order. Each case first times
+    // the release of the blocking entry at the ports with no racing header, then presents the racing headers in every
+    // cycle of a window around the cycle that puts a compare on the freeing, so that a shift of the pipeline by a few
+    // cycles still meets it.
+    static task automatic race_environment();
+      link_idle_pct = 0;
+      rwd_gap_pct = 0;
+      m2s_req_spacing = 1;
+      device_valid_delay_max = 0;
+      device_rsp_ready_pct = 100;
+      device_bi_ready_pct = 100;
+      device_bi_delay_min = 12;
+      device_bi_delay_max = 12;
+      memory_req_ready_pct = 100;
+      memory_wdata_ready_pct = 100;
+      memory_latency_min = 20;
+      memory_latency_max = 20;
+      memory_in_order = 1;
+      host_fwd_latency_min = 4;
+      host_fwd_latency_max = 4;
+      compare_probes = 1'b1;
+    endtask
+
+    static task automatic race_start(longint unsigned start);
+      if (cycle + 2 > start) bench_error($sformatf("racing header due in cycle %0d, already cycle %0d", start, cycle));
+    endtask
+
+    // Two reads of a host line on consecutive cycles behind a SnpInv of the line, then reads of four device memory
+    // lines. The device's answer is let through in a chosen cycle, and the first read is presented a given number of
+    // cycles after it. With flip set, a device read of a host-bias page follows, whose flip to device needs MemRdFwd
+    // completions that queue on M2S Req behind the reads.
+    static task automatic snoop_entry_race(int index, bit race, bit flip, longint offset, output longint answer);
+      host_line_t line;
+      logic [11:0] uqid;
+      logic [15:0] tags [6];
+      logic [7:0] device_tag;
+      longint unsigned release_cycle, start;
+      line = host_memory_line(3300 + index);
+      device_hold_bi_rsp = 1'b1;
+      uqid = host_snoop(H2D_SNP_INV, line);
+      wait_snoop_at_device(uqid);
+      release_cycle = cycle + 20;
+      start = release_cycle + 64'(offset);
+      answer = 0;
+      if (race) race_start(start);
+      fork
+        begin
+          while (cycle < release_cycle) @(posedge clk);
+          device_hold_bi_rsp = 1'b0;
+        end
+        if (race) begin
+          present_read(line, start, tags[0]);
+          present_read(line, start + 1, tags[1]);
+          for (int i = 0; i < 4; i++) present_read(range0_line(3300 + index, i), start + 2 + 64'(i), tags[2 + i]);
+        end
+      join
+      if (!race) begin
+        wait_snoop(uqid);
+        answer = longint'(snoop_answered[uqid] - release_cycle);
+        wait_idle();
+        return;
+      end
+      if (flip) begin
+        device_tag = device_issue(DEV_READ_SHARED, range0_line(3360 + index, 3));
+        wait_device(device_tag, 4000);
+        if (!memory_bias(page_of_line(range0_line(3360 + index, 3))))
+          fail($sformatf("device read of line %h answered with its page still host bias", range0_line(3360 + index, 3)));
+      end
+      wait_snoop(uqid);
+      foreach (tags[i]) wait_host(tags[i], 2000);
+      m2s_req_not_before = 0;
+      wait_idle();
+    endtask
+
+    // A host write of line L waits with its data held at mem_wdata, and a SnpInv of L stops on its entry. The data is
+    // let through in a chosen cycle, and a read of L is presented a given number of cycles after it. With same_line, a
+    // partial write of L follows one cycle after the read and must take effect after it. Otherwise a partial write of
+    // another line follows, which may be given the freed entry, and the read must still return its own line.
+    static task automatic write_entry_race(int page, bit same_line, bit race, longint offset, output longint answer);
+      host_line_t line, other;
+      decode_t target;
+      line_t first_value, value;
+      line_enable_t enable;
+      logic [15:0] write_tag, read_tag, follow_tag;
+      logic [11:0] uqid;
+      longint unsigned release_cycle, start;
+      line = range0_line(page, 5);
+      target = decode(line);
+      writes_issued.delete(target.dpa_line);
+      other = range0_line(page + 1, 9);
+      first_value = random_line();
+      value = random_line();
+      enable = random_enable();
+      memory_wdata_ready_pct = 0;
+      write_tag = host_write(line, first_value);
+      wait_issued(target.dpa_line, 1, 1'b1);
+      uqid = host_snoop(H2D_SNP_INV, line);
+      for (int waited = 0; !snoop_sent_yet(uqid); waited++) begin
+        if (waited > 600) fail($sformatf("snoop %h not sent within 600 cycles", uqid));
+        @(posedge clk);
+      end
+      release_cycle = cycle + 20;
+      start = release_cycle + 64'(offset);
+      answer = 0;
+      if (race) race_start(start);
+      fork
+        begin
+          while (cycle < release_cycle) @(posedge clk);
+          memory_wdata_ready_pct = 100;
+        end
+        if (race) begin
+          to_cycle(start);
+          m2s_req_not_before = start;
+          read_tag = same_line ? host_read(line) : host_read(line, SNP_DATA, MEM_RD_DATA);
+          host_requests[read_tag].override = 1'b1;
+          host_requests[read_tag].expected = first_value;
+          to_cycle(start + (same_line ? 1 : 6));
+          m2s_rwd_not_before = start + (same_line ? 1 : 6);
+          follow_tag = host_write(same_line ? line : other, value, enable);
+        end
+      join
+      if (!race) begin
+        wait_host(write_tag);
+        answer = longint'(host_answered[write_tag] - release_cycle);
+        wait_snoop(uqid);
+        wait_idle();
+        return;
+      end
+      wait_host(write_tag, 2000);
+      wait_host(read_tag, 2000);
+      wait_host(follow_tag, 2000);
+      wait_snoop(uqid, 2000);
+      m2s_req_not_before = 0;
+      m2s_rwd_not_before = 0;
+      wait_idle();
+    endtask
+
+    // Host reads that stop on an entry freed in their compare cycle, behind a snoop and behind a host write
+    static task automatic freed_entry_cases();
+      longint answer, unused;
+      drain();
+      race_environment();
+      snoop_entry_race(0, 1'b0, 1'b0, 0, answer);
+      $display("note: snoop held at the device, D2H Rsp %0d cycles after its answer is let through", answer);
+      for (int offset = -RACE_WINDOW; offset <= RACE_WINDOW; offset++)
+        snoop_entry_race(offset + RACE_WINDOW + 1, 1'b1, 1'b0, answer + SNOOP_RACE_LEAD + offset, unused);
+      write_entry_race(3400, 1'b0, 1'b0, 0, answer);
+      $display("note: write held at mem_wdata, NDR %0d cycles after its data is let through", answer);
+      for (int offset = -RACE_WINDOW; offset <= RACE_WINDOW; offset++)
+        write_entry_race(3402 + 2 * (offset + RACE_WINDOW), 1'b0, 1'b1, answer + WRITE_RACE_LEAD + offset, unused);
+      check_error_log();
+      clear_error_log();
+      compare_probes = 1'b0;
+      environment_defaults();
+    endtask
+
+    // A read of a line stops on the freed entry of a write to it, and a partial write of the line follows it
+    static task automatic freed_entry_order_cases();
+      longint answer, unused;
+      drain();
+      race_environment();
+      write_entry_race(3440, 1'b1, 1'b0, 0, answer);
+      $display("note: write held at mem_wdata, NDR %0d cycles after its data is let through", answer);
+      for (int offset = -RACE_WINDOW; offset <= RACE_WINDOW; offset++)
+        write_entry_race(3442 + 2 * (offset + RACE_WINDOW), 1'b1, 1'b1, answer + WRITE_RACE_LEAD + offset, unused);
+      compare_probes = 1'b0;
+      environment_defaults();
+    endtask
+
+    // FLIP WAITERS GOING ROUND AGAIN
+    // Five device reads of a host-bias page start its flip and wait for it, and host writes of three of their lines
+    // are presented a chosen number of cycles after the flip's last line completes, before its bias write. The five
+    // go round again on consecutive cycles, and each that meets a write stops the device channel.
+    static task automatic waiters_behind_writes(int page_number, int offset);
+      logic [7:0] tags [5];
+      logic [15:0] writes [3];
+      logic [27:0] page;
+      page = page_of_line(range0_line(page_number, 0));
+      for (int i = 0; i < 5; i++)
+        tags[i] = device_issue(i % 2 ? DEV_READ_OWN : DEV_READ_SHARED, range0_line(page_number, 9 * i + 2));
+      for (int waited = 0; !forwarded_lines.exists(page) || forwarded_lines[page] != '1; waited++) begin
+        if (waited > 6000) fail($sformatf("flip of page %h did not complete its lines within 6000 cycles", page));
+        @(posedge clk);
+      end
+      wait_cycles(offset);
+      for (int i = 0; i < 3; i++) writes[i] = host_write(range0_line(page_number, 9 * i + 2), random_line());
+      for (int i = 0; i < 3; i++) wait_host(writes[i], 6000);
+      for (int i = 0; i < 5; i++) wait_device(tags[i], 8000);
+      wait_idle();
+    endtask
+
+    // Two device reads of a host-bias page start its flip and wait for it, while device reads of host memory hold
+    // all but two general entries. A host read of another page is presented at an offset from the flip's bias write,
+    // so that it is granted beside the two as they go round again.
+    static task automatic waiters_beside_read(int page_number, bit race, longint offset, output longint answer);
+      logic [7:0] tags [2];
+      logic [15:0] host_tag;
+      logic [27:0] page;
+      longint unsigned complete, start;
+      page = page_of_line(range0_line(page_number, 0));
+      tags[0] = device_issue(DEV_READ_SHARED, range0_line(page_number, 4));
+      tags[1] = device_issue(DEV_READ_OWN, range0_line(page_number, 37));
+      for (int waited = 0; !forwarded_lines.exists(page) || forwarded_lines[page] != '1; waited++) begin
+        if (waited > 6000) fail($sformatf("flip of page %h did not complete its lines within 6000 cycles", page));
+        @(posedge clk);
+      end
+      complete = cycle;
+      answer = 0;
+      if (!race) begin
+        for (int waited = 0; table_write_cycle <= complete; waited++) begin
+          if (waited > 2000) fail($sformatf("no bias write for page %h within 2000 cycles", page));
+          @(posedge clk);
+        end
+        answer = longint'(table_write_cycle - complete);
+      end else begin
+        start = complete + 64'(offset);
+        race_start(start);
+        present_read(range0_line(page_number + 1, 6), start, host_tag);
+        m2s_req_not_before = 0;
+      end
+      for (int i = 0; i < 2; i++) wait_device(tags[i], 4000);
+      if (race) wait_host(host_tag, 4000);
+    endtask
+
+    // Reads left on a freed snoop entry must not hold back the completions of a flip to device that follows
+    static task automatic freed_entry_flip_cases();
+      longint answer, unused;
+      drain();
+      race_environment();
+      snoop_entry_race(20, 1'b0, 1'b0, 0, answer);
+      $display("note: snoop held at the device, D2H Rsp %0d cycles after its answer is let through", answer);
+      for (int offset = -RACE_WINDOW / 2; offset <= RACE_WINDOW / 2; offset++)
+        snoop_entry_race(offset + RACE_WINDOW + 21, 1'b1, 1'b1, answer + SNOOP_RACE_LEAD + offset, unused);
+      wait_flips();
+      compare_probes = 1'b0;
+      environment_defaults();
+    endtask
+
+    // Flip waiters that stop behind host writes of their lines
+    static task automatic waiter_stop_cases();
+      drain();
+      race_environment();
+      for (int offset = 2; offset <= 6; offset += 2) waiters_behind_writes(3700 + offset, offset);
+      wait_flips();
+      compare_probes = 1'b0;
+      environment_defaults();
+    endtask
+
+    // Flip waiters and a host read that need three general entries, with two free
+    static task automatic waiter_room_cases();
+      logic [7:0] reads [GENERAL_POOL];
+      longint answer, unused;
+      int holders;
+      drain();
+      race_environment();
+      holders = GENERAL_POOL - 2;
+      for (int i = 0; i < holders; i++) begin
+        host_hold_go[host_memory_line(3600 + i)] = 1'b1;
+        reads[i] = device_issue(DEV_READ_SHARED, host_memory_line(3600 + i));
+      end
+      for (int i = 0; i < holders; i++)
+        for (int waited = 0; !device_forwarded(reads[i]); waited++) begin
+          if (waited > 2000) fail($sformatf("device read %0d of %0d not sent as D2H Req", i, holders));
+          @(posedge clk);
+        end
+      waiters_beside_read(3720, 1'b0, 0, answer);
+      $display("note: flip with two waiters, bias write %0d cycles after the last line completes", answer);
+      for (int offset = -RACE_WINDOW; offset <= RACE_WINDOW; offset++)
+        waiters_beside_read(3722 + 2 * (offset + RACE_WINDOW), 1'b1, answer + WAITER_RACE_LEAD + offset, unused);
+      host_hold_go.delete();
+      for (int i = 0; i < holders; i++) wait_device(reads[i], 4000);
+      wait_idle();
+      wait_flips();
+      compare_probes = 1'b0;
+      environment_defaults();
+    endtask
+
     // HOST-TO-DEVICE FLIPS
     static task automatic test_flip_h2d();
       logic [7:0] device_tag, tags [24];
@@ -2088,6 +2385,7 @@ module dcoh_tb;
                                                           i % 3 == 0 ? range1_line(60 + i, i) : range0_line(410 + i, i));
       for (int i = 0; i < 24; i++) wait_device(tags[i], 30000);
       wait_idle();
+      waiter_stop_cases();
     endtask
 
     // Flip completions against held entries, late host reads and a stream of hits
@@ -2580,6 +2878,7 @@ module dcoh_tb;
       hold_outbound_credits[S2M_DRS] = 1'b0;
       for (int i = 0; i < 120; i++) wait_host(tags[i], 8000);
       wait_idle();
+      waiter_room_cases();
     endtask
 
     // DECODE AND REGISTERS
