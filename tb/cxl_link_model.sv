@@ -236,6 +236,7 @@ module cxl_link_model
         if (!d2h_data_second) begin
           take_outbound(D2H_DATA, "D2H Data");
           if (cxl_d2h_data_last) fail("D2H Data beat 0 has last set");
+          on_d2h_data_start(cxl_d2h_data_uqid);
           d2h_data_uqid = cxl_d2h_data_uqid;
           d2h_data_beat = cxl_d2h_data_data;
           d2h_data_bogus = cxl_d2h_data_bogus;

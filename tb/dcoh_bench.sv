@@ -97,6 +97,7 @@ package dcoh_bench;
   int host_fwd_latency_min = 4;
   int host_fwd_latency_max = 20;
   bit host_hold_forwards;
+  bit host_forwards_past_reads;          // flip lines completed while uncached reads of the line are open
   bit host_hold_go [host_line_t];
   logic [3:0] host_writepull_opcode = H2D_GO_WRITE_PULL;
   int device_valid_delay_max = 3;
@@ -111,6 +112,7 @@ package dcoh_bench;
   int memory_req_ready_pct = 90;
   int memory_wdata_ready_pct = 90;
   int memory_in_order;                   // return reads in issue order
+  bit memory_reads_pass_writes;          // reads of other lines take effect ahead of a write waiting for data
 
   function automatic void environment_defaults();
     link_idle_pct = 10;
@@ -132,6 +134,7 @@ package dcoh_bench;
     host_fwd_latency_min = 4;
     host_fwd_latency_max = 20;
     host_hold_forwards = 1'b0;
+    host_forwards_past_reads = 1'b0;
     host_hold_go.delete();
     host_writepull_opcode = H2D_GO_WRITE_PULL;
     device_valid_delay_max = 3;
@@ -146,6 +149,7 @@ package dcoh_bench;
     memory_req_ready_pct = 90;
     memory_wdata_ready_pct = 90;
     memory_in_order = 0;
+    memory_reads_pass_writes = 1'b0;
   endfunction
 
   function automatic void statistics_reset();
@@ -278,7 +282,7 @@ package dcoh_bench;
       if (host_copy_state(line) != STATE_I && (state_rank(state) == 2 || state_rank(host_copy_state(line)) == 2))
         fail($sformatf("ownership: device installs line %h in state %0d while the host holds it in state %0d",
                        line, state, host_copy_state(line)));
-      if (!memory_bias(page_of(target.dpa_line)) && !pending_bias_write(table_line(page_of(target.dpa_line))))
+      if (!memory_bias(page_of(target.dpa_line)))
         fail($sformatf("device receives line %h of page %h while the page is host bias in memory",
                        line, page_of(target.dpa_line)));
     end else if (state_rank(state) > state_rank(grant_of(line))) begin
@@ -306,11 +310,6 @@ package dcoh_bench;
   } memory_request_t;
 
   memory_request_t memory_queue [$];     // accepted, in effect order
-
-  function automatic bit pending_bias_write(device_line_t line);
-    foreach (memory_queue[i]) if (memory_queue[i].write && memory_queue[i].line == line) return 1'b1;
-    return 1'b0;
-  endfunction
 
   // Bias bits written by the block, checked against the flips seen at the ports.
   function automatic void bias_changed(logic [27:0] page, bit device_bias);
@@ -396,6 +395,7 @@ package dcoh_bench;
     bit ndr_done;
     bit override;                        // expected data set by a directed test
     line_t expected;
+    bit after_bias_write;                // answered only once its page is host bias in memory
   } host_request_t;
 
   m2s_req_t m2s_req_queue [$];
@@ -468,6 +468,21 @@ package dcoh_bench;
     return 1'b0;
   endfunction
 
+  // Open requests of the line other than uncached reads
+  function automatic bit host_line_held(host_line_t addr);
+    foreach (host_requests[tag])
+      if (host_requests[tag].addr == addr
+          && !(host_requests[tag].plan.outcome == OUTCOME_READ && host_requests[tag].snp_type == SNP_NO_OP))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void check_after_bias_write(host_request_t request, string response);
+    if (!request.after_bias_write || !memory_bias(page_of(request.plan.dpa_line))) return;
+    fail($sformatf("%s for host access to %h sent while page %h is still device bias in memory", response,
+                   request.addr, page_of(request.plan.dpa_line)));
+  endfunction
+
   // A read answered while its page is device bias must have invalidated the device's line first.
   function automatic void check_served_bias(host_request_t request);
     logic [27:0] page;
@@ -522,6 +537,7 @@ package dcoh_bench;
                        request.plan.dpa_line, hex_line(data), hex_line(expected)));
       check_host_install(request.addr, request.snp_type == SNP_INV ? STATE_E : STATE_S);
       check_served_bias(request);
+      check_after_bias_write(request, "DRS");
       if (request.snp_type == SNP_INV || request.snp_type == SNP_DATA)
         host_cache[request.addr] = '{request.snp_type == SNP_INV ? STATE_E : STATE_S, 1'b0, data};
     end
@@ -548,6 +564,7 @@ package dcoh_bench;
       if (request.poison) device_unknown[request.plan.dpa_line] = 1'b1;
     end
     if (request.plan.device_memory) check_host_install(request.addr, STATE_I);
+    check_after_bias_write(request, "NDR");
     host_requests[tag].ndr_done = 1'b1;
     trace(request.addr, $sformatf("NDR tag %h opcode %0d", tag, opcode));
     host_request_check_done(tag);
@@ -686,6 +703,8 @@ package dcoh_bench;
     bit failed_pull;                     // GO_ERR_WritePull
     bit pulled;
     bit pull_dirty;
+    bit acknowledged;
+    longint unsigned ack_cycle;
     bit done;
   } writepull_t;
 
@@ -872,7 +891,7 @@ package dcoh_bench;
         if (request.writeback_open) begin
           if (host_requests.exists(request.writeback_tag)) continue;
           d2h_requests[cqid].writeback_open = 1'b0;
-        end else if (host_line_open(request.addr)) begin
+        end else if (host_forwards_past_reads ? host_line_held(request.addr) : host_line_open(request.addr)) begin
           continue;
         end else if (host_copy_dirty(request.addr)) begin
           d2h_requests[cqid].writeback_open = 1'b1;
@@ -991,6 +1010,14 @@ package dcoh_bench;
   function automatic bit writepull_open(logic [11:0] uqid);
     if (!writepulls.exists(uqid)) return 1'b0;
     return !writepulls[uqid].done;
+  endfunction
+
+  // The ACK of a write-back to host memory may not precede the first beat of its line on D2H Data.
+  function automatic void on_d2h_data_start(logic [11:0] uqid);
+    if (!writepull_open(uqid)) return;
+    if (writepulls[uqid].acknowledged && writepulls[uqid].ack_cycle < cycle)
+      fail($sformatf("write-back of host line %h acknowledged in cycle %0d, before its first D2H Data beat",
+                     writepulls[uqid].addr, writepulls[uqid].ack_cycle));
   endfunction
 
   function automatic void on_d2h_data(logic [11:0] uqid, line_t data, bit bogus, bit poison);
@@ -1212,6 +1239,11 @@ package dcoh_bench;
           fail($sformatf("write-back of line %h acknowledged without a PULL", request.addr));
         if (request.pull_dirty && !request.pull_data_sent)
           fail($sformatf("write-back of line %h acknowledged before its pulled line was taken", request.addr));
+        if (!request.plan.device_memory && request.go_opcode != H2D_GO_WRITE_PULL_DROP
+            && writepull_open(request.writepull)) begin
+          writepulls[request.writepull].acknowledged = 1'b1;
+          writepulls[request.writepull].ack_cycle = cycle;
+        end
         evictions.delete(request.addr);
       end
     end
@@ -1244,9 +1276,6 @@ package dcoh_bench;
     invalidated_lines.delete();
     flip_requests_open.delete();
     reset_registers();
-
-    // The host drops its copies of device memory, since flips cut by the reset leave the bias table behind them.
-    host_cache.delete();
   endfunction
 
   function automatic void resynchronize_reference();

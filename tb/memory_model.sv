@@ -43,6 +43,21 @@ module memory_model
   bit wdata_held = '0;
   logic [288:0] wdata_payload = '0;
 
+  function automatic void start_read(int index);
+    read_return_t value;
+    value.tag = memory_queue[index].tag;
+    value.data = memory_value(memory_queue[index].line);
+    value.error = memory_error_lines.exists(memory_queue[index].line);
+    value.due = cycle + 64'(random_range(memory_latency_min, memory_latency_max));
+    returns.push_back(value);
+    memory_reads++;
+  endfunction
+
+  function automatic bit write_ahead(int index);
+    for (int i = 0; i < index; i++)
+      if (memory_queue[i].write && memory_queue[i].line == memory_queue[index].line) return 1'b1;
+    return 1'b0;
+  endfunction
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -105,16 +120,19 @@ module memory_model
           if (memory_queue[0].beats < 2) break;
           memory_write(memory_queue[0].line, memory_queue[0].data, memory_queue[0].enable);
         end else begin
-          read_return_t value;
-          value.tag = memory_queue[0].tag;
-          value.data = memory_value(memory_queue[0].line);
-          value.error = memory_error_lines.exists(memory_queue[0].line);
-          value.due = cycle + 64'(random_range(memory_latency_min, memory_latency_max));
-          returns.push_back(value);
-          memory_reads++;
+          start_read(0);
         end
         void'(memory_queue.pop_front());
       end
+
+      // Order holds only within a line, so a read may pass a write of another line that waits for its data.
+      if (memory_reads_pass_writes)
+        for (int i = 1; i < memory_queue.size(); i++)
+          if (!memory_queue[i].write && !write_ahead(i)) begin
+            start_read(i);
+            memory_queue.delete(i);
+            i--;
+          end
 
       // READ DATA, BOTH BEATS CONSECUTIVE
       if (cycles_out_of_reset > 8 && !mem_rdata_ready) fail("mem_rdata_ready low outside reset");
