@@ -402,6 +402,7 @@ module dcoh_tb;
 
   // RANDOM TRAFFIC
   bit random_stop = '0;
+  bit polling = '0;                      // host reads of one line in the background
   host_line_t random_device_lines [$];
   host_line_t random_host_lines [$];
 
@@ -809,6 +810,7 @@ module dcoh_tb;
 
       bias_cache_cases();
       compare_latency_cases();
+      held_bias_writes();
     endtask
 
     // BIAS CACHE
@@ -879,6 +881,49 @@ module dcoh_tb;
           word_read(word, 5, reads);
           if (reads != 0) fail($sformatf("table word %h missed again after its fill", word));
         end
+      end
+      device_valid_delay_max = 3;
+    endtask
+
+    // Two flips to device bias of pages in different words of one table line, with mem_req_ready low until both
+    // bias writes wait at the memory port. Each write must set its own page's bit and no other.
+    static task automatic held_bias_writes();
+      int gaps [3], holds [3], pages [2], ready_pct;
+      logic [7:0] tags [2];
+      device_line_t bias_line;
+      line_t expected;
+      gaps = '{0, 9, 20};
+      holds = '{1200, 2500, 4000};
+      ready_pct = memory_req_ready_pct;
+      device_valid_delay_max = 0;
+      for (int round = 0; round < 3; round++) begin
+        pages[0] = 200 * 1024 + round * 512 + 31;
+        pages[1] = 200 * 1024 + round * 512 + (2 + 2 * round) * 64 + 5 + round;
+        bias_line = table_line(28'(pages[0]));
+        if (table_line(28'(pages[1])) != bias_line) bench_error("pages of the held bias writes not in one table line");
+
+        // Both words cached first, so that the flips need no table read while mem_req is held
+        host_read_check(range0_line(pages[0], 0));
+        host_read_check(range0_line(pages[1], 0));
+        wait_idle();
+        expected = memory_value(bias_line);
+        expected[9'(pages[0])] = 1'b1;
+        expected[9'(pages[1])] = 1'b1;
+
+        memory_req_ready_pct = 0;
+        wait_cycles(2);
+        tags[0] = device_issue(DEV_READ_SHARED, range0_line(pages[0], 40));
+        wait_cycles(gaps[round]);
+        tags[1] = device_issue(DEV_READ_SHARED, range0_line(pages[1], 41));
+        wait_cycles(holds[round]);
+        memory_req_ready_pct = ready_pct;
+        wait_device(tags[0], 8000);
+        wait_device(tags[1], 8000);
+        wait_idle();
+        if (memory_value(bias_line) != expected)
+          fail($sformatf("bias writes held %0d cycles at mem_req for pages %h and %h left table line %h as\n  %s\nexpected\n  %s",
+                         holds[round], pages[0], pages[1], bias_line, hex_line(memory_value(bias_line)),
+                         hex_line(expected)));
       end
       device_valid_delay_max = 3;
     endtask
@@ -1809,6 +1854,17 @@ module dcoh_tb;
       return device_requests[tag].accepted;
     endfunction
 
+    // Accepted on mem_req, its data not yet taken
+    static function automatic bit bias_write_accepted(logic [27:0] page);
+      foreach (memory_queue[i]) if (memory_queue[i].write && memory_queue[i].line == table_line(page)) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static function automatic bit device_pulled(logic [7:0] tag);
+      if (!device_requests.exists(tag)) return 1'b1;
+      return device_requests[tag].pull_data_sent;
+    endfunction
+
     static function automatic bit device_forwarded(logic [7:0] tag);
       if (!device_requests.exists(tag)) return 1'b1;
       return device_requests[tag].forwarded;
@@ -2088,6 +2144,50 @@ module dcoh_tb;
                                                           i % 3 == 0 ? range1_line(60 + i, i) : range0_line(410 + i, i));
       for (int i = 0; i < 24; i++) wait_device(tags[i], 30000);
       wait_idle();
+
+      polled_line_reads();
+    endtask
+
+    // A device read of a host-bias line that the host polls with uncached reads, at three polling rates. The host
+    // completes each RdOwnNoData within a few cycles, and every read it sends during the flip opens its line again.
+    static task automatic polled_line_reads();
+      localparam int POLLED_READ_BOUND = 3000;  // cycles from the device read to its DATA
+      int periods [3];
+      host_line_t line;
+      logic [7:0] device_tag;
+      longint unsigned start;
+      periods = '{5, 20, 30};
+      host_fwd_latency_min = 2;
+      host_fwd_latency_max = 6;
+      host_forwards_past_reads = 1'b1;
+      foreach (periods[i]) begin
+        line = range0_line(1400 + i, 17);
+        polling = 1'b1;
+        fork
+          poll_line(line, periods[i]);
+        join_none
+        wait_cycles(50);
+        start = cycle;
+        device_tag = device_issue(DEV_READ_SHARED, line);
+        while (device_requests.exists(device_tag)) begin
+          if (cycle - start > POLLED_READ_BOUND)
+            fail($sformatf("device read of line %h not served within %0d cycles while the host reads it every %0d cycles",
+                           line, POLLED_READ_BOUND, periods[i]));
+          @(posedge clk);
+        end
+        polling = 1'b0;
+        $display("note: device read served %0d cycles after it was queued, host reading the line every %0d cycles",
+                 cycle - start, periods[i]);
+        wait_idle();
+      end
+      environment_defaults();
+    endtask
+
+    static task automatic poll_line(host_line_t line, int period);
+      while (polling) begin
+        void'(host_read(line));
+        wait_cycles(random_range(period - period / 5, period + period / 5));
+      end
     endtask
 
     // Flip completions against held entries, late host reads and a stream of hits
@@ -2378,6 +2478,38 @@ module dcoh_tb;
       memory_wdata_ready_pct = 100;
       for (int offset = 0; offset < 12; offset++) stopped_reads_reused_entry(56 + offset, 790 + offset);
       environment_defaults();
+      host_read_before_reset();
+    endtask
+
+    // A host read that takes a line of a device-bias page, with the flip's bias write held at mem_wdata, then a core
+    // reset in which the controller drops that write. The read may be answered only once the page is host bias in
+    // memory, so a device READ_OWN of the line after the reset must not find the host still holding it.
+    static task automatic host_read_before_reset();
+      host_line_t line;
+      logic [27:0] page;
+      logic [7:0] device_tag;
+      logic [15:0] host_tag;
+      line = range0_line(1300, 12);
+      page = page_of_line(line);
+      drain();
+      preload_bias(page, 1'b1);
+      bias_invalidate();
+      memory_wdata_ready_pct = 0;
+      host_tag = host_read(line, SNP_INV);
+      host_requests[host_tag].after_bias_write = 1'b1;
+      for (int waited = 0; !bias_write_accepted(page); waited++) begin
+        if (waited > 6000) fail($sformatf("bias write of the flip of page %h not accepted on mem_req", page));
+        @(posedge clk);
+      end
+      wait_cycles(300);
+      core_reset_pulse(64);
+      environment_defaults();
+      wait_cycles(20);
+      setup_default();
+      if (!memory_bias(page)) bench_error("the bias write held at mem_wdata reached memory before the reset");
+      device_tag = device_issue(DEV_READ_OWN, line);
+      wait_device(device_tag);
+      wait_idle();
     endtask
 
     // Back-invalidates of a flip held at dev_bi until its queue is full, then let through one to four at a time, so
@@ -2580,6 +2712,36 @@ module dcoh_tb;
       hold_outbound_credits[S2M_DRS] = 1'b0;
       for (int i = 0; i < 120; i++) wait_host(tags[i], 8000);
       wait_idle();
+
+      write_back_without_data_credit();
+    endtask
+
+    // One credit on each outbound channel. A snoop's line takes the D2H Data credit and the link keeps it, so the
+    // line of a later write-back to host memory waits for a credit after its PULL. Its ACK must wait for that line.
+    static task automatic write_back_without_data_credit();
+      logic [7:0] device_tag;
+      logic [11:0] uqid;
+      drain();
+      outbound_initial_credits = '{1, 1, 1, 1, 1};
+      core_reset_pulse(64);
+      wait_cycles(20);
+      setup_default();
+      device_own(host_memory_line(620));
+      device_own(host_memory_line(621));
+      wait_idle();
+      hold_outbound_credits[D2H_DATA] = 1'b1;
+      uqid = host_snoop(H2D_SNP_INV, host_memory_line(620));
+      wait_snoop(uqid, 600);
+      device_tag = device_issue(DEV_WRITE_LINE, host_memory_line(621));
+      for (int waited = 0; !device_pulled(device_tag); waited++) begin
+        if (waited > 2000) fail("write-back of host line not pulled within 2000 cycles");
+        @(posedge clk);
+      end
+      wait_cycles(200);
+      hold_outbound_credits[D2H_DATA] = 1'b0;
+      wait_device(device_tag);
+      wait_idle();
+      environment_defaults();
     endtask
 
     // DECODE AND REGISTERS
@@ -2832,12 +2994,42 @@ module dcoh_tb;
       void'(write_register(index, data));
     endtask
 
+    // A flip to device bias whose bias write the memory controller accepts on mem_req but whose data it holds, then
+    // a core reset in which the controller drops that write. The device may have its line only once the bias bit is
+    // in memory, so a host read of the line after the reset must find no device copy.
+    static task automatic held_bias_data_reset();
+      host_line_t line;
+      logic [27:0] page;
+      logic [7:0] device_tag;
+      logic [15:0] host_tag;
+      line = range0_line(1200, 9);
+      page = page_of_line(line);
+      drain();
+      memory_reads_pass_writes = 1'b1;
+      memory_wdata_ready_pct = 0;
+      device_tag = device_issue(DEV_READ_SHARED, line);
+      for (int waited = 0; !bias_write_accepted(page); waited++) begin
+        if (waited > 6000) fail($sformatf("bias write of the flip of page %h not accepted on mem_req", page));
+        @(posedge clk);
+      end
+      for (int waited = 0; waited < 300 && device_requests.exists(device_tag); waited++) @(posedge clk);
+      core_reset_pulse(64);
+      environment_defaults();
+      wait_cycles(20);
+      setup_default();
+      if (memory_bias(page)) bench_error("the bias write held at mem_wdata reached memory before the reset");
+      host_tag = host_read(line, SNP_INV);
+      wait_host(host_tag);
+      wait_idle();
+    endtask
+
     static task automatic test_reset_core();
       logic [7:0] device_tag;
       logic [15:0] host_tag;
       logic [31:0] value;
       logic [7:0] status, sequence_number;
       logic [63:0] frame;
+      held_bias_data_reset();
       random_setup();
       for (int round = 0; round < 3; round++) begin
         random_stop = 1'b0;
