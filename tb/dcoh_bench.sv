@@ -184,13 +184,6 @@ package dcoh_bench;
     device_image[line] = value;
   endfunction
 
-  function automatic void preload_bias(logic [27:0] page, bit device_bias);
-    line_t word_line;
-    word_line = memory_value(table_line(page));
-    word_line[page[8:0]] = device_bias;
-    preload_device(table_line(page), word_line);
-  endfunction
-
   function automatic bit memory_bias(logic [27:0] page);
     line_t word_line;
     word_line = memory_value(table_line(page));
@@ -208,6 +201,24 @@ package dcoh_bench;
   host_copy_t host_cache [host_line_t];  // host copies of device memory lines
   logic [1:0] host_grant [host_line_t];  // state granted to the device by GO
   longint unsigned host_grant_cycle [host_line_t];
+
+  // Software takes the host's copies of a page back before it marks the page device bias.
+  function automatic void preload_bias(logic [27:0] page, bit device_bias);
+    line_t word_line;
+    host_line_t lines [64];
+    bit complete;
+    if (device_bias) begin
+      page_host_lines(page, lines, complete);
+      foreach (lines[i]) begin
+        if (!host_cache.exists(lines[i])) continue;
+        if (host_cache[lines[i]].dirty) preload_device({page, 6'(i)}, host_cache[lines[i]].data);
+        host_cache.delete(lines[i]);
+      end
+    end
+    word_line = memory_value(table_line(page));
+    word_line[page[8:0]] = device_bias;
+    preload_device(table_line(page), word_line);
+  endfunction
 
   function automatic line_t host_memory_value(host_line_t line);
     if (host_memory.exists(line)) return host_memory[line];
