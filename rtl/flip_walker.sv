@@ -439,16 +439,6 @@ module flip_walker
     end
   end
 
-  // PROTOCOL CHECKS
-  // The checks start once reset_q has been seen high, because reset_q itself starts random in simulation.
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      checks_armed <= 1'b1;
-    end
-  end
-
   // A held line is reported from a registered scan, so it may come in the cycle of flip_end
   always_ff @(posedge clk) begin
     if (checks_armed && !reset_q) begin
