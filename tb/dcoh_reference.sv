@@ -82,7 +82,9 @@ package dcoh_reference;
     return state ^ (state >> 31);
   endfunction
 
+  // Kept out of line: inlined at every call, it made the bench's largest C++ function take over ten minutes to compile.
   function automatic line_t pattern_line(logic [63:0] key, logic [63:0] salt);
+    /*verilator no_inline_task*/
     line_t value;
     for (int i = 0; i < 8; i++) value[i*64 +: 64] = mix(key ^ mix(salt + 64'(i)));
     return value;
