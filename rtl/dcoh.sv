@@ -368,6 +368,9 @@ module dcoh
   logic [DEVICE_SLOT_BITS-1:0] d2h_data_slot;
   logic d2h_data_bogus;
   logic d2h_data_zero;
+  logic [ENTRY_BITS-1:0] d2h_data_entry;
+  logic d2h_data_sent;
+  logic [ENTRY_BITS-1:0] d2h_data_sent_entry;
 
   // DEVICE PORT REQUESTS
   logic bi_valid;
@@ -434,6 +437,8 @@ module dcoh
   logic line_event_to_device;
   logic line_event_done;
   logic line_event_open;
+  logic forward_valid;
+  logic [5:0] forward_line;
   logic late_forward_valid;
   logic [5:0] late_forward_line;
   logic redo_valid;
@@ -584,6 +589,9 @@ module dcoh
     .d2h_data_slot(d2h_data_slot),
     .d2h_data_bogus(d2h_data_bogus),
     .d2h_data_zero(d2h_data_zero),
+    .d2h_data_entry(d2h_data_entry),
+    .d2h_data_sent(d2h_data_sent),
+    .d2h_data_sent_entry(d2h_data_sent_entry),
     .drs_read_request(outbound_read_request[0]),
     .drs_read_slot(outbound_read_slot[0]),
     .drs_read_grant(outbound_read_grant[0]),
@@ -1049,6 +1057,8 @@ module dcoh
     .line_to_device(line_event_to_device),
     .line_done(line_event_done),
     .line_open(line_event_open),
+    .forward_valid(forward_valid),
+    .forward_line(forward_line),
     .late_forward_valid(late_forward_valid),
     .late_forward_line(late_forward_line),
     .mp_req_valid(mp_req_valid),
@@ -1098,6 +1108,9 @@ module dcoh
     .d2h_data_slot(d2h_data_slot),
     .d2h_data_bogus(d2h_data_bogus),
     .d2h_data_zero(d2h_data_zero),
+    .d2h_data_entry(d2h_data_entry),
+    .d2h_data_sent(d2h_data_sent),
+    .d2h_data_sent_entry(d2h_data_sent_entry),
     .host_rsp_valid(host_rsp_valid),
     .host_rsp_opcode(host_rsp_opcode),
     .host_rsp_data(host_rsp_data),
@@ -1167,6 +1180,8 @@ module dcoh
     .line_to_device(line_event_to_device),
     .line_done(line_event_done),
     .line_open(line_event_open),
+    .forward_valid(forward_valid),
+    .forward_line(forward_line),
     .late_forward_valid(late_forward_valid),
     .late_forward_line(late_forward_line),
     .redo_valid(redo_valid),
