@@ -403,11 +403,19 @@ is written and is then served as an access to a device-bias page. If the page
 went back to host bias before the waiting device request is served, that
 request starts a new flip.
 
-While the host reads one line of the page, at any rate, the block therefore
-requests that line again only until every other line of the page is complete,
-and at most once more after that. Reads spread over several lines of the page
-can still hold the flip open, since each of those lines can be read again
-after it completes.
+A RdOwnNoData waits for the earlier requests to its line other than host
+reads. It passes an open host read unless a request of another kind waits
+behind that read. While the host reads one line of the page, at any rate, the
+block therefore requests that line again only until every other line of the
+page is complete, and at most once more after that. Reads spread over several
+lines of the page can still hold the flip open, since each of those lines can
+be read again after it completes. When the bias bit is written, the device
+requests that waited for the flip are compared before the host accesses that
+waited for the bias write, unless the tracker has no room for the next of them
+for 16 cycles. A host access compared shortly before the bias bit is written,
+or after it and before the waiting device request, is served as an access to a
+device-bias page. It can take the page back to host bias first, and the device
+request then waits for that flip and starts a new one.
 
 A device-to-host flip makes a device-bias page host-bias. The block sends an
 INVALIDATE for each of the page's 64 lines, writes dirty data to memory, and

@@ -130,7 +130,16 @@ leaves the last general entry free, so that host reads held back by S2M DRS
 credits can't keep a device write-back out of the tracker. A snoop that finds
 an entry waiting for the host does not park. It goes to the device at once and
 sets the entry's ``snoop_passed`` bit. Host headers skip walker entries in the
-compare. Walker headers skip the window compare.
+compare. Walker headers skip the window compare. A RdOwnNoData line also skips
+the entries of host reads that have no other kind of header parked or stopped
+behind them, so a line that the host keeps reading is not sent back for as
+long as one of its reads is open.
+
+When a flip ends while device reads wait for it, the host entries that waited
+for its bias write are woken in the same cycle. The tracker holds their
+replays until no waiter is left to load, so the waiters are compared first.
+The hold also ends after 16 cycles without a waiter load, because a waiter
+that finds no room may need the general entries that the held entries keep.
 
 Each output of the engine (memory port, NDR, zero data, back-invalidate, the
 three D2H channels, ``dev_rsp``, slot drops and walker line events) has a pick

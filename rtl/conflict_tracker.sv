@@ -39,6 +39,7 @@ module conflict_tracker
   output logic [1:0] snoop_room,
   output logic [1:0] walker_room,
   input  logic device_hold,                        // device requests wait for a flip
+  input  logic flip_end,                           // pulse, a flip wrote its bias bit
 
   // ENTRY STATE FROM THE ENGINE
   input  logic [TRACKER_ENTRIES-1:0] host_wait,    // snoops pass these entries
@@ -125,6 +126,12 @@ module conflict_tracker
     return header;
   endfunction
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic is_host_read(input header_t header);
+    return (header.source == SOURCE_M2S_REQ) && ((header.opcode == MEM_RD) || (header.opcode == MEM_RD_DATA));
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // Number of set bits
   function automatic logic [7:0] ones(input logic [N-1:0] vector);
     logic [7:0] total;
@@ -163,6 +170,7 @@ module conflict_tracker
   // ENTRY STATE
   logic [N-1:0] valid_q;
   logic [N-1:0] parked_valid_q;
+  logic [N-1:0] parked_read_q;                   // the parked header is a host read
   logic [N-1:0] parked_valid;                    // only general entries take parked headers
   logic [N-1:0] replay_pending_q;
   logic [N-1:0] retire_q;
@@ -267,9 +275,15 @@ module conflict_tracker
   // COMPARE
   // Host and device headers pass flip lines that wait for the host, and snoops pass every
   // request that waits for the host. A device request that meets a flip line would wait for
-  // the flip in any case, and it does so outside the tracker.
+  // the flip in any case, and it does so outside the tracker. A RdOwnNoData line passes host
+  // reads with no other kind of header parked or stopped behind them, since the host answers it
+  // only when it keeps no copy from those reads. It still waits for host writes, whose data must
+  // reach memory first, and for every other request.
   logic [N-1:0] hit;
   logic [N-1:0] walker_own;
+  logic [N-1:0] host_read;
+  logic [N-1:0] other_behind;
+  logic [N-1:0] walker_pass;
   logic [N-1:0] blocking;
   logic [N-1:0] blocker;
   logic conflict;
@@ -282,10 +296,21 @@ module conflict_tracker
       entry = own_q[e];
       hit[e] = visible[e] && (entry.addr == compare_addr[e / 8]);
       walker_own[e] = WALKER_POOL[e] && (entry.opcode == WALK_OWN);
+      host_read[e] = GENERAL_POOL[e] && is_host_read(entry);
     end
   end
 
-  assign blocking = hit & ~(is_snoop ? host_wait : walker_own);
+  // Headers other than host reads that wait on each entry, from registers only
+  always_comb begin
+    other_behind = (parked_valid & ~parked_read_q) | (pending_park_q & {N{!is_host_read(pending_header)}})
+                 | (pending_stop_q & {N{!is_host_read(pending_header)}});
+    for (int k = 0; k < SLOTS; k++) begin
+      other_behind = other_behind | ((waiting[k] && !is_host_read(stop_header_q[k])) ? stop_blocker_one_q[k] : '0);
+    end
+  end
+
+  assign walker_pass = walker_own | ((is_walker && (in_header.opcode == WALK_OWN)) ? (host_read & ~other_behind) : '0);
+  assign blocking = hit & ~(is_snoop ? host_wait : walker_pass);
   assign blocker = lowest(blocking);
 
   // RELEASED STOP REGISTERS
@@ -437,6 +462,36 @@ module conflict_tracker
     end
   end
 
+  // FLIP END
+  // A flip that ends with device requests waiting for it wakes the host headers that waited for its
+  // bias write in the same cycle. Their replays are held until no waiter is left to load, so that
+  // the device read that started a flip to device is compared before host accesses that would take
+  // the page back. The hold also ends after 16 cycles without a waiter load, because a waiter that
+  // finds no room may need the general entries that the held headers keep.
+  logic hold_take;
+  logic hold_end;
+  logic hold_q;
+  logic [3:0] hold_cycles_q;
+  logic [N-1:0] waking_q;
+  logic waiter_load;
+
+  assign hold_take = flip_end && waiter_valid;
+  assign hold_end = hold_q && (!waiter_valid || (&hold_cycles_q));
+  assign replay_requested = hold_take ? '0 : replay_request;
+  assign held_release = hold_end ? waking_q : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      hold_q <= 1'b0;
+      hold_cycles_q <= '0;
+      waking_q <= '0;
+    end else begin
+      hold_q <= hold_take || (hold_q && !hold_end);
+      hold_cycles_q <= (hold_take || waiter_load) ? '0 : (hold_cycles_q + 4'(hold_q));
+      waking_q <= (hold_end ? '0 : waking_q) | (hold_take ? replay_request : '0);
+    end
+  end
+
   // ENTRY UPDATE
   // A fresh header is written into the free entry whether or not it conflicts, which keeps the
   // compare result off the write enables. The entry becomes valid only when it is taken. Only a
@@ -444,8 +499,11 @@ module conflict_tracker
   // stays off the parked and replay flags.
   logic [N-1:0] replay_load;
   logic [N-1:0] replay_pending_next;
+  logic [N-1:0] replay_requested;
+  logic [N-1:0] held_release;
 
-  assign replay_pending_next = (replay_pending_q | pass_parked | pass_stopped | replay_request) & ~replay_load;
+  assign replay_pending_next = (replay_pending_q | pass_parked | pass_stopped | replay_requested | held_release)
+                             & ~replay_load;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -466,6 +524,14 @@ module conflict_tracker
         end
       end
       replay_pending_q <= replay_pending_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (pending_park_q[e]) begin
+        parked_read_q[e] <= is_host_read(pending_header);
+      end
     end
   end
 
@@ -756,7 +822,6 @@ module conflict_tracker
   logic device_next;
   logic [4:0] device_claims;
   logic device_stop_room;
-  logic waiter_load;
   header_t own_header;
   header_t stop_header;
 
@@ -892,6 +957,10 @@ module conflict_tracker
       room_snoop: assert (ones((~valid_q | free_now) & SNOOP_POOL) >= ones(N'(snoop_room)));
       room_walker: assert (ones((~valid_q | free_now) & WALKER_POOL) >= ones(N'(walker_room)));
       host_reserve: assert (!(allocate && is_m2s) || (ones(~valid_q & GENERAL_POOL) >= 8'd2));
+      held_quiet: assert (!(|(waking_q & (replay_pending_q | replay_request | ~valid_q))));
+      held_after_waiters: assert (!(|held_release) || !waiter_valid || (&hold_cycles_q));
+      walker_after_write: assert (!(in_valid && is_walker && allocate)
+                                  || !(|(hit & GENERAL_POOL & ~(host_read & ~other_behind))));
     end
   end
 

@@ -995,6 +995,7 @@ module dcoh
     .snoop_room(snoop_room),
     .walker_room(walker_room),
     .device_hold(device_hold),
+    .flip_end(flip_end),
     .waiter_valid(waiter_valid),
     .waiter_header(waiter_header),
     .waiter_ready(waiter_ready),
