@@ -407,6 +407,7 @@ package dcoh_bench;
     bit override;                        // expected data set by a directed test
     line_t expected;
     bit after_bias_write;                // answered only once its page is host bias in memory
+    bit forwarded_past;                  // sent before the host completed its flip line, so it keeps no copy
   } host_request_t;
 
   m2s_req_t m2s_req_queue [$];
@@ -494,11 +495,12 @@ package dcoh_bench;
                    request.addr, page_of(request.plan.dpa_line)));
   endfunction
 
-  // A read answered while its page is device bias must have invalidated the device's line first.
+  // A read answered while its page is device bias must have invalidated the device's line first. An uncached read
+  // that the host sent before it completed the line's flip request is ordered ahead of the flip.
   function automatic void check_served_bias(host_request_t request);
     logic [27:0] page;
     page = page_of(request.plan.dpa_line);
-    if (!memory_bias(page)) return;
+    if (!memory_bias(page) || request.forwarded_past) return;
     if (invalidated_lines.exists(page))
       if (invalidated_lines[page][request.plan.dpa_line[5:0]]) return;
     fail($sformatf("read of %h answered in device-bias page %h without invalidating the device's line",
@@ -911,6 +913,8 @@ package dcoh_bench;
           continue;
         end
         host_cache.delete(request.addr);
+        foreach (host_requests[tag])
+          if (host_requests[tag].addr == request.addr && host_requests[tag].sent) host_requests[tag].forwarded_past = 1'b1;
         header = '{chance(50) ? MEM_RD_FWD : MEM_WR_FWD, SNP_NO_OP, {4'd0, cqid}, request.addr};
         trace(request.addr, $sformatf("host completes flip line CQID %h, host copy dropped", cqid));
         m2s_req_queue.push_front(header);
