@@ -473,6 +473,8 @@ module conflict_tracker
   logic hold_q;
   logic [3:0] hold_cycles_q;
   logic [N-1:0] waking_q;
+  logic [N-1:0] replay_requested;
+  logic [N-1:0] held_release;
   logic waiter_load;
 
   assign hold_take = flip_end && waiter_valid;
@@ -499,8 +501,6 @@ module conflict_tracker
   // stays off the parked and replay flags.
   logic [N-1:0] replay_load;
   logic [N-1:0] replay_pending_next;
-  logic [N-1:0] replay_requested;
-  logic [N-1:0] held_release;
 
   assign replay_pending_next = (replay_pending_q | pass_parked | pass_stopped | replay_requested | held_release)
                              & ~replay_load;
