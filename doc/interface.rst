@@ -413,11 +413,15 @@ page is complete, and at most once more after that. Reads spread over several
 lines of the page can still hold the flip open, since each of those lines can
 be read again after it completes. When the bias bit is written, the device
 requests that waited for the flip are compared before the host accesses that
-waited for the bias write, unless the tracker has no room for the next of them
-for 16 cycles. A host access compared shortly before the bias bit is written,
-or after it and before the waiting device request, is served as an access to a
-device-bias page. It can take the page back to host bias first, and the device
-request then waits for that flip and starts a new one.
+waited for the bias bit, and a host access to the page that arrives until then
+waits with them. The waiting device request is served before host accesses
+that waited for the bias bit, and those to its line wait until it is complete.
+Once the flip ends, the device request therefore waits only for a request to
+its line that was already being served, and then for its own memory read,
+whatever the rate of host reads to the page. Only when
+the tracker has no room for the next device request for 16 cycles do the host
+accesses go first, and one of them can then take the page back to host bias,
+so that the device request waits for that flip and starts a new one.
 
 A device-to-host flip makes a device-bias page host-bias. The block sends an
 INVALIDATE for each of the page's 64 lines, writes dirty data to memory, and

@@ -136,10 +136,20 @@ behind them, so a line that the host keeps reading is not sent back for as
 long as one of its reads is open.
 
 When a flip ends while device reads wait for it, the host entries that waited
-for its bias write are woken in the same cycle. The tracker holds their
-replays until no waiter is left to load, so the waiters are compared first.
-The hold also ends after 16 cycles without a waiter load, because a waiter
-that finds no room may need the general entries that the held entries keep.
+for its bias write are woken in the same cycle. The tracker holds their replays
+until no waiter is left to load or on its way to the compare, so the waiters
+are compared first. The host channels get no grant in the four cycles from any
+flip end, and none while the hold lasts. The first waiter is loaded four
+cycles after the flip end, by which time every host header compared before the
+end has been decided. While the hold lasts, the engine sends a host access to
+the page of a flip to device that has just ended into the walker wait as well,
+and its replay is held with the others. A waiter passes the held entries of its
+line and takes an entry of its own. Those held entries stay held until every
+entry that a waiter took in the hold is freed, and the other headers of the
+line skip the waiter's entry in the compare, so they queue behind the held
+entries. The hold also ends after 16 cycles without a waiter load, because a
+waiter that finds no room may need the general entries that the held entries
+keep.
 
 Each output of the engine (memory port, NDR, zero data, back-invalidate, the
 three D2H channels, ``dev_rsp``, slot drops and walker line events) has a pick

@@ -51,6 +51,7 @@ module coherence_engine
   input  logic to_device_suspended,
   input  logic [PAGE_BITS-1:0] to_device_page,
   input  logic flip_end,
+  input  logic flip_hold,                          // the tracker holds the replays woken by a flip end
   output logic flip_start_valid,
   output logic flip_start_to_device,
   output logic [PAGE_BITS-1:0] flip_start_page,
@@ -458,6 +459,40 @@ module coherence_engine
   assign host_page_hit = to_host_active && (to_host_page == page);
   assign device_page_hit = to_device_active && (to_device_page == page);
   assign walker_idle = !to_host_active && !to_device_active && !flip_start_valid;
+
+  // FLIP TO DEVICE END
+  // While the tracker holds the replays woken by the end of a flip to device, a host access of
+  // that page waits in S_WALKER as well, so that it can't start the flip back to host before the
+  // waiting device read is compared. The tracker's hold covers its replay, which is requested
+  // while the hold lasts and in the cycle after it.
+  logic device_flip_q;                            // the last flip to run was to device
+  logic [PAGE_BITS-1:0] ended_page_q;
+  logic hold_after_q;
+  logic hold_now;
+  logic held_page_hit;
+  logic walker_wake;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      device_flip_q <= 1'b0;
+      hold_after_q <= 1'b0;
+    end else begin
+      if (to_device_active || to_host_active) begin
+        device_flip_q <= to_device_active;
+      end
+      hold_after_q <= flip_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_device_active) begin
+      ended_page_q <= to_device_page;
+    end
+  end
+
+  assign hold_now = (flip_end && waiter_valid) || flip_hold;
+  assign held_page_hit = hold_now && device_flip_q && (ended_page_q == page);
+  assign walker_wake = flip_end || (!to_device_active && (flip_hold || hold_after_q));
   assign miss = !(bias_valid && bias_hit);
   assign device_bias = bias_value;
   assign is_read = (h.source == SOURCE_M2S_REQ) && ((h.opcode == MEM_RD) || (h.opcode == MEM_RD_DATA));
@@ -508,7 +543,7 @@ module coherence_engine
           error = ERROR_OPCODE;
           next_kind = K_HOST_ERROR;
           next_state = (h.source == SOURCE_M2S_RWD) ? S_DROP : S_NDR;
-        end else if (device_page_hit && to_device_closing) begin
+        end else if ((device_page_hit && to_device_closing) || held_page_hit) begin
           next_state = S_WALKER;
         end else if (!device_page_hit && (host_page_hit || (!miss && device_bias))) begin
           next_state = S_BI;
@@ -1312,7 +1347,7 @@ module coherence_engine
           end
           S_WALKER: begin
             if (GENERAL_POOL[e]) begin
-              if (flip_end) begin
+              if (walker_wake) begin
                 state_q[e] <= S_IDLE;
               end
             end
@@ -1675,7 +1710,7 @@ module coherence_engine
                    || (response_entry[e] && (state_q[e] == S_RSP_WAIT))
                    || (grant_line[e] && (state_q[e] == S_LINE)));
       replay_request[e] = GENERAL_POOL[e]
-                       && (((state_q[e] == S_FILL) && fill_wake[e]) || ((state_q[e] == S_WALKER) && flip_end));
+                       && (((state_q[e] == S_FILL) && fill_wake[e]) || ((state_q[e] == S_WALKER) && walker_wake));
       host_wait[e] = ((state_q[e] == S_IDLE) && entry_device[e])
                   || ((state_q[e] != S_IDLE) && !have_go_q[e]
                       && ((kind_q[e] == K_REMOTE_READ) || (kind_q[e] == K_REMOTE_WRITE) || (kind_q[e] == K_REMOTE_CLEAN)))
@@ -1764,6 +1799,15 @@ module coherence_engine
   end
 
   // PROTOCOL CHECKS
+  // Host accesses waiting for a flip to device
+  logic [N-1:0] walker_waiting;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      walker_waiting[e] = GENERAL_POOL[e] && (state_q[e] == S_WALKER);
+    end
+  end
+
   // Write lines handed to the egress whose first beat is not yet on D2H Data
   logic [N-1:0] line_queued_q;
 
@@ -1783,6 +1827,7 @@ module coherence_engine
       waiter_room: assert (!waiter_push || ((waiter_tail_q - waiter_head_q) != (WAITER_BITS + 1)'(WAITERS)));
       ack_after_data: assert (!(|(grant_rsp & line_queued_q)));
       sent_queued: assert (!(|(sent_entry & ~line_queued_q)));
+      walker_woken: assert (to_device_active || walker_wake || !(|walker_waiting));
     end
   end
 

@@ -40,6 +40,7 @@ module conflict_tracker
   output logic [1:0] walker_room,
   input  logic device_hold,                        // device requests wait for a flip
   input  logic flip_end,                           // pulse, a flip wrote its bias bit
+  output logic flip_hold,                          // replays woken by the flip end are held
 
   // ENTRY STATE FROM THE ENGINE
   input  logic [TRACKER_ENTRIES-1:0] host_wait,    // snoops pass these entries
@@ -280,6 +281,9 @@ module conflict_tracker
   // only when it keeps no copy from those reads. It still waits for host writes, whose data must
   // reach memory first, and for every other request.
   logic [N-1:0] hit;
+  logic [N-1:0] waking_q;                         // held at a flip end
+  logic [N-1:0] serving_q;                        // taken by a waiter in the hold
+  logic waiter_compare_q;                         // the header in the compare is a waiter
   logic [N-1:0] walker_own;
   logic [N-1:0] host_read;
   logic [N-1:0] other_behind;
@@ -310,7 +314,7 @@ module conflict_tracker
   end
 
   assign walker_pass = walker_own | ((is_walker && (in_header.opcode == WALK_OWN)) ? (host_read & ~other_behind) : '0);
-  assign blocking = hit & ~(is_snoop ? host_wait : walker_pass);
+  assign blocking = hit & ~(is_snoop ? host_wait : walker_pass) & (waiter_compare_q ? ~waking_q : ~serving_q);
   assign blocker = lowest(blocking);
 
   // RELEASED STOP REGISTERS
@@ -464,33 +468,63 @@ module conflict_tracker
 
   // FLIP END
   // A flip that ends with device requests waiting for it wakes the host headers that waited for its
-  // bias write in the same cycle. Their replays are held until no waiter is left to load, so that
-  // the device read that started a flip to device is compared before host accesses that would take
-  // the page back. The hold also ends after 16 cycles without a waiter load, because a waiter that
-  // finds no room may need the general entries that the held headers keep.
+  // bias write in the same cycle. Their replays are held until no waiter is left to load or in
+  // flight to the compare, so that the device read that started a flip to device is compared
+  // before host accesses that would take the page back. The hold also ends after 16 cycles without
+  // a waiter load, because a waiter that finds no room may need the general entries that the held
+  // headers keep. The first waiter is loaded four cycles after the flip end, when every host
+  // header compared before the end has been decided and waits in the hold too. The host channels
+  // get no grant from the flip end to the end of the hold, since a host header compared in that
+  // time could take an entry of a waiter's line that the waiter does not pass.
+  // A waiter passes the held entries of its line. Those stay held until every entry that a waiter
+  // took in the hold is freed, so that the device read is served before them. Other headers of the
+  // line skip the waiter's entry and queue behind the held entries, so only a device header stopped
+  // on it can take it over.
   logic hold_take;
   logic hold_end;
   logic hold_q;
+  logic hold_capture;
   logic [3:0] hold_cycles_q;
-  logic [N-1:0] waking_q;
+  logic [2:0] settling_q;
+  logic settling;
+  logic host_pause;
+  logic [N-1:0] deferred_q;                       // held until the waiters' entries are freed
   logic [N-1:0] replay_requested;
   logic [N-1:0] held_release;
+  logic [N-1:0] deferred_release;
   logic waiter_load;
+  logic waiter_flight;
+  logic replay_waiter_q;                          // the replay register holds a waiter
 
+  assign waiter_flight = (replay_valid && replay_waiter_q) || waiter_compare_q;
   assign hold_take = flip_end && waiter_valid;
-  assign hold_end = hold_q && (!waiter_valid || (&hold_cycles_q));
-  assign replay_requested = hold_take ? '0 : replay_request;
-  assign held_release = hold_end ? waking_q : '0;
+  assign hold_end = hold_q && ((!waiter_valid && !waiter_flight) || (&hold_cycles_q));
+  assign hold_capture = hold_take || (hold_q && !hold_end);
+  assign replay_requested = hold_capture ? (replay_request & serving_q) : replay_request;
+  assign held_release = hold_end ? (waking_q & ~deferred_q) : '0;
+  assign deferred_release = (!hold_q && !(|serving_q)) ? deferred_q : '0;
+  assign settling = flip_end || (|settling_q);
+  assign host_pause = settling || hold_q;
+  assign flip_hold = hold_q;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       hold_q <= 1'b0;
       hold_cycles_q <= '0;
+      settling_q <= '0;
       waking_q <= '0;
+      deferred_q <= '0;
+      serving_q <= '0;
+      waiter_compare_q <= 1'b0;
     end else begin
       hold_q <= hold_take || (hold_q && !hold_end);
       hold_cycles_q <= (hold_take || waiter_load) ? '0 : (hold_cycles_q + 4'(hold_q));
-      waking_q <= (hold_end ? '0 : waking_q) | (hold_take ? replay_request : '0);
+      settling_q <= {settling_q[1:0], flip_end};
+      waking_q <= (hold_end ? '0 : waking_q) | (hold_capture ? (replay_request & ~serving_q) : '0);
+      deferred_q <= (deferred_q & ~deferred_release) | ((waiter_compare_q && allocate) ? (hit & waking_q) : '0);
+      serving_q <= (serving_q & ~free_now)
+                 | ((waiter_compare_q && allocate && (|(hit & waking_q))) ? free_one : '0);
+      waiter_compare_q <= replay_valid && replay_ready && replay_waiter_q;
     end
   end
 
@@ -502,8 +536,8 @@ module conflict_tracker
   logic [N-1:0] replay_load;
   logic [N-1:0] replay_pending_next;
 
-  assign replay_pending_next = (replay_pending_q | pass_parked | pass_stopped | replay_requested | held_release)
-                             & ~replay_load;
+  assign replay_pending_next = (replay_pending_q | pass_parked | pass_stopped | replay_requested | held_release
+                              | deferred_release) & ~replay_load;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -722,6 +756,8 @@ module conflict_tracker
       channel_stop[c] = stop_valid_q[2*c] || stop_valid_q[2*c+1] || stopping_q[c];
     end
     channel_stop[CHANNEL_DEV_REQ] = channel_stop[CHANNEL_DEV_REQ] || device_hold;
+    channel_stop[CHANNEL_M2S_REQ] = channel_stop[CHANNEL_M2S_REQ] || host_pause;
+    channel_stop[CHANNEL_M2S_RWD] = channel_stop[CHANNEL_M2S_RWD] || host_pause;
   end
 
   // ROOM
@@ -815,7 +851,6 @@ module conflict_tracker
   logic [STOP_POOLS-1:0] pool_room;
   logic [STOP_POOLS-1:0] stop_pool_taken;
   logic load_enable;
-  logic replay_waiter_q;                          // the replay register holds a waiter
   logic device_room;
   logic host_room;
   logic device_compare;
@@ -856,7 +891,7 @@ module conflict_tracker
   assign device_claims = {stop_valid_q[2*CHANNEL_DEV_REQ +: 2], stopping_q[CHANNEL_DEV_REQ], device_compare,
                           device_next};
   assign device_stop_room = !(|(device_claims & (device_claims - 5'd1)));
-  assign waiter_load = load_enable && !replay_any && waiter_valid && device_room && device_stop_room;
+  assign waiter_load = load_enable && !replay_any && waiter_valid && device_room && device_stop_room && !settling;
   assign waiter_ready = waiter_load;
 
   // The stop pick is the lowest ready slot whose pool has room. The room bits leave their
@@ -959,6 +994,9 @@ module conflict_tracker
       host_reserve: assert (!(allocate && is_m2s) || (ones(~valid_q & GENERAL_POOL) >= 8'd2));
       held_quiet: assert (!(|(waking_q & (replay_pending_q | replay_request | ~valid_q))));
       held_after_waiters: assert (!(|held_release) || !waiter_valid || (&hold_cycles_q));
+      deferred_quiet: assert (!(|(deferred_q & (replay_pending_q | replay_request | ~valid_q))));
+      serving_valid: assert (!(|(serving_q & ~valid_q)));
+      serving_held: assert (!(|serving_q) || (|deferred_q) || hold_q);
       walker_after_write: assert (!(in_valid && is_walker && allocate)
                                   || !(|(hit & GENERAL_POOL & ~(host_read & ~other_behind))));
     end

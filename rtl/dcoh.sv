@@ -433,6 +433,7 @@ module dcoh
   logic to_device_suspended;
   logic [FLIP_PAGE_BITS-1:0] to_device_page;
   logic flip_end;
+  logic flip_hold;
   logic line_event_valid;
   logic [5:0] line_event_number;
   logic line_event_to_device;
@@ -1001,6 +1002,7 @@ module dcoh
     .walker_room(walker_room),
     .device_hold(device_hold),
     .flip_end(flip_end),
+    .flip_hold(flip_hold),
     .waiter_valid(waiter_valid),
     .waiter_header(waiter_header),
     .waiter_ready(waiter_ready),
@@ -1052,6 +1054,7 @@ module dcoh
     .to_device_suspended(to_device_suspended),
     .to_device_page(to_device_page),
     .flip_end(flip_end),
+    .flip_hold(flip_hold),
     .flip_start_valid(flip_start_valid),
     .flip_start_to_device(flip_start_to_device),
     .flip_start_page(flip_start_page),
