@@ -165,9 +165,10 @@ row marked open has no passing test yet.
      - A host access to a device-bias page has no safe outcome while the walker
        runs another flip.
      - serious
-     - The access starts its page's flip before its response. It waits for a
-       running device-to-host flip and suspends a host-to-device flip, which
-       restarts from its first line.
+     - The access starts its page's flip, and its response waits until the
+       flip has written the bias bit. It waits for a running device-to-host
+       flip and suspends a host-to-device flip, which restarts from its first
+       line.
      - Message model. Bench run ``flip_d2h``.
      - model and bench ``flip_d2h`` pass
    * - 16
