@@ -387,21 +387,20 @@ D2H Rsp and D2H Data carry the snoop's UQID. Their order is free.
 Flips
 ~~~~~
 
-A host-to-device flip makes a host-bias page device-bias. The block sends
-D2H RdOwnNoData for each of the page's 64 lines, at most 7 at a time. The
-host completes each one with M2S MemRdFwd (or MemWrFwd) carrying the CQID in
+A host-to-device flip makes a host-bias page device-bias. The block sends D2H
+RdOwnNoData for each of the page's 64 lines, at most 7 at a time. The host
+completes each one with M2S MemRdFwd (or MemWrFwd) carrying the CQID in
 ``tag[11:0]``, and the line is complete once that message is compared. The
 host must answer a RdOwnNoData only when it holds no copy of the line and will
 keep none from the reads of the line that it sent before the answer. A host
 access to a line of the page during the flip is served as host bias. A host
 read compared after its line is complete makes the line incomplete again, and
 the block requests that line again. A read compared before that needs nothing
-more. When every line is complete the block
-writes the bias bit and then serves the waiting device request. A bias bit
-counts as written once both beats of its table write have been accepted on
-``mem_wdata``. A host access to the page compared after every line is complete
-waits until the bias bit
-is written and is then served as an access to a device-bias page. If the page
+more. When every line is complete the block writes the bias bit and then
+serves the waiting device request. A bias bit counts as written once both
+beats of its table write have been accepted on ``mem_wdata``. A host access to
+the page compared after every line is complete waits until the bias bit is
+written and is then served as an access to a device-bias page. If the page
 went back to host bias before the waiting device request is served, that
 request starts a new flip.
 
@@ -418,10 +417,10 @@ waits with them. The waiting device request is served before host accesses
 that waited for the bias bit, and those to its line wait until it is complete.
 Once the flip ends, the device request therefore waits only for a request to
 its line that was already being served, and then for its own memory read,
-whatever the rate of host reads to the page. Only when
-the tracker has no room for the next device request for 16 cycles do the host
-accesses go first, and one of them can then take the page back to host bias,
-so that the device request waits for that flip and starts a new one.
+whatever the rate of host reads to the page. Only when the tracker has no room
+for the next device request for 16 cycles do the host accesses go first, and
+one of them can then take the page back to host bias, so that the device
+request waits for that flip and starts a new one.
 
 A device-to-host flip makes a device-bias page host-bias. The block sends an
 INVALIDATE for each of the page's 64 lines, writes dirty data to memory, and
@@ -432,12 +431,11 @@ runs, or to a page under a flip, waits, and the device channel stops
 (``dev_req_ready`` low) until the flip ends. A host access to a device-bias
 page starts its page's flip, unless that flip already runs, and its response
 is sent only after the flip has written the bias bit. If a device-to-host flip
-of another page runs, the access waits for it. If a
-host-to-device flip runs, that flip is suspended and later restarts from its
-first line, unless it has every line complete, in which case the access waits
-until its bias bit is written. An access to a page whose flip to host already
-runs is served as for device bias. Whether it starts a second flip of the page
-is free.
+of another page runs, the access waits for it. If a host-to-device flip runs,
+that flip is suspended and later restarts from its first line, unless it has
+every line complete, in which case the access waits until its bias bit is
+written. An access to a page whose flip to host already runs is served as for
+device bias. Whether it starts a second flip of the page is free.
 
 The block relies on two ordering rules of the link. M2S Req messages arrive in
 the order the host sent them, so a MemRdFwd reaches the block before a later
