@@ -1477,6 +1477,49 @@ module dcoh_tb;
       wait_idle();
     endtask
 
+    // A write and then a read of one line stop on the entry of a snoop whose answer the device holds. The read is sent
+    // only once the write has waited long enough to have been compared, so when both go round again it must return the
+    // written line.
+    static task automatic stopped_write_then_read(host_line_t line, bit partial);
+      decode_t target;
+      line_t old_value, value;
+      line_enable_t enable;
+      logic [11:0] uqid;
+      logic [15:0] write_tag, read_tag;
+      target = decode(line);
+      old_value = device_value(target.dpa_line);
+      value = random_line();
+      enable = partial ? random_enable() : '1;
+      device_hold_bi_rsp = 1'b1;
+      uqid = host_snoop(H2D_SNP_INV, line);
+      wait_snoop_at_device(uqid);
+
+      // Write first, read well after its compare
+      write_tag = host_write(line, value, enable);
+      for (int waited = 0; !host_sent(write_tag); waited++) begin
+        if (waited > 600) fail($sformatf("host write %h not sent within 600 cycles", write_tag));
+        @(posedge clk);
+      end
+      wait_cycles(12);
+      read_tag = host_read(line);
+      host_requests[read_tag].override = 1'b1;
+      host_requests[read_tag].expected = merge_line(old_value, value, enable);
+      for (int waited = 0; !host_sent(read_tag); waited++) begin
+        if (waited > 600) fail($sformatf("host read %h not sent within 600 cycles", read_tag));
+        @(posedge clk);
+      end
+      wait_cycles(12);
+      if (!host_request_open(write_tag) || !host_request_open(read_tag))
+        fail($sformatf("host write or read of line %h answered while a snoop of the line was open", line));
+
+      // Both go round again once the snoop is answered
+      device_hold_bi_rsp = 1'b0;
+      wait_snoop(uqid);
+      wait_host(write_tag);
+      wait_host(read_tag);
+      wait_idle();
+    endtask
+
     static task automatic test_order();
       int page;
       link_idle_pct = 0;
@@ -1521,6 +1564,9 @@ module dcoh_tb;
         park_stop_write(offset, page);
         page++;
       end
+
+      // A write compared before a read of its line, both stopped on a snoop
+      for (int i = 0; i < 4; i++) stopped_write_then_read(range0_line(44, 5 * i + 2), i % 2 == 1);
       freed_entry_order_cases();
     endtask
 
