@@ -2435,6 +2435,7 @@ module dcoh_tb;
       host_fwd_latency_max = 20;
 
       flip_completion_cases();
+      flip_end_cases();
 
       // Many device reads to many host-bias pages
       for (int i = 0; i < 24; i++) tags[i] = device_issue(i % 2 ? DEV_READ_OWN : DEV_READ_SHARED,
@@ -2545,6 +2546,82 @@ module dcoh_tb;
       if (m2s_req_queue.size() == 0) $display("note: the header stream ended before the flip did");
       wait_idle();
       link_idle_pct = 10;
+    endtask
+
+    // Flip ends with the bias write held on mem_wdata, and beside the start of a flip to host
+    static task automatic flip_end_cases();
+      drain();
+      race_environment();
+      held_bias_write(470);
+      flip_end_beside_flip_start(472, 471);
+      drain();
+      compare_probes = 1'b0;
+      environment_defaults();
+    endtask
+
+    // The bias write of a flip to device waits 40 cycles on mem_wdata after the last MemRdFwd. A host read of the
+    // page sent after that MemRdFwd must wait for the bias write and is then served for device bias.
+    static task automatic held_bias_write(int page_number);
+      localparam int WDATA_STALL = 40;
+      logic [7:0] device_tag;
+      logic [15:0] host_tag;
+      logic [27:0] page;
+      int flips_before;
+      page = page_of_line(range0_line(page_number, 0));
+      flips_before = flips_to_device;
+      device_tag = device_issue(DEV_READ_SHARED, range0_line(page_number, 9));
+      for (int waited = 0; !forwarded_lines.exists(page) || forwarded_lines[page] != '1; waited++) begin
+        if (waited > 6000) fail($sformatf("flip of page %h did not complete its lines within 6000 cycles", page));
+        @(posedge clk);
+      end
+      memory_wdata_ready_pct = 0;
+      wait_cycles(8);
+      host_tag = host_read(range0_line(page_number, 20), SNP_INV);
+      wait_cycles(WDATA_STALL - 8);
+      if (!host_request_open(host_tag))
+        fail($sformatf("host read of line 20 of page %h answered while its flip's bias write was held", page));
+      memory_wdata_ready_pct = 100;
+      wait_host(host_tag, 2000);
+      wait_device(device_tag, 2000);
+      if (flips_to_device != flips_before + 1) fail($sformatf("device read of page %h did not flip it to device", page));
+      wait_idle();
+    endtask
+
+    // A flip to device ends while a host read of a device-bias page waits to start that page's flip to host, so the
+    // tracker holds the replays woken by the flip end for one cycle only. The flip's bias write is held on mem_wdata
+    // and let go while host reads of the flipped page arrive one per cycle, so that one of them is decided in the
+    // last cycle of that hold. Each read must still be answered.
+    static task automatic flip_end_beside_flip_start(int page_number, int other_page_number);
+      localparam int READS = 8;
+      localparam int WDATA_LEAD = 4;            // reads sent before the bias write is let go
+      logic [7:0] device_tag;
+      logic [15:0] other_tag, reads [READS];
+      logic [27:0] page;
+      longint unsigned complete, release_cycle;
+      page = page_of_line(range0_line(page_number, 0));
+      device_tag = device_issue(DEV_READ_SHARED, range0_line(other_page_number, 2));
+      wait_device(device_tag, 6000);
+      wait_idle();
+      device_tag = device_issue(DEV_READ_SHARED, range0_line(page_number, 5));
+      for (int waited = 0; !forwarded_lines.exists(page) || forwarded_lines[page] != '1; waited++) begin
+        if (waited > 6000) fail($sformatf("flip of page %h did not complete its lines within 6000 cycles", page));
+        @(posedge clk);
+      end
+      complete = cycle;
+      memory_wdata_ready_pct = 0;
+      race_start(complete + 8);
+      present_read(range0_line(other_page_number, 3), complete + 8, other_tag);
+      release_cycle = complete + 60;
+      for (int i = 0; i < READS; i++) begin
+        present_read(range0_line(page_number, 20 + i), release_cycle - WDATA_LEAD + 64'(i), reads[i]);
+        if (cycle >= release_cycle) memory_wdata_ready_pct = 100;
+      end
+      m2s_req_not_before = 0;
+      memory_wdata_ready_pct = 100;
+      for (int i = 0; i < READS; i++) wait_host(reads[i], 4000);
+      wait_host(other_tag, 4000);
+      wait_device(device_tag, 6000);
+      wait_idle();
     endtask
 
     // DEVICE-TO-HOST FLIPS
