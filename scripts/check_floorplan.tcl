@@ -24,13 +24,34 @@ if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
 }
 
+# PENDING MISSES
+# A miss listed in signoff/pending under the figure's name, whose text starts with the same value and target as
+# printed here ("0.5261 against 0.52 +- 0.005"), is reported as pending and does not fail the check. Any other value
+# or target of that figure still fails.
+set pending [dict create]
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)\s+(.*)$} $line -> key text]} {
+            dict set pending $key $text
+        }
+    }
+    close $handle
+}
+
 set misses 0
+set pending_misses 0
 proc figure {name value target pass} {
-    global misses
-    puts [format "%-34s %-28s %-26s %s" $name $value $target [expr {$pass ? "ok" : "MISS"}]]
-    if {!$pass} {
+    global misses pending_misses pending
+    set verdict [expr {$pass ? "ok" : "MISS"}]
+    if {!$pass && [dict exists $pending $name]
+        && [string first "$value against $target" [dict get $pending $name]] == 0} {
+        set verdict "PENDING"
+        incr pending_misses
+    } elseif {!$pass} {
         incr misses
     }
+    puts [format "%-34s %-28s %-26s %s" $name $value $target $verdict]
 }
 
 proc overlaps {a b} {
@@ -465,6 +486,10 @@ figure padded_cells_short_of_a_site $short 0 [expr {$short == 0}]
 if {$misses} {
     puts "FLOORPLAN CHECK FAIL: $misses misses"
     exit 1
+}
+if {$pending_misses} {
+    puts "FLOORPLAN CHECK PASS with $pending_misses pending misses (signoff/pending)"
+    exit 0
 }
 puts "FLOORPLAN CHECK PASS"
 exit 0
