@@ -393,7 +393,12 @@ Size
 The block synthesizes to 104,873 cells at ``TRACKER_ENTRIES`` = 24 (synthesis
 of commit c804553), with 24,620 flops, 190 clock gates and 12 macros, and the
 cells cover 14,439.7 um2. That is 2.1 times the estimate of about 50,000
-instances. We keep every function and plan with the table below instead. The
+instances. We keep every function and plan with the table below instead.
+The repairs of commit 0b989de (tracker stops, flip waiters, bias writes,
+flip ends and write-back acknowledgement) bring the synthesized block to
+105,854 cells and 24,821 flops (synthesis of the run of 0b989de), with a
+fourth copy of the compare address for the stop registers. The table is that
+of c804553. The
 estimate allowed about 20,000 flops and 11,500 um2 of cells with padding, which
 is 2.5 cells for every flop. Synthesis gives 4.3.
 
