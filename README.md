@@ -20,50 +20,41 @@ table in `doc/design_review.rst`, and the notes for the top-level owner in
 
 ## Status
 
-Release 1.0 is commit b0b0636, and it is **not signed off**. Its run from a
-clean clone of that commit (runs/release_1_0.rst) rebuilt every stage from
-synthesis to GDS with `FLOW_THREADS=12 SIGNOFF_FLAGS=--record make signoff`
-(stages 5,892 s, then the sign-off run, the views and the project's
-scripts). The sign-off command gave **SIGNOFF PASS**: 28 checks passed and
-none failed or stood open (signoff 1.6d; not applicable: frozen, antenna,
-rebuilt, levels, faults, record); the lock check passed. Two of the
-project's own scripts miss, so `make signoff` ends in an error and the
-release is not called signed off:
+The current design is commit 0b989de, and it is **not signed off**: its
+layout run has not reached sign-off. The commit repairs the conflict
+tracker's stop registers and flip waiters, the bias writes, the order of
+flips against host and device requests and the write-back acknowledgement in
+the RTL, and it changes the abstract's keep-out and the shift constraints
+(see Closed). Its run from a clean clone (runs/full_run_0b989de.rst, with
+`FLOW_THREADS=10 SIGNOFF_FLAGS=--record make signoff`) rebuilt every stage
+from synthesis to the global route: 105,854 synthesized cells, 145,648 after
+the global route, setup +0.2 ps and hold +8.0 ps on the last global route,
+no overflow and no pin over the slew limit. The detailed route was in its third pass
+when this README was written (62,547 violations after the first pass, 12,345
+after the second, 9,538 at 90% of the third), so whether it reaches zero is not
+known. The ECO, fill, GDS,
+the sign-off command, the views and the project's scripts have not run on
+this design, so none of the layout or sign-off figures of the table below
+comes from it.
 
-- the clock trunk layer rule: 304 trunk nets with 418.08 um of wire off M6
-  and M7;
-- the core clock skew target: 165.9 ps over flops and SRAM clock pins,
-  82.3 ps over flops, against 80 ps.
+The commits after 0b989de add three directed cases to the testbench, change
+the floorplan check so that it reports a miss listed in `signoff/pending`
+with the same value and target as pending, and change documents and
+records. None of them changes the RTL, the constraints or a flow stage. The
+bench, coverage and mutant figures of the current testbench come from
+`make ci` on a clean clone of 78e4d13 (rc 0), which holds the three cases.
 
-`signoff run --release` on the same build also gave SIGNOFF PASS (29 checks,
-the recorded figures among them). For the current commit, `signoff/pending`
-holds `instances`, `core_clock_skew`, `clock_trunk_layers` and
-`eco_hold_repair`, each with its figure and run.
+The last sign-off run is that of fd9f4cf (runs/full_run_fd9f4cf.rst), on the
+RTL before the repairs: **SIGNOFF PASS**, 28 checks, the lock check passed,
+with the core clock skew target (81.1 ps against 80) and the clock trunk
+layer rule (327 nets, 434.57 um off M6 and M7) of the project's scripts
+missing. `runs/signoff.csv` holds its figures. Release 1.0 is commit b0b0636
+and is not signed off either: its run (runs/release_1_0.rst) gave SIGNOFF
+PASS, and the trunk rule (304 nets, 418.08 um) and the core clock skew
+target (165.9 ps) missed. runs/README.rst lists every run.
 
-The figures below come from that release run unless a row says otherwise;
-`runs/signoff.csv` holds the sign-off figures of the run of fd9f4cf (those of
-release 1.0 up to commit 504206c). Up to 20fe664 the commits after b0b0636
-changed records and documents, and 20fe664 puts the two leaf-buffer steps of
-`flow/cts.tcl` into one procedure: run on the release's scan database, it gave
-the same cells, locations and connections as the script of b0b0636 run again
-beside it (runs/release_1_0.rst, Repeatability). The flow changes after it
-are listed below.
-
-The current flow (commit fd9f4cf) passes the sign-off command. Its run
-(runs/full_run_fd9f4cf.rst), in a clean clone of fd9f4cf with the stages up
-to the detailed route copied from the run of 5516f78, whose inputs are the
-same, gave **SIGNOFF PASS**: 28 checks passed, none failed or stood open,
-the lock check passed (signoff 1.6d; not applicable: frozen, antenna,
-rebuilt, levels, faults, record). Two of the project's own scripts miss, so
-that run is not called signed off either:
-
-- the core clock skew target: 81.1 ps over all clock sinks against 80 ps,
-  set by `bias.check_data` registers behind `clkbuf_leaf_1116_clk_regs` to
-  `clkbuf_leaf_1118_clk_regs`, whose leaf level takes about 80 ps where the
-  other levels take 29 to 47 ps (62.1 ps on efb3c34 and 63.3 ps on 4f291d0,
-  with the same clock tree and other routes);
-- the clock trunk layer rule: 327 trunk nets with 434.57 um of wire off M6
-  and M7.
+The table gives release 1.0's figures unless a row names another run; the
+figures of fd9f4cf and of 0b989de are named where they exist.
 
 Since release 1.0 the flow changes these things:
 
@@ -85,7 +76,6 @@ Since release 1.0 the flow changes these things:
   reference register, which repeats only the hold swaps. Hold at FF is
   +0.19 ps at sign-off on that run, a small margin.
 
-The README's table gives release 1.0's figures unless a row names another run; the run of fd9f4cf is named where it differs.
 
 Against the whole run of 011b80b, two flow changes (commit a23b0d4) closed
 the last two sign-off misses. The repair rounds of the global-route stage
@@ -99,16 +89,16 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Header rate | 100% | 100 | bench `test=workload`, release run (b0b0636) |
-| Inbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636) |
-| Outbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636) |
-| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, release run (b0b0636) |
-| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, release run (b0b0636); `make compare-latency-fail` |
-| Coverage, all runs | 90% of lines and of branches | 3 of 3 items pass (99.3% of lines, 95.6% of branches) | release run (b0b0636); also in `make ci` |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 (3 proved equivalent, 1 set aside) | release run (b0b0636); also in `make ci` |
-| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 103,580 synthesized, 138,412 placed before fill on release 1.0, 143,065 on fd9f4cf (miss; by unit in doc/plan.rst, Size) | release run (b0b0636), run of fd9f4cf |
+| Header rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 78e4d13 |
+| Inbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 78e4d13 |
+| Outbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 78e4d13 |
+| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, release run (b0b0636); the same in `make ci` on 78e4d13 |
+| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, release run (b0b0636); `make compare-latency-fail`; the same in `make ci` on 78e4d13 |
+| Coverage, all runs | 90% of lines and of branches | 99.4% of lines, 95.9% of branches (99.3% and 95.6% on release 1.0) | `make ci` on a clean clone of 78e4d13; release run (b0b0636) |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 18 of 20 (survivors 28, 103 and 109, see Open; 10 set aside by rule); 30 of 30 and 20 of 20 on release 1.0 | `make ci` on a clean clone of 78e4d13; release run (b0b0636) |
+| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 105,854 synthesized and 145,648 after the global route on 0b989de; 103,580 synthesized, 138,412 placed before fill on release 1.0, 143,065 on fd9f4cf (miss; by unit in doc/plan.rst, Size) | runs of 0b989de and fd9f4cf, release run (b0b0636) |
 | Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | release run (b0b0636) |
-| Starting utilization | 52% | 52.05% (0.5205 in the floorplan check) | floorplan check in `make targets`, `floorplan.rpt`, release run (b0b0636) |
+| Starting utilization | 52% | 52.61% (0.5261 in the floorplan check, miss, row `start_utilization`); 52.05% on release 1.0 | floorplan check in `make ci` on a clean clone of 78e4d13 (the floorplan of 0b989de); release run (b0b0636) |
 | Setup, SS, 5% OCV, 35 ps | met at sign-off | +2.5 ps at sign-off on release 1.0; +5.4 ps at sign-off on fd9f4cf (-38.8 extracted before the ECO) | release run (b0b0636), run of fd9f4cf |
 | Hold, every corner | met at sign-off | release 1.0: +1.9 ps at FF, +4.1 ps at TT, +7.9 ps at SS; fd9f4cf: +0.19 ps at FF, +7.0 ps at TT, +10.1 ps at SS | release run (b0b0636), run of fd9f4cf |
 | Slew and capacitance | within the limits | none over at any corner (release 1.0: worst 0.315 ns against 0.32 at SS, 20.96 fF against 23.04; fd9f4cf: 0.3012 ns, 22.8 fF) | release run (b0b0636), run of fd9f4cf |
@@ -121,9 +111,9 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 | Padding of cells with five or more signal pins | no violation | 0 | `make rules`, release run (b0b0636) |
 | Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, release run (b0b0636) |
 | Clock nets above the leaf buffers on M6 and M7 only | no violation | 304 nets with 418.08 um off M6 and M7 on release 1.0, 327 nets with 434.57 um on fd9f4cf (miss); none off them after global routing | `make rules`, release run (b0b0636) and run of fd9f4cf |
-| Global route overflow | none | 0 on every route | release run (b0b0636) |
+| Global route overflow | none | 0 on every route | release run (b0b0636); run of 0b989de |
 | Detailed route | no violation | 0 after 9 rounds; routing, drc and lvs pass | release run (b0b0636); the same on the run of 5516f78, whose route fd9f4cf keeps |
-| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of c4d15dd |
+| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of 78e4d13 |
 | Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, release run (b0b0636); the same on the run of fd9f4cf |
 | Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, release run (b0b0636) and run of fd9f4cf |
 
@@ -132,6 +122,49 @@ sharing of the IR-drop limit between levels have nothing to judge here. The
 top-level owner's own drop to the M9 pins adds to the block's figure.
 
 ### Closed
+
+In the RTL, testbench, constraints and view scripts of the current commit,
+checked by the bench and `make ci`; their layout and sign-off are open (see
+Open):
+
+- The repairs of commit 0b989de, each with a directed bench case that fails
+  on the RTL before it (60593d1) and passes after:
+  - a header compared in the cycle in which its blocking entry is freed is
+    released with it and never takes over an entry of another line, and a
+    released stop stays in the compare so that same-line headers keep their
+    order (cases in the `snoop` and `order` runs);
+  - flip waiters and stopped device headers load only when a device stop
+    register and the general entries are free for them, counting the grant
+    and the header already on their way (`flip_h2d`, `credits`);
+  - a bias write is done only when both its data beats are accepted on
+    `mem_wdata`, so one bias write at a time is in the memory port with its
+    own word, slot and value (`latency`), and the device gets a line of a
+    flipped page only after that (`reset_core`);
+  - a host access to a device-bias page is answered only after its flip has
+    written the bias bit (`flip_d2h`);
+  - a flip line is complete at its MemRdFwd and the last one seals the flip,
+    a RdOwnNoData passes open host reads, and at the end of a flip to device
+    the waiting device request is compared and served before the host
+    accesses that waited for the bias bit: the device read of a line that the
+    host polls every 5, 20 and 30 cycles is served within the case's 3,000
+    cycles (`flip_h2d`);
+  - a WRITE_LINE to host memory is acknowledged only once its line's first
+    beat is on D2H Data (`credits`).
+- The abstract leaves the monitor's keep-out out of its outline (OVERLAP
+  shapes) and out of every obstruction (doc/integration.rst, Keep-out). Its
+  read-back counted no obstruction over the keep-out on a floorplan database
+  of 60593d1 standing in for the final one.
+- The shift constraints time the chain-15 scan paths between the two clock
+  trees with hold, and `scan_out[15]` counts from the `ring_clk` registers.
+  One exception, by name, removes hold only from the `D` inputs of the
+  core's ring capture flops, which carry no data in shift (-80.8 ps there
+  without it, +53.4 ps on `scan_out[15]` with it, in a probe on the
+  clock-tree database of 60593d1 with placement parasitics).
+- The interface specification states the behaviours that it left open
+  (register fields, error codes and order, `stop_on_error`, credits after
+  reset, MemSpecRd, range sums, bias reads, poisoned writes, channel order,
+  `BIAS_BASE`, pool sizes), and the reference model logs code 1 for an
+  unsupported opcode with a decode error.
 
 The items below were closed on release 1.0 (b0b0636, runs/release_1_0.rst),
 with its figures. On the current flow (run of fd9f4cf,
@@ -193,10 +226,43 @@ of 4f291d0 and efb3c34, misses there by 1.1 ps; see Open.
 ### Open
 
 The rows of `signoff/pending` on the current commit: `instances`,
-`core_clock_skew`, `clock_trunk_layers` and `eco_hold_repair`.
+`core_clock_skew`, `clock_trunk_layers`, `eco_hold_repair` and
+`start_utilization`.
 
-- Core clock skew on the current flow: 81.1 ps against 80 on the run of
-  fd9f4cf. The latest sinks are `bias.check_data` registers behind
+- The layout of 0b989de from the detailed route on, its ECO, GDS and
+  sign-off, the views on it and the project's scripts on it. The stages to
+  the global route are built (runs/full_run_0b989de.rst). Until that run
+  ends the repairs are not signed off, the shift-mode hold of `scan_out[15]`
+  at FF is unread at sign-off (+53.4 ps in a probe on the clock-tree
+  database of 60593d1 with placement parasitics), and the abstract's outline
+  was written only from a floorplan database standing in for the final one.
+- The bound on a device read that waits for a flip to device holds for host
+  reads of one line of the page at any rate. Reads spread over several lines
+  of the page can still hold the flip open, and when the tracker has no room
+  for the waiting device request for 16 cycles the host accesses go first
+  (interface specification, Flips). A waiting device request that stops
+  behind a request already being served holds back no host access, and two
+  waiters of one line are not tested. Host headers get no grant for four
+  cycles at every flip end and for the length of its hold.
+- Three mutants survive the sign-off mutant run (29 of 30 and 18 of 20
+  caught): 103, a stop slot's waiting bit kept for a few cycles after its
+  release, which changes only whether a header compared in the cycle of an
+  entry's freeing stops, a cycle that the compare-latency rule leaves free;
+  109, the walker's closing register stuck at 0, which its sealed register
+  covers; and 28, the engine's replay request in the cycle after a flip-end
+  hold lost, for which no case was found that frees an entry of the page one
+  cycle after the flip end. The RTL assertions `stop_blocker_line`,
+  `sealed_close` and `walker_woken` catch them, but sign-off runs its mutants
+  without assertions.
+- Item cases not covered by the bench: the walker-entry form of the
+  stopped-header deadlock (its snoop-entry form is a case of the `snoop`
+  run), and stopped device headers loaded against the general-entry count.
+- Starting utilization: 0.5261 against 52% on the die fixed at RTL freeze,
+  after the repairs grew the block to 105,854 synthesized cells; row
+  `start_utilization`.
+
+- Core clock skew: 81.1 ps against 80 on the run of fd9f4cf, on the RTL
+  before the repairs. The latest sinks are `bias.check_data` registers behind
   `clkbuf_leaf_1116_clk_regs` to `clkbuf_leaf_1118_clk_regs` at 441.8 ps,
   where that leaf level takes about 80 ps; the same tree met the target on
   the routes of 4f291d0 and efb3c34 (63.3 and 62.1 ps). Their parent sits
@@ -207,7 +273,7 @@ The rows of `signoff/pending` on the current commit: `instances`,
   (runs/full_run_efb3c34.rst). The clock-tree stage estimates straight M5
   wires and does not see these routes; a tree whose channel leaves are fed
   from inside the channel is the next step, not yet tried.
-- Hold at FF on the current flow is +0.19 ps at sign-off, on input paths from
+- Hold at FF on the run of fd9f4cf is +0.19 ps at sign-off, on input paths from
   `mem_rdata_data` into `line_write_data`: the ECO's second pass read +2.0 ps
   on them with both corners loaded.
 - Sign-off's port skew on the run of fd9f4cf is 52.5 ps against 58.8
@@ -232,10 +298,6 @@ The rows of `signoff/pending` on the current commit: `instances`,
   in the same cycle as host or device headers, the RwD data slot bits, and
   snoop type bit 2, snoop opcode bits above the defined codes and device
   opcode bit 3, which the ports never carry.
-- For a request with an unsupported opcode that also fails decoding, the
-  reference model logs error code 2 and the RTL code 1; the interface
-  specification does not say which comes first, and the bench avoids the
-  case.
 - The mutant that survived until 63e35af is caught by a case that hits it in
   one of its 12 timing offsets and chooses its line by the back-invalidate id,
   which the specification leaves free; a change in how ids are given out may
@@ -254,7 +316,7 @@ only), ImageMagick (for `make image` only), and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls (21 min 1 s in a clean clone of c4d15dd with an empty HOME at `FLOW_THREADS=8`, rc 0, alone on the machine, against the aim of 20 minutes; 23 min 48 s on 504206c at `FLOW_THREADS=4` beside a flow run of ten threads; 13 min 40 s on 7da9d6d at `FLOW_THREADS=8`): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
+| `make ci` | The test command that `.ci/run` calls (40 min 34 s in a clean clone of 78e4d13 with an empty HOME at `FLOW_THREADS=4`, rc 0, beside a flow run of ten threads, against the aim of 20 minutes; 21 min 1 s on c4d15dd at `FLOW_THREADS=8` alone on the machine, before the bench grew): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `global_route`, `detailed_route`, `eco`, `final`, `gds` | One flow stage each, saved under `build/dcoh/`, rerun only when the content of its inputs changes |
 | `make views` | Hand-off views from the final database into `build/dcoh/views`: LEF abstract, timing model at SS, TT and FF (one corner a session), netlist, SPEF of each corner, standalone SDC of each mode, clock insertion delays, pin map, GDS, and a read-back of the LEF and models |
 | `make signoff` | Every stage to GDS, the whole `signoff run`, the views on its parasitics, then the project's own scripts and their failing cases; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
