@@ -147,7 +147,8 @@ Open):
     the waiting device request is compared and served before the host
     accesses that waited for the bias bit: the device read of a line that the
     host polls every 5, 20 and 30 cycles is served within the case's 3,000
-    cycles (`flip_h2d`);
+    cycles (`flip_h2d`; 1,697 to 1,858, 556 to 578 and 563 to 583 cycles
+    with simulator seeds 1, 2, 3 and 7 on 0b989de);
   - a WRITE_LINE to host memory is acknowledged only once its line's first
     beat is on D2H Data (`credits`).
 - The abstract leaves the monitor's keep-out out of its outline (OVERLAP
@@ -167,8 +168,8 @@ Open):
   unsupported opcode with a decode error.
 
 The items below were closed on release 1.0 (b0b0636, runs/release_1_0.rst),
-with its figures. On the current flow (run of fd9f4cf,
-runs/full_run_fd9f4cf.rst) every check of the sign-off command passes as
+with its figures. On the flow and RTL of fd9f4cf, the last sign-off run
+(runs/full_run_fd9f4cf.rst), every check of the sign-off command passes as
 well (SIGNOFF PASS, 28 checks, lock passed), with setup +5.4 ps and hold
 +0.19 ps at FF, and the port-register spread target passes (22.1 ps for
 `clk`, 5.0 ps for `ring_clk`); the core clock skew target, met on the runs
