@@ -338,12 +338,12 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - as full_run_5516f78
      - 21,617 without fill
    * - full_run_0b989de (``make signoff`` in a clean clone of 0b989de, the RTL repairs, at ``FLOW_THREADS=10``)
-     - global route; the detailed route was in its third pass (12,345 violations after the second) when this row was written
+     - detailed route (0 violations after 12 passes, 6,347 s); the ECO was running when this row was written, and sign-off has not run
      - -3.4 after the clock tree, +0.2 on the last global route
      - 0.0 on the last global route
      - +1.5 ps after the clock tree, +8.0 ps on the last global route
      - 0 on every route
-     - 12,345 after two passes of an unfinished detailed route
+     - 0 after 12 passes
      - 21,930.9 after the global route
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing

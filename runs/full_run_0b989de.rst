@@ -9,8 +9,9 @@ accesses, and the WRITE_LINE acknowledgement. It also changes the abstract's
 keep-out and the shift constraints. Every stage had to be built again, so
 the run is a clean clone of 0b989de beside the folder of the locked limits,
 ``FLOW_THREADS=10 SIGNOFF_FLAGS=--record make signoff`` from 22:43 UTC.
-When this record was written the detailed route was in its third pass, and
-the ECO, fill, GDS, sign-off, views and the project's scripts had not started.
+The detailed route ended with no violation after 12 passes at 02:30 UTC.
+When this record was written the ECO was running, and fill, GDS, sign-off,
+the views and the project's scripts had not started.
 Two runs before it were stopped: a clean clone of ccc3050 failed at once in
 synthesis, where Yosys's SystemVerilog frontend refused the flip-end replay
 vectors of the tracker, used before their declaration (fixed in 9b830ab), and
@@ -19,7 +20,10 @@ the run of 9b830ab was stopped in its clock-tree stage once the item that
 
 .. image:: global_route_0b989de.png
 
-The picture is the last global route, drawn by ``flow/image.tcl``.
+.. image:: detailed_route_0b989de.png
+
+The pictures are the last global route and the detailed route, drawn by
+``flow/image.tcl``.
 
 Stages
 ------
@@ -35,10 +39,10 @@ Clock tree       136,587  1,610      -3.4        hold +1.5 ps (133,739 cells and
 Global route     145,648  3,883      +0.2        hold +8.0 ps, no pin over the slew limit,
                                                  0 overflow, 81 trunk nets routed again,
                                                  0 left off M6 and M7 on the route
-Detailed route   145,648  running                62,547 violations after the first pass,
-                                                 12,345 after the second, 9,538 at 90% of
-                                                 the third (5516f78: 0 after 9 passes in
-                                                 3,559 s)
+Detailed route   145,648  6,347                  0 violations after 12 passes (62,547,
+                                                 12,345, 9,689, 777, 332, 150, 52, 16, 1,
+                                                 1, 1, 0); 5516f78: 0 after 9 passes in
+                                                 3,559 s
 ================ ======== ========== =========== ==========================================
 
 The floorplan, clock-tree and global-route stages ran beside bench, coverage,
@@ -53,12 +57,11 @@ check). That miss stands in ``signoff/pending`` as ``start_utilization``.
 What was not run
 ----------------
 
-The detailed route did not finish while this record was written. The ECO,
-the final stage, GDS, the sign-off command, ``make views`` and the project's
+The ECO, the final stage, GDS, the sign-off command, ``make views`` and the project's
 scripts (rules, targets, four-state simulation, scan shift and their failing
 cases) have not run on 0b989de, so this run gives no sign-off, timing after
 extraction, clock skew, IR drop, power, DRC or LVS figure. The shift-mode hold
 of ``scan_out[15]`` and the abstract's outline on the final database are
-therefore not read. The stage databases to the global route stand in
+therefore not read. The stage databases to the detailed route stand in
 ``build/dcoh`` of the run's build folder, and ``make`` rebuilds only from the
 first stage whose inputs changed.

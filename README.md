@@ -27,15 +27,13 @@ flips against host and device requests and the write-back acknowledgement in
 the RTL, and it changes the abstract's keep-out and the shift constraints
 (see Closed). Its run from a clean clone (runs/full_run_0b989de.rst, with
 `FLOW_THREADS=10 SIGNOFF_FLAGS=--record make signoff`) rebuilt every stage
-from synthesis to the global route: 105,854 synthesized cells, 145,648 after
+from synthesis to the detailed route: 105,854 synthesized cells, 145,648 after
 the global route, setup +0.2 ps and hold +8.0 ps on the last global route,
-no overflow and no pin over the slew limit. The detailed route was in its third pass
-when this README was written (62,547 violations after the first pass, 12,345
-after the second, 9,538 at 90% of the third), so whether it reaches zero is not
-known. The ECO, fill, GDS,
-the sign-off command, the views and the project's scripts have not run on
-this design, so none of the layout or sign-off figures of the table below
-comes from it.
+no overflow and no pin over the slew limit. The detailed route ended with
+no violation after 12 passes (6,347 s). The ECO, fill, GDS, the sign-off
+command, the views and the project's scripts have not run on this design, so
+the table's timing, electrical and sign-off figures come from earlier runs,
+as each row names.
 
 The commits after 0b989de add three directed cases to the testbench, change
 the floorplan check so that it reports a miss listed in `signoff/pending`
@@ -112,7 +110,7 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 | Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, release run (b0b0636) |
 | Clock nets above the leaf buffers on M6 and M7 only | no violation | 304 nets with 418.08 um off M6 and M7 on release 1.0, 327 nets with 434.57 um on fd9f4cf (miss); none off them after global routing | `make rules`, release run (b0b0636) and run of fd9f4cf |
 | Global route overflow | none | 0 on every route | release run (b0b0636); run of 0b989de |
-| Detailed route | no violation | 0 after 9 rounds; routing, drc and lvs pass | release run (b0b0636); the same on the run of 5516f78, whose route fd9f4cf keeps |
+| Detailed route | no violation | 0 after 12 rounds on 0b989de (sign-off's routing, drc and lvs not run on it); 0 after 9 rounds, routing, drc and lvs pass on release 1.0 | run of 0b989de; release run (b0b0636); the same on the run of 5516f78, whose route fd9f4cf keeps |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of 78e4d13 |
 | Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, release run (b0b0636); the same on the run of fd9f4cf |
 | Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, release run (b0b0636) and run of fd9f4cf |
@@ -230,9 +228,9 @@ The rows of `signoff/pending` on the current commit: `instances`,
 `core_clock_skew`, `clock_trunk_layers`, `eco_hold_repair` and
 `start_utilization`.
 
-- The layout of 0b989de from the detailed route on, its ECO, GDS and
-  sign-off, the views on it and the project's scripts on it. The stages to
-  the global route are built (runs/full_run_0b989de.rst). Until that run
+- The layout of 0b989de from the ECO on, its GDS and sign-off, the views on
+  it and the project's scripts on it. The stages to the detailed route are
+  built (runs/full_run_0b989de.rst). Until that run
   ends the repairs are not signed off, the shift-mode hold of `scan_out[15]`
   at FF is unread at sign-off (+53.4 ps in a probe on the clock-tree
   database of 60593d1 with placement parasitics), and the abstract's outline
