@@ -338,10 +338,10 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - as full_run_5516f78
      - 21,617 without fill
    * - full_run_0b989de (``make signoff`` in a clean clone of 0b989de, the RTL repairs, at ``FLOW_THREADS=10``)
-     - detailed route (0 violations after 12 passes, 6,347 s); the ECO was running when this row was written, and sign-off has not run
-     - -3.4 after the clock tree, +0.2 on the last global route
-     - 0.0 on the last global route
-     - +1.5 ps after the clock tree, +8.0 ps on the last global route
+     - ECO (detailed route 0 violations after 12 passes, 6,347 s); the final stage was running when this row was written, and sign-off has not run
+     - -3.4 after the clock tree, +0.2 on the last global route; -24.5 extracted before the ECO, +2.9 after
+     - 0.0 after the ECO (extracted)
+     - +1.5 ps after the clock tree, +8.0 ps on the last global route, +2.9 ps after the ECO (both passes)
      - 0 on every route
      - 0 after 12 passes
      - 21,930.9 after the global route

@@ -10,8 +10,9 @@ keep-out and the shift constraints. Every stage had to be built again, so
 the run is a clean clone of 0b989de beside the folder of the locked limits,
 ``FLOW_THREADS=10 SIGNOFF_FLAGS=--record make signoff`` from 22:43 UTC.
 The detailed route ended with no violation after 12 passes at 02:30 UTC.
-When this record was written the ECO was running, and fill, GDS, sign-off,
-the views and the project's scripts had not started.
+The ECO's two passes ended at 02:51 UTC with setup and hold at +2.9 ps in
+their sessions. When this record was written the final stage was running,
+and GDS, sign-off, the views and the project's scripts had not started.
 Two runs before it were stopped: a clean clone of ccc3050 failed at once in
 synthesis, where Yosys's SystemVerilog frontend refused the flip-end replay
 vectors of the tracker, used before their declaration (fixed in 9b830ab), and
@@ -43,6 +44,11 @@ Detailed route   145,648  6,347                  0 violations after 12 passes (6
                                                  12,345, 9,689, 777, 332, 150, 52, 16, 1,
                                                  1, 1, 0); 5516f78: 0 after 9 passes in
                                                  3,559 s
+ECO              145,648             +2.9        first pass -24.5 to +2.9 ps setup, 436
+                                                 threshold swaps, hold +2.9 ps; second
+                                                 pass (fast corner's port reference
+                                                 ``device.device_write_data[169]``) found
+                                                 nothing under 2.0 ps, 0 swaps; SLVT 1.49%
 ================ ======== ========== =========== ==========================================
 
 The floorplan, clock-tree and global-route stages ran beside bench, coverage,
@@ -57,11 +63,11 @@ check). That miss stands in ``signoff/pending`` as ``start_utilization``.
 What was not run
 ----------------
 
-The ECO, the final stage, GDS, the sign-off command, ``make views`` and the project's
+The final stage, GDS, the sign-off command, ``make views`` and the project's
 scripts (rules, targets, four-state simulation, scan shift and their failing
 cases) have not run on 0b989de, so this run gives no sign-off, timing after
 extraction, clock skew, IR drop, power, DRC or LVS figure. The shift-mode hold
 of ``scan_out[15]`` and the abstract's outline on the final database are
-therefore not read. The stage databases to the detailed route stand in
+therefore not read. The stage databases to the ECO stand in
 ``build/dcoh`` of the run's build folder, and ``make`` rebuilds only from the
 first stage whose inputs changed.

@@ -30,8 +30,9 @@ the RTL, and it changes the abstract's keep-out and the shift constraints
 from synthesis to the detailed route: 105,854 synthesized cells, 145,648 after
 the global route, setup +0.2 ps and hold +8.0 ps on the last global route,
 no overflow and no pin over the slew limit. The detailed route ended with
-no violation after 12 passes (6,347 s). The ECO, fill, GDS, the sign-off
-command, the views and the project's scripts have not run on this design, so
+no violation after 12 passes (6,347 s), and the ECO took setup from -24.5 to
++2.9 ps on the extraction (436 threshold swaps), with hold at +2.9 ps against
+both corners' port references. Fill, GDS, the sign-off command, the views and the project's scripts have not run on this design, so
 the table's timing, electrical and sign-off figures come from earlier runs,
 as each row names.
 
@@ -228,8 +229,8 @@ The rows of `signoff/pending` on the current commit: `instances`,
 `core_clock_skew`, `clock_trunk_layers`, `eco_hold_repair` and
 `start_utilization`.
 
-- The layout of 0b989de from the ECO on, its GDS and sign-off, the views on
-  it and the project's scripts on it. The stages to the detailed route are
+- The layout of 0b989de from the final stage on, its GDS and sign-off, the
+  views on it and the project's scripts on it. The stages to the ECO are
   built (runs/full_run_0b989de.rst). Until that run
   ends the repairs are not signed off, the shift-mode hold of `scan_out[15]`
   at FF is unread at sign-off (+53.4 ps in a probe on the clock-tree
