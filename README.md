@@ -316,7 +316,7 @@ only), ImageMagick (for `make image` only), and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls (40 min 34 s in a clean clone of 78e4d13 with an empty HOME at `FLOW_THREADS=4`, rc 0, beside a flow run of ten threads, against the aim of 20 minutes; 21 min 1 s on c4d15dd at `FLOW_THREADS=8` alone on the machine, before the bench grew): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
+| `make ci` | The test command that `.ci/run` calls (38 min 39 s in a clean clone of 2ad81ed with an empty HOME at `FLOW_THREADS=5`, rc 0, beside a flow run of ten threads, against the aim of 20 minutes, and not measured alone; 40 min 34 s on 78e4d13 at `FLOW_THREADS=4`; 21 min 1 s on c4d15dd at `FLOW_THREADS=8` alone on the machine, before the bench grew): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `global_route`, `detailed_route`, `eco`, `final`, `gds` | One flow stage each, saved under `build/dcoh/`, rerun only when the content of its inputs changes |
 | `make views` | Hand-off views from the final database into `build/dcoh/views`: LEF abstract, timing model at SS, TT and FF (one corner a session), netlist, SPEF of each corner, standalone SDC of each mode, clock insertion delays, pin map, GDS, and a read-back of the LEF and models |
 | `make signoff` | Every stage to GDS, the whole `signoff run`, the views on its parasitics, then the project's own scripts and their failing cases; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
