@@ -477,11 +477,14 @@ module dcoh_tb;
   // RACE WINDOWS
   // Cycles from the release of a blocking entry, as timed at the ports, to the presentation of the racing header
   // whose compare meets the freeing, and the cycles swept on either side of it. The snoop's entry is freed about
-  // three cycles before its D2H Rsp leaves the port, and the write's entry about one before its NDR.
+  // three cycles before its D2H Rsp leaves the port, and the write's entry about one before its NDR. A header granted
+  // beside a stopped header that goes round again is presented in the cycle in which the stop's blocking entry is
+  // freed.
   localparam int RACE_WINDOW = 4;
   localparam int SNOOP_RACE_LEAD = -6;
   localparam int WRITE_RACE_LEAD = -5;
   localparam int WAITER_RACE_LEAD = -1;
+  localparam int STOP_RACE_LEAD = -3;
 
   // WATCHDOG
   longint unsigned watchdog_cycles = 600000;
@@ -2422,6 +2425,71 @@ module dcoh_tb;
       environment_defaults();
     endtask
 
+    // Device reads of two host lines stop on SnpInvs of those lines whose answers the device holds, while device reads
+    // that wait for GO hold all but two general entries. The answers are let through in a chosen cycle, and a host
+    // read of another line is presented a given number of cycles after the first, so that it is granted beside the
+    // two stopped reads as they go round again.
+    static task automatic stops_beside_read(int index, bit race, longint offset, output longint answer);
+      host_line_t lines [2];
+      logic [11:0] uqids [2];
+      logic [7:0] tags [2];
+      logic [15:0] host_tag;
+      longint unsigned release_cycle, start;
+      device_hold_bi_rsp = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        lines[i] = host_memory_line(3800 + 2 * index + i);
+        uqids[i] = host_snoop(H2D_SNP_INV, lines[i]);
+      end
+      for (int i = 0; i < 2; i++) wait_snoop_at_device(uqids[i]);
+      for (int i = 0; i < 2; i++) tags[i] = device_issue(DEV_READ_SHARED, lines[i]);
+      for (int i = 0; i < 2; i++) wait_device_accepted(tags[i]);
+      release_cycle = cycle + 20;
+      start = release_cycle + 64'(offset);
+      answer = 0;
+      if (race) race_start(start);
+      fork
+        begin
+          while (cycle < release_cycle) @(posedge clk);
+          device_hold_bi_rsp = 1'b0;
+        end
+        if (race) present_read(range0_line(3776 + index, 9), start, host_tag);
+      join
+      for (int i = 0; i < 2; i++) wait_snoop(uqids[i], 2000);
+      if (!race) answer = longint'(snoop_answered[uqids[0]] - release_cycle);
+      for (int i = 0; i < 2; i++) wait_device(tags[i], 4000);
+      if (race) wait_host(host_tag, 4000);
+      m2s_req_not_before = 0;
+    endtask
+
+    // Stopped device reads and a host read that need three general entries, with two free
+    static task automatic stop_room_cases();
+      logic [7:0] reads [GENERAL_POOL];
+      longint answer, unused;
+      int holders;
+      drain();
+      race_environment();
+      host_read_check(range0_line(3776, 0));
+      holders = GENERAL_POOL - 2;
+      for (int i = 0; i < holders; i++) begin
+        host_hold_go[host_memory_line(3780 + i)] = 1'b1;
+        reads[i] = device_issue(DEV_READ_SHARED, host_memory_line(3780 + i));
+      end
+      for (int i = 0; i < holders; i++)
+        for (int waited = 0; !device_forwarded(reads[i]); waited++) begin
+          if (waited > 2000) fail($sformatf("device read %0d of %0d not sent as D2H Req", i, holders));
+          @(posedge clk);
+        end
+      stops_beside_read(0, 1'b0, 0, answer);
+      $display("note: snoops held at the device, D2H Rsp %0d cycles after their answers are let through", answer);
+      for (int offset = -RACE_WINDOW; offset <= RACE_WINDOW; offset++)
+        stops_beside_read(offset + RACE_WINDOW + 1, 1'b1, answer + STOP_RACE_LEAD + offset, unused);
+      host_hold_go.delete();
+      for (int i = 0; i < holders; i++) wait_device(reads[i], 4000);
+      wait_idle();
+      compare_probes = 1'b0;
+      environment_defaults();
+    endtask
+
     // HOST-TO-DEVICE FLIPS
     static task automatic test_flip_h2d();
       logic [7:0] device_tag, tags [24];
@@ -3134,6 +3202,7 @@ module dcoh_tb;
       for (int i = 0; i < 120; i++) wait_host(tags[i], 8000);
       wait_idle();
       waiter_room_cases();
+      stop_room_cases();
 
       write_back_without_data_credit();
     endtask
