@@ -477,14 +477,15 @@ module dcoh_tb;
   // RACE WINDOWS
   // Cycles from the release of a blocking entry, as timed at the ports, to the presentation of the racing header
   // whose compare meets the freeing, and the cycles swept on either side of it. The snoop's entry is freed about
-  // three cycles before its D2H Rsp leaves the port, and the write's entry about one before its NDR. A header granted
-  // beside a stopped header that goes round again is presented in the cycle in which the stop's blocking entry is
-  // freed.
+  // three cycles before its D2H Rsp leaves the port, the write's entry about one before its NDR, and a walker line's
+  // entry about five after the device's answer to its INVALIDATE is accepted. A header granted beside a stopped
+  // header that goes round again is presented in the cycle in which the stop's blocking entry is freed.
   localparam int RACE_WINDOW = 4;
   localparam int SNOOP_RACE_LEAD = -6;
   localparam int WRITE_RACE_LEAD = -5;
   localparam int WAITER_RACE_LEAD = -1;
   localparam int STOP_RACE_LEAD = -3;
+  localparam int WALKER_RACE_LEAD = 2;
 
   // WATCHDOG
   longint unsigned watchdog_cycles = 600000;
@@ -2952,6 +2953,7 @@ module dcoh_tb;
         fail("host accesses did not flip both pages to host bias");
       held_back_invalidates();
       stopped_flip_line_reads();
+      freed_walker_entry_cases();
 
       // Host writes in each cycle around the reuse of an entry that two stopped reads wait on
       drain();
@@ -3132,6 +3134,98 @@ module dcoh_tb;
       for (int i = 0; i < holders; i++) wait_device(reads[i]);
       wait_idle();
       wait_flips();
+    endtask
+
+    // A host read of line 63 of a device-bias page starts its flip to host. The device holds its answers from the
+    // walker's first INVALIDATE until lines 0 to 7 take all eight walker entries, so line 5 gets an upper entry that the
+    // later lines of the page, answered at once, do not reach. The answers are let through in a chosen cycle, and a
+    // MemRd and a MemRdData of line 5 are presented on consecutive cycles a given number of cycles after it, then reads
+    // of four lines of another page. Once the page is host bias, a device read of a host-bias page starts a flip to
+    // device, whose RdOwnNoData lines take the lowest walker entries and whose MemRdFwd completions queue on M2S Req
+    // behind the reads.
+    static task automatic walker_entry_race(int index, bit race, longint offset, output longint answer);
+      host_line_t line, first, last;
+      logic [15:0] starter, tags [6];
+      logic [7:0] device_tag;
+      logic [27:0] page;
+      longint unsigned release_cycle, start;
+      line = range0_line(3840 + index, 5);
+      first = range0_line(3840 + index, 0);
+      last = range0_line(3840 + index, 7);
+      page = page_of_line(line);
+      watched_line = line;
+      watched_bis.delete();
+      bi_seen.delete();
+
+      // Walker lines 0 to 7 held at the device
+      starter = host_read(range0_line(3840 + index, 63));
+      wait_invalidate(first);
+      device_hold_bi_rsp = 1'b1;
+      wait_invalidate(last);
+
+      release_cycle = cycle + 20;
+      start = release_cycle + 64'(offset);
+      answer = 0;
+      if (race) race_start(start);
+      fork
+        begin
+          while (cycle < release_cycle) @(posedge clk);
+          device_hold_bi_rsp = 1'b0;
+        end
+        if (race) begin
+          present_read(line, start, tags[0]);
+          to_cycle(start + 1);
+          m2s_req_not_before = start + 1;
+          tags[1] = host_read(line, SNP_DATA, MEM_RD_DATA);
+          for (int i = 0; i < 4; i++) present_read(range0_line(3880 + index, i), start + 2 + 64'(i), tags[2 + i]);
+        end
+      join
+      for (int waited = 0; memory_bias(page); waited++) begin
+        if (waited > 4000) fail($sformatf("page %h not flipped to host bias within 4000 cycles", page));
+        @(posedge clk);
+      end
+      if (race) device_tag = device_issue(DEV_READ_SHARED, range0_line(3520 + index, 3));
+      wait_host(starter, 4000);
+      if (!race) begin
+        if (watched_bis.size() == 0 || !watched_bis[0].done)
+          fail($sformatf("INVALIDATE of line %h not answered", line));
+        answer = longint'(watched_bis[0].answered - release_cycle);
+        wait_idle();
+        return;
+      end
+      wait_device(device_tag, 4000);
+      foreach (tags[i]) wait_host(tags[i], 2000);
+      m2s_req_not_before = 0;
+      wait_idle();
+    endtask
+
+    static task automatic wait_invalidate(host_line_t line);
+      bit seen;
+      seen = 1'b0;
+      for (int waited = 0; !seen; waited++) begin
+        if (waited > 4000) fail($sformatf("no back-invalidate of line %h within 4000 cycles", line));
+        @(posedge clk);
+        foreach (bi_seen[i]) if (bi_seen[i].addr == line) seen = 1'b1;
+      end
+    endtask
+
+    // Host reads that stop on a walker entry freed in their compare cycle, ahead of the completions of a flip to
+    // device that later takes that entry
+    static task automatic freed_walker_entry_cases();
+      longint answer, unused;
+      drain();
+      for (int i = 0; i < 2 * RACE_WINDOW + 2; i++) preload_bias(page_of_line(range0_line(3840 + i, 0)), 1'b1);
+      bias_invalidate();
+      race_environment();
+      host_read_check(range0_line(3880, 63));
+      walker_entry_race(0, 1'b0, 0, answer);
+      $display("note: flip to host held at the device, answer to line 5 %0d cycles after the answers are let through",
+               answer);
+      for (int offset = -RACE_WINDOW; offset <= RACE_WINDOW; offset++)
+        walker_entry_race(offset + RACE_WINDOW + 1, 1'b1, answer + WALKER_RACE_LEAD + offset, unused);
+      wait_flips();
+      compare_probes = 1'b0;
+      environment_defaults();
     endtask
 
     // CREDITS
