@@ -58,6 +58,7 @@ package dcoh_bench;
   int unsigned back_invalidates;
   int unsigned flips_to_device;
   int unsigned flips_to_host;
+  int unsigned flips_to_host_repeated;   // second flips of a page already host bias
   int unsigned flip_line_requests;
   int unsigned memory_reads;
   int unsigned memory_writes;
@@ -161,6 +162,7 @@ package dcoh_bench;
     back_invalidates = 0;
     flips_to_device = 0;
     flips_to_host = 0;
+    flips_to_host_repeated = 0;
     flip_line_requests = 0;
     memory_reads = 0;
     memory_writes = 0;
@@ -283,6 +285,9 @@ package dcoh_bench;
   // FLIP OBSERVATION
   logic [63:0] forwarded_lines [logic [27:0]];
   logic [63:0] invalidated_lines [logic [27:0]];
+  device_line_t invalidates_open [logic [5:0]];       // device memory lines by dev_bi id
+  device_line_t invalidates_answered [$];              // answered in cycle invalidates_answered_cycle
+  longint unsigned invalidates_answered_cycle;
   int flip_requests_open [logic [27:0]];
 
   // OWNERSHIP CHECKS
@@ -352,8 +357,58 @@ package dcoh_bench;
       flips_to_host++;
     end
     forwarded_lines.delete(page);
-    invalidated_lines.delete(page);
+    next_invalidated(page, device_bias);
     set_bias(page, device_bias);
+  endfunction
+
+  // An INVALIDATE that is still open when a bias bit is written to host, or answered in that cycle, counts for the
+  // next flip of the page. The access that starts a second flip to host invalidates its own line before that flip
+  // starts, and this can be before the bias write of the first.
+  function automatic void next_invalidated(logic [27:0] page, bit device_bias);
+    invalidated_lines.delete(page);
+    if (device_bias) return;
+    foreach (invalidates_open[id])
+      if (page_of(invalidates_open[id]) == page) begin
+        if (!invalidated_lines.exists(page)) invalidated_lines[page] = '0;
+        invalidated_lines[page][invalidates_open[id][5:0]] = 1'b1;
+      end
+    if (invalidates_answered_cycle == cycle)
+      foreach (invalidates_answered[i])
+        if (page_of(invalidates_answered[i]) == page) begin
+          if (!invalidated_lines.exists(page)) invalidated_lines[page] = '0;
+          invalidated_lines[page][invalidates_answered[i][5:0]] = 1'b1;
+        end
+  endfunction
+
+  // A table write that changes no bit is the second flip to host of a page that is already host bias, which the
+  // block may start for an access decided as its first flip ends. It is taken only for a covered page whose 64 lines
+  // were all invalidated again since its bit was last written, or were still being invalidated then.
+  function automatic void bias_unchanged(device_line_t line, line_t value, line_enable_t enable);
+    logic [27:0] page, repeated_page;
+    host_line_t lines [64];
+    bit complete;
+    int candidates;
+    candidates = 0;
+    repeated_page = '0;
+    for (int i = 0; i < 512; i++) begin
+      if (!enable[i / 8]) continue;
+      page = {line[18:0], 9'(i)};
+      if (value[i] || !invalidated_lines.exists(page)) continue;
+      if (invalidated_lines[page] != '1) continue;
+      repeated_page = page;
+      candidates++;
+    end
+    if (candidates != 1)
+      fail($sformatf("bias table line %h written without a change (byte enables %h), and %0d of the host-bias pages it covers had all 64 lines invalidated again, where a second flip to host has exactly one",
+                     line, enable, candidates));
+    page_host_lines(repeated_page, lines, complete);
+    if (complete)
+      foreach (lines[i])
+        if (device_holding(lines[i]) != STATE_I)
+          fail($sformatf("ownership: page %h written again as host bias while the device holds line %h",
+                         repeated_page, lines[i]));
+    next_invalidated(repeated_page, 1'b0);
+    flips_to_host_repeated++;
   endfunction
 
   function automatic void memory_write(device_line_t line, line_t data, line_enable_t enable);
@@ -363,10 +418,7 @@ package dcoh_bench;
     memory_image[line] = new_value;
     memory_writes++;
     if (line[33:19] == bias_base) begin
-      // Only a flip writes the table, and every flip changes its page's bit.
-      if (old_value == new_value)
-        fail($sformatf("bias table line %h written without a change, a flip of a page already in its target bias",
-                       line));
+      if (old_value == new_value) bias_unchanged(line, new_value, enable);
       for (int i = 0; i < 512; i++)
         if (old_value[i] != new_value[i]) bias_changed({line[18:0], 9'(i)}, new_value[i]);
     end
@@ -1087,6 +1139,7 @@ package dcoh_bench;
   function automatic void on_dev_bi(logic [1:0] opcode, logic [5:0] id, host_line_t addr);
     bi_answer_t answer;
     decode_t target;
+    logic [27:0] page;
     bit found;
     if (bi_open.exists(id)) fail($sformatf("dev_bi reuses id %0d while it is still open", id));
     bi_open[id] = 1'b1;
@@ -1135,8 +1188,10 @@ package dcoh_bench;
     if (target.hit && target.mine) begin
       if (opcode != BI_INVALIDATE)
         fail($sformatf("dev_bi opcode %0d for device memory line %h", opcode, addr));
-      if (!invalidated_lines.exists(page_of(target.dpa_line))) invalidated_lines[page_of(target.dpa_line)] = '0;
-      invalidated_lines[page_of(target.dpa_line)][target.dpa_line[5:0]] = 1'b1;
+      page = page_of(target.dpa_line);
+      if (!invalidated_lines.exists(page)) invalidated_lines[page] = '0;
+      invalidated_lines[page][target.dpa_line[5:0]] = 1'b1;
+      invalidates_open[id] = target.dpa_line;
     end else if (!found) begin
       fail($sformatf("dev_bi of host line %h with no snoop open for it", addr));
     end
@@ -1174,6 +1229,12 @@ package dcoh_bench;
   function automatic void on_bi_rsp_accepted(bi_answer_t answer);
     device_wdata_t beat;
     if (answer.snoop && snoops.exists(answer.uqid)) snoops[answer.uqid].answered = 1'b1;
+    if (invalidates_open.exists(answer.id)) begin
+      if (invalidates_answered_cycle != cycle) invalidates_answered.delete();
+      invalidates_answered_cycle = cycle;
+      invalidates_answered.push_back(invalidates_open[answer.id]);
+      invalidates_open.delete(answer.id);
+    end
     if (answer.dirty) begin
       beat = '{answer.id, answer.data};
       device_wdata_queue.push_back(beat);
@@ -1289,6 +1350,8 @@ package dcoh_bench;
     evictions.delete();
     forwarded_lines.delete();
     invalidated_lines.delete();
+    invalidates_open.delete();
+    invalidates_answered.delete();
     flip_requests_open.delete();
     reset_registers();
   endfunction

@@ -3787,9 +3787,9 @@ module dcoh_tb;
     $display("summary: test %s seed %0d, %0d cycles, host reads %0d writes %0d other %0d, device requests %0d, snoops %0d",
              test_name, seed, core_cycle, host_reads_done, host_writes_done, host_other_done, device_requests_done,
              snoops_done);
-    $display("summary: back-invalidates %0d, flips to device %0d to host %0d, flip line requests %0d, memory reads %0d writes %0d, ring accesses %0d",
-             back_invalidates, flips_to_device, flips_to_host, flip_line_requests, memory_reads, memory_writes,
-             ring_accesses);
+    $display("summary: back-invalidates %0d, flips to device %0d to host %0d, second flips to host %0d, flip line requests %0d, memory reads %0d writes %0d, ring accesses %0d",
+             back_invalidates, flips_to_device, flips_to_host, flips_to_host_repeated, flip_line_requests,
+             memory_reads, memory_writes, ring_accesses);
     $display("BENCH PASS");
     $finish;
   end
