@@ -479,13 +479,18 @@ module dcoh_tb;
   // whose compare meets the freeing, and the cycles swept on either side of it. The snoop's entry is freed about
   // three cycles before its D2H Rsp leaves the port, the write's entry about one before its NDR, and a walker line's
   // entry about five after the device's answer to its INVALIDATE is accepted. A header granted beside a stopped
-  // header that goes round again is presented in the cycle in which the stop's blocking entry is freed.
+  // header that goes round again is presented in the cycle in which the stop's blocking entry is freed. The reads
+  // that race the end of a flip to host count from its bias write on mem_req. One presented two cycles before it is
+  // the last decided as device bias, and one presented 21 cycles before is the first whose own INVALIDATE is answered
+  // after the flip ends.
   localparam int RACE_WINDOW = 4;
   localparam int SNOOP_RACE_LEAD = -6;
   localparam int WRITE_RACE_LEAD = -5;
   localparam int WAITER_RACE_LEAD = -1;
   localparam int STOP_RACE_LEAD = -3;
   localparam int WALKER_RACE_LEAD = 2;
+  localparam int SECOND_FLIP_DECIDE_LEAD = -2;
+  localparam int SECOND_FLIP_ANSWER_LEAD = -21;
 
   // WATCHDOG
   longint unsigned watchdog_cycles = 600000;
@@ -2954,6 +2959,7 @@ module dcoh_tb;
       held_back_invalidates();
       stopped_flip_line_reads();
       freed_walker_entry_cases();
+      second_flip_cases();
 
       // Host writes in each cycle around the reuse of an entry that two stopped reads wait on
       drain();
@@ -3224,6 +3230,75 @@ module dcoh_tb;
       for (int offset = -RACE_WINDOW; offset <= RACE_WINDOW; offset++)
         walker_entry_race(offset + RACE_WINDOW + 1, 1'b1, answer + WALKER_RACE_LEAD + offset, unused);
       wait_flips();
+      compare_probes = 1'b0;
+      environment_defaults();
+    endtask
+
+    // A host read of line 63 of a device-bias page, presented in a chosen cycle, starts its flip to host. A MemRd and
+    // a MemRdData of line 60 follow on consecutive cycles a given number of cycles later. Reads decided as device bias
+    // near the end of the flip invalidate their line, and one whose answer comes after the bias write finds no flip
+    // of its page running and may start a second flip of the now host-bias page.
+    static task automatic second_flip_race(int index, bit race, longint offset, output longint written);
+      host_line_t line;
+      logic [15:0] starter, tags [2];
+      logic [27:0] page;
+      longint unsigned start;
+      line = range0_line(3904 + index, 60);
+      page = page_of_line(line);
+      start = cycle + 4;
+      table_write_cycle = 0;
+      present_read(range0_line(3904 + index, 63), start, starter);
+      if (race) begin
+        present_read(line, start + 64'(offset), tags[0]);
+        to_cycle(start + 64'(offset) + 1);
+        m2s_req_not_before = start + 64'(offset) + 1;
+        tags[1] = host_read(line, SNP_DATA, MEM_RD_DATA);
+      end
+      for (int waited = 0; memory_bias(page); waited++) begin
+        if (waited > 4000) fail($sformatf("page %h not flipped to host bias within 4000 cycles", page));
+        @(posedge clk);
+      end
+      written = longint'(table_write_cycle - start);
+      wait_host(starter, 4000);
+      if (race) foreach (tags[i]) wait_host(tags[i], 4000);
+      m2s_req_not_before = 0;
+      wait_idle();
+      wait_flips();
+    endtask
+
+    // Host reads of a line presented in each cycle of two windows before the bias write of their page's flip to
+    // host. In the first the read is decided as the flip ends, and in the second its own INVALIDATE is answered as
+    // the flip ends. The block may serve such a read with a second flip of the page, and each window must show one.
+    static task automatic second_flip_cases();
+      longint written, unused;
+      int leads [2];
+      int repeated_before, produced, index;
+      string cycles;
+      drain();
+      for (int i = 0; i < 4 * RACE_WINDOW + 3; i++) preload_bias(page_of_line(range0_line(3904 + i, 0)), 1'b1);
+      bias_invalidate();
+      race_environment();
+      host_read_check(range0_line(3960, 0));
+      second_flip_race(0, 1'b0, 0, written);
+      $display("note: flip to host started by a read presented in cycle 0, bias write on mem_req in cycle %0d", written);
+      leads = '{SECOND_FLIP_DECIDE_LEAD, SECOND_FLIP_ANSWER_LEAD};
+      index = 1;
+      foreach (leads[w]) begin
+        repeated_before = int'(flips_to_host_repeated);
+        cycles = "";
+        for (int offset = -RACE_WINDOW; offset <= RACE_WINDOW; offset++) begin
+          produced = int'(flips_to_host_repeated);
+          second_flip_race(index, 1'b1, written + leads[w] + offset, unused);
+          index++;
+          if (int'(flips_to_host_repeated) != produced) cycles = {cycles, $sformatf(" %0d", leads[w] + offset)};
+        end
+        produced = int'(flips_to_host_repeated) - repeated_before;
+        $display("note: reads presented %0d to %0d cycles from the bias write of their page's flip to host, %0d second flips of the page, from reads at%s",
+                 leads[w] - RACE_WINDOW, leads[w] + RACE_WINDOW, produced, produced == 0 ? " none" : cycles);
+        if (produced == 0)
+          fail($sformatf("no read presented %0d to %0d cycles from the bias write of a flip to host started a second flip of its page",
+                         leads[w] - RACE_WINDOW, leads[w] + RACE_WINDOW));
+      end
       compare_probes = 1'b0;
       environment_defaults();
     endtask
