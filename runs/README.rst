@@ -337,14 +337,22 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - as full_run_5516f78
      - as full_run_5516f78
      - 21,617 without fill
-   * - full_run_0b989de (``make signoff`` in a clean clone of 0b989de, the RTL repairs, at ``FLOW_THREADS=10``)
-     - ECO (detailed route 0 violations after 12 passes, 6,347 s); the final stage was running when this row was written, and sign-off has not run
-     - -3.4 after the clock tree, +0.2 on the last global route; -24.5 extracted before the ECO, +2.9 after
-     - 0.0 after the ECO (extracted)
-     - +1.5 ps after the clock tree, +8.0 ps on the last global route, +2.9 ps after the ECO (both passes)
+   * - full_run_0b989de (``make signoff`` in a clean clone of 0b989de, the RTL repairs, at ``FLOW_THREADS=10``; from the ECO on with the checkout at 820136d)
+     - sign-off: SIGNOFF FAIL, 27 checks passed, clocks failed (clock-pin slew 67.688 ps at TT against 60, 13 pins); the project's scripts pass but the trunk rule (344 nets, 450.78 um)
+     - -3.4 after the clock tree, +0.2 on the last global route; -24.5 extracted before the ECO, +2.9 at sign-off
+     - 0.0 at sign-off
+     - +1.5 ps after the clock tree, +8.0 ps on the last global route, +2.9 ps at FF at sign-off
      - 0 on every route
-     - 0 after 12 passes
-     - 21,930.9 after the global route
+     - 0 router violations after 12 passes; sign-off's drc and lvs pass
+     - 21,930.9 before fill
+   * - clock_leaf_reroute_0b989de (ECO route stage of 1f701c7 on the ECO database of 0b989de, ``FLOW_THREADS=8``)
+     - two clock leaf nets and 105 nets of their registers routed again; the final stage stopped
+     - +2.9 in the stage's session
+     - 0.0
+     - +2.9 ps in the stage's session
+     - 0 on the incremental global route
+     - 0 router violations after 4 rounds; the leaves' slew at SS rose from 73.4 to 79.8 ps
+     - 21,930.9
    * - trunk_layers_71b506b (trunk nets routed alone on copies of the databases of 71b506b, three threads)
      - global route of 69 trunk nets; detailed route of the 735 trunk nets alone, with and without the doubled spacing
      - not timed

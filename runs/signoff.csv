@@ -11,16 +11,16 @@ dcoh,bench_outbound_line_rate_pct,100
 dcoh,bench_read_latency_bias_miss_cycles,45
 dcoh,bench_read_latency_cycles,7
 dcoh,bench_read_latency_fill_pending_cycles,8
-dcoh,cell_area_um2,21616.8
+dcoh,cell_area_um2,21930.9
 dcoh,core_area_um2,52985.1
 dcoh,die_area_um2,55021.8
-dcoh,excepted_endpoints,270
-dcoh,exceptions,14
-dcoh,hold_slack_ns,0.000191
+dcoh,excepted_endpoints,167
+dcoh,exceptions,11
+dcoh,hold_slack_ns,0.002877
 dcoh,max_delays_ns,11.176
 dcoh,period_ns,1.176
-dcoh,power_mw,107.39
-dcoh,setup_slack_ns,0.005411
-dcoh,synth_cells,103580
-dcoh,timed_endpoints,104376
-dcoh,wire_length_um,1.28729e+06
+dcoh,power_mw,108.478
+dcoh,setup_slack_ns,0.002927
+dcoh,synth_cells,105854
+dcoh,timed_endpoints,105218
+dcoh,wire_length_um,1.29925e+06

@@ -20,40 +20,42 @@ table in `doc/design_review.rst`, and the notes for the top-level owner in
 
 ## Status
 
-The current design is commit 0b989de, and it is **not signed off**: its
-layout run has not reached sign-off. The commit repairs the conflict
-tracker's stop registers and flip waiters, the bias writes, the order of
-flips against host and device requests and the write-back acknowledgement in
-the RTL, and it changes the abstract's keep-out and the shift constraints
-(see Closed). Its run from a clean clone (runs/full_run_0b989de.rst, with
-`FLOW_THREADS=10 SIGNOFF_FLAGS=--record make signoff`) rebuilt every stage
-from synthesis to the detailed route: 105,854 synthesized cells, 145,648 after
-the global route, setup +0.2 ps and hold +8.0 ps on the last global route,
-no overflow and no pin over the slew limit. The detailed route ended with
-no violation after 12 passes (6,347 s), and the ECO took setup from -24.5 to
-+2.9 ps on the extraction (436 threshold swaps), with hold at +2.9 ps against
-both corners' port references. Fill, GDS, the sign-off command, the views and the project's scripts have not run on this design, so
-the table's timing, electrical and sign-off figures come from earlier runs,
-as each row names.
+The current design is commit 0b989de, and it is **not signed off**. Its
+layout (runs/full_run_0b989de.rst) went from a clean clone through every
+stage to GDS, the whole sign-off run, the views and the project's scripts:
+**SIGNOFF FAIL**, with 27 checks passed, the lock check passed, and the
+clocks check failed on clock-pin slew at TT, 67.688 ps against 60 on 13 of
+24,822 pins, all on two gated leaf nets of the engine's entry address
+registers. Setup is +2.9 ps at SS and hold +2.9 ps at FF at sign-off, and
+the core clock skew target is met (58.3 ps against 80). Of the project's
+scripts only the clock trunk layer rule misses (344 nets, 450.78 um off M6
+and M7). The commit repairs the conflict tracker's stop registers and flip
+waiters, the bias writes, the order of flips against host and device
+requests and the write-back acknowledgement in the RTL, and it changes the
+abstract's keep-out and the shift constraints (see Closed). An ECO stage that
+routed the two leaf nets again raised their slew and left the build
+(runs/clock_leaf_reroute_0b989de.rst). The slew miss now stands in
+`signoff/pending`, so a sign-off run of this layout would end SIGNOFF OPEN;
+no such run has been made.
 
-The commits after 0b989de add three directed cases to the testbench, change
-the floorplan check so that it reports a miss listed in `signoff/pending`
-with the same value and target as pending, and change documents and
-records. None of them changes the RTL, the constraints or a flow stage. The
-bench, coverage and mutant figures of the current testbench come from
-`make ci` on a clean clone of 78e4d13 (rc 0), which holds the three cases.
+The figures of that run come from a build of 0b989de's stages with the
+checkout at 820136d, whose commits after 0b989de change no stage input. The
+commits after 820136d add bench cases and a check of bias-table writes
+(tb/ only), the reroute stage and its removal, and records; the bench,
+coverage and mutant figures of the current testbench come from `make ci` on
+a clean clone of 805ce08 (rc 0).
 
-The last sign-off run is that of fd9f4cf (runs/full_run_fd9f4cf.rst), on the
-RTL before the repairs: **SIGNOFF PASS**, 28 checks, the lock check passed,
+The last run that gave SIGNOFF PASS is that of fd9f4cf
+(runs/full_run_fd9f4cf.rst), on the RTL before the repairs: **SIGNOFF PASS**, 28 checks, the lock check passed,
 with the core clock skew target (81.1 ps against 80) and the clock trunk
 layer rule (327 nets, 434.57 um off M6 and M7) of the project's scripts
-missing. `runs/signoff.csv` holds its figures. Release 1.0 is commit b0b0636
+missing. `runs/signoff.csv` now holds the figures of the run of 0b989de. Release 1.0 is commit b0b0636
 and is not signed off either: its run (runs/release_1_0.rst) gave SIGNOFF
 PASS, and the trunk rule (304 nets, 418.08 um) and the core clock skew
 target (165.9 ps) missed. runs/README.rst lists every run.
 
-The table gives release 1.0's figures unless a row names another run; the
-figures of fd9f4cf and of 0b989de are named where they exist.
+The table gives the figures of the run of 0b989de where it has them, and
+names the run of every other figure.
 
 Since release 1.0 the flow changes these things:
 
@@ -88,33 +90,33 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Header rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 78e4d13 |
-| Inbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 78e4d13 |
-| Outbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 78e4d13 |
-| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, release run (b0b0636); the same in `make ci` on 78e4d13 |
-| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, release run (b0b0636); `make compare-latency-fail`; the same in `make ci` on 78e4d13 |
-| Coverage, all runs | 90% of lines and of branches | 99.4% of lines, 95.9% of branches (99.3% and 95.6% on release 1.0) | `make ci` on a clean clone of 78e4d13; release run (b0b0636) |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, 18 of 20 (survivors 28, 103 and 109, see Open; 10 set aside by rule); 30 of 30 and 20 of 20 on release 1.0 | `make ci` on a clean clone of 78e4d13; release run (b0b0636) |
-| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 105,854 synthesized and 145,648 after the global route on 0b989de; 103,580 synthesized, 138,412 placed before fill on release 1.0, 143,065 on fd9f4cf (miss; by unit in doc/plan.rst, Size) | runs of 0b989de and fd9f4cf, release run (b0b0636) |
+| Header rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 |
+| Inbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 |
+| Outbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 |
+| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, release run (b0b0636); the same in `make ci` on 805ce08 |
+| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, release run (b0b0636); `make compare-latency-fail`; the same in `make ci` on 805ce08 |
+| Coverage, all runs | 90% of lines and of branches | 99.4% of lines, 95.9% of branches (99.3% and 95.6% on release 1.0) | `make ci` on a clean clone of 805ce08; release run (b0b0636) |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 18 of 20 (survivors 28, 103 and 109, see Open; 10 set aside by rule); 30 of 30 and 20 of 20 on release 1.0 | `make ci` on a clean clone of 805ce08; release run (b0b0636) |
+| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 105,854 synthesized and 145,648 placed before fill on 0b989de; 103,580 synthesized, 138,412 placed before fill on release 1.0, 143,065 on fd9f4cf (miss; by unit in doc/plan.rst, Size) | runs of 0b989de and fd9f4cf, release run (b0b0636) |
 | Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | release run (b0b0636) |
-| Starting utilization | 52% | 52.61% (0.5261 in the floorplan check, miss, row `start_utilization`); 52.05% on release 1.0 | floorplan check in `make ci` on a clean clone of 78e4d13 (the floorplan of 0b989de); release run (b0b0636) |
-| Setup, SS, 5% OCV, 35 ps | met at sign-off | +2.5 ps at sign-off on release 1.0; +5.4 ps at sign-off on fd9f4cf (-38.8 extracted before the ECO) | release run (b0b0636), run of fd9f4cf |
-| Hold, every corner | met at sign-off | release 1.0: +1.9 ps at FF, +4.1 ps at TT, +7.9 ps at SS; fd9f4cf: +0.19 ps at FF, +7.0 ps at TT, +10.1 ps at SS | release run (b0b0636), run of fd9f4cf |
-| Slew and capacitance | within the limits | none over at any corner (release 1.0: worst 0.315 ns against 0.32 at SS, 20.96 fF against 23.04; fd9f4cf: 0.3012 ns, 22.8 fF) | release run (b0b0636), run of fd9f4cf |
-| Core clock skew | 80 ps | 81.1 ps over all clock sinks, flops and SRAM clock pins alike, on the run of fd9f4cf (miss by 1.1 ps); 62.1 ps on efb3c34 and 63.3 ps on 4f291d0 (met) with the same tree; 165.9 ps, 82.3 ps over flops, on release 1.0 (miss) | `scripts/target_clock_skew.tcl` on `final.spef`, runs of fd9f4cf, efb3c34, 4f291d0 and b0b0636 |
-| Port registers around their mean | within 25 ps | fd9f4cf: 22.1 ps for `clk`, 5.0 ps for `ring_clk`; release 1.0: 15.9 ps; efb3c34: 26.4 ps for `ring_clk` (miss); no port register behind a clock gate | same script, runs of fd9f4cf, b0b0636 and efb3c34 |
-| SLVT share | at most 35% | 1.49% on release 1.0, 1.50% on fd9f4cf | `scripts/target_slvt.tcl`, release run (b0b0636), run of fd9f4cf |
-| Static IR drop | 3% per rail | 1.05% on VDD, 1.09% on VSS on release 1.0; 1.10% on fd9f4cf | release run (b0b0636), run of fd9f4cf |
-| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | release 1.0: 29.9 ps; worst 41.0 ps, none over. fd9f4cf: 52.5 ps (`bias.check_data[46]`); worst 40.3 ps, none over | release run (b0b0636), run of fd9f4cf |
-| Power | (no limit) | 107.2 mW on release 1.0, 107.4 mW on fd9f4cf | release run (b0b0636), run of fd9f4cf |
-| Padding of cells with five or more signal pins | no violation | 0 | `make rules`, release run (b0b0636) |
-| Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, release run (b0b0636) |
-| Clock nets above the leaf buffers on M6 and M7 only | no violation | 304 nets with 418.08 um off M6 and M7 on release 1.0, 327 nets with 434.57 um on fd9f4cf (miss); none off them after global routing | `make rules`, release run (b0b0636) and run of fd9f4cf |
-| Global route overflow | none | 0 on every route | release run (b0b0636); run of 0b989de |
-| Detailed route | no violation | 0 after 12 rounds on 0b989de (sign-off's routing, drc and lvs not run on it); 0 after 9 rounds, routing, drc and lvs pass on release 1.0 | run of 0b989de; release run (b0b0636); the same on the run of 5516f78, whose route fd9f4cf keeps |
-| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of 78e4d13 |
-| Scan chains | 16, stitched by placement | 16 of 1,538 to 1,539 bits, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case | `make scan-shift`, `make scan-shift-fails`, release run (b0b0636); the same on the run of fd9f4cf |
-| Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, release run (b0b0636) and run of fd9f4cf |
+| Starting utilization | 52% | 52.61% (0.5261 in the floorplan check, miss, row `start_utilization`); 52.05% on release 1.0 | floorplan check in `make ci` on a clean clone of 805ce08 (the floorplan of 0b989de); release run (b0b0636) |
+| Setup, SS, 5% OCV, 35 ps | met at sign-off | +2.9 ps at sign-off on 0b989de (-24.5 extracted before the ECO); +2.5 ps on release 1.0, +5.4 ps on fd9f4cf | run of 0b989de, release run (b0b0636), run of fd9f4cf |
+| Hold, every corner | met at sign-off | 0b989de: +2.9 ps at FF, +8.4 ps at TT, +17.2 ps at SS; release 1.0: +1.9 ps at FF; fd9f4cf: +0.19 ps at FF | run of 0b989de, release run (b0b0636), run of fd9f4cf |
+| Slew and capacitance | within the limits | none over at any corner (0b989de: worst 0.3074 ns against 0.32 at SS, 19.28 fF against 23.04; release 1.0: 0.315 ns, 20.96 fF) | run of 0b989de, release run (b0b0636) |
+| Core clock skew | 80 ps | 58.3 ps over all 24,610 `clk` sinks, flops and SRAM clock pins alike, on 0b989de (met; sign-off reads 55.2 ps); 81.1 ps on fd9f4cf (miss), 62.1 ps on efb3c34, 63.3 ps on 4f291d0, 165.9 ps on release 1.0 | `scripts/target_clock_skew.tcl` on `final.spef`, runs of 0b989de, fd9f4cf, efb3c34, 4f291d0 and b0b0636 |
+| Port registers around their mean | within 25 ps | 0b989de: 18.9 ps for `clk`, 3.1 ps for `ring_clk`; fd9f4cf: 22.1 and 5.0 ps; efb3c34: 26.4 ps for `ring_clk` (miss); no port register behind a clock gate | same script, runs of 0b989de, fd9f4cf and efb3c34 |
+| SLVT share | at most 35% | 1.49% on 0b989de and on release 1.0 | `scripts/target_slvt.tcl`, run of 0b989de, release run (b0b0636) |
+| Static IR drop | 3% per rail | 1.09% on VDD and on VSS on 0b989de; 1.05% and 1.09% on release 1.0 | run of 0b989de, release run (b0b0636) |
+| Port skew and clock-pin slew (clocks check) | 58.8 ps at SS; 60 ps at TT | 0b989de: port skew 19.8 ps; clock-pin slew 67.688 ps at TT, 13 pins over (miss, rows `dcoh:clocks:slew/func/TT` and `slew/shift/TT`). Release 1.0: 29.9 ps; 41.0 ps, none over | run of 0b989de, release run (b0b0636) |
+| Power | (no limit) | 108.5 mW on 0b989de, 107.2 mW on release 1.0 | run of 0b989de, release run (b0b0636) |
+| Padding of cells with five or more signal pins | no violation | 0 | `make rules`, run of 0b989de |
+| Reserved M6 and M7 tracks | empty | 0 wires, vias, shapes or pins | `make rules`, run of 0b989de |
+| Clock nets above the leaf buffers on M6 and M7 only | no violation | 344 nets with 450.78 um off M6 and M7 on 0b989de, 327 nets with 434.57 um on fd9f4cf, 304 nets with 418.08 um on release 1.0 (miss); none off them after global routing | `make rules`, runs of 0b989de and fd9f4cf, release run (b0b0636) |
+| Global route overflow | none | 0 on every route | run of 0b989de; release run (b0b0636) |
+| Detailed route | no violation | 0 after 12 rounds on 0b989de, and sign-off's routing, drc and lvs pass; 0 after 9 rounds on release 1.0 | run of 0b989de; release run (b0b0636) |
+| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of 805ce08 |
+| Scan chains | 16, stitched by placement | 16 of 1,551 to 1,552 bits on 0b989de, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case; `scan_out[15]` hold +81.5 ps at FF in shift mode | `make scan-shift`, `make scan-shift-fails`, sign-off, run of 0b989de |
+| Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, run of 0b989de |
 
 The block is one flat level, so flat timing across a hierarchy and the
 sharing of the IR-drop limit between levels have nothing to judge here. The
@@ -123,8 +125,8 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 ### Closed
 
 In the RTL, testbench, constraints and view scripts of the current commit,
-checked by the bench and `make ci`; their layout and sign-off are open (see
-Open):
+checked by the bench and `make ci`, and laid out and signed off on the run of
+0b989de with the clock-pin slew miss of Open:
 
 - The repairs of commit 0b989de, each with a directed bench case that fails
   on the RTL before it (60593d1) and passes after:
@@ -152,14 +154,27 @@ Open):
     beat is on D2H Data (`credits`).
 - The abstract leaves the monitor's keep-out out of its outline (OVERLAP
   shapes) and out of every obstruction (doc/integration.rst, Keep-out). Its
-  read-back counted no obstruction over the keep-out on a floorplan database
-  of 60593d1 standing in for the final one.
+  read-back counted no obstruction over the keep-out on the final database of
+  0b989de.
 - The shift constraints time the chain-15 scan paths between the two clock
   trees with hold, and `scan_out[15]` counts from the `ring_clk` registers.
   One exception, by name, removes hold only from the `D` inputs of the
   core's ring capture flops, which carry no data in shift (-80.8 ps there
-  without it, +53.4 ps on `scan_out[15]` with it, in a probe on the
-  clock-tree database of 60593d1 with placement parasitics).
+  without it in a probe on the clock-tree database of 60593d1). At sign-off
+  on 0b989de `scan_out[15]` holds by +81.5 ps at FF in shift mode, and every
+  shift-mode path meets hold (+2.9 ps at FF).
+- Bench cases for the two forms of the stopped-header repairs that had none:
+  host reads stopped on a walker entry freed in their compare cycle ahead of
+  a flip to device that takes that entry (`flip_d2h`), and stopped device
+  reads released beside a host read with two general entries free
+  (`credits`). Each fails on 60593d1 in one offset of its sweep (a device
+  read never answered; assertion `entry_available`) and passes on 0b989de.
+- The bench takes a bias-table write that changes no bit as a second flip to
+  host of a page already host bias, as the interface specification (Flips)
+  allows, only for a page whose 64 lines were all invalidated again, and
+  counts such flips; any other unchanged write fails. A `flip_d2h` case
+  decides host reads as their page's flip to host ends and makes 10 second
+  flips.
 - The interface specification states the behaviours that it left open
   (register fields, error codes and order, `stop_on_error`, credits after
   reset, MemSpecRd, range sums, bias reads, poisoned writes, channel order,
@@ -226,16 +241,18 @@ of 4f291d0 and efb3c34, misses there by 1.1 ps; see Open.
 ### Open
 
 The rows of `signoff/pending` on the current commit: `instances`,
-`core_clock_skew`, `clock_trunk_layers`, `eco_hold_repair` and
-`start_utilization`.
+`clock_trunk_layers`, `eco_hold_repair`, `start_utilization`,
+`dcoh:clocks:slew/func/TT` and `dcoh:clocks:slew/shift/TT`.
 
-- The layout of 0b989de from the final stage on, its GDS and sign-off, the
-  views on it and the project's scripts on it. The stages to the ECO are
-  built (runs/full_run_0b989de.rst). Until that run
-  ends the repairs are not signed off, the shift-mode hold of `scan_out[15]`
-  at FF is unread at sign-off (+53.4 ps in a probe on the clock-tree
-  database of 60593d1 with placement parasitics), and the abstract's outline
-  was written only from a floorplan database standing in for the final one.
+- Clock-pin slew at TT on the run of 0b989de: 67.688 ps against 60 at
+  `engine.entry_addr[692]$_DFF_P_/CLK`, 13 of 24,822 pins over, all on the
+  leaf nets of the `tracker.g_entry[6]` and `[10]` address gates (16
+  registers each, about 90 um of M2 and M3 wire from a BUFx12). Swapping the
+  drivers to SLVT lowers it by under 3 ps in a probe, and an ECO stage that
+  routed the two leaves and their registers' nets again on the ECO database
+  (commit 1f701c7) raised it to 79.8 ps at SS, since they came out on M2 and
+  M3 again (runs/clock_leaf_reroute_0b989de.rst). A split of such leaves in
+  the clock-tree stage needs a new run from there, not made.
 - The bound on a device read that waits for a flip to device holds for host
   reads of one line of the page at any rate. Reads spread over several lines
   of the page can still hold the flip open, and when the tracker has no room
@@ -254,35 +271,20 @@ The rows of `signoff/pending` on the current commit: `instances`,
   cycle after the flip end. The RTL assertions `stop_blocker_line`,
   `sealed_close` and `walker_woken` catch them, but sign-off runs its mutants
   without assertions.
-- Item cases not covered by the bench: the walker-entry form of the
-  stopped-header deadlock (its snoop-entry form is a case of the `snoop`
-  run), and stopped device headers loaded against the general-entry count.
+- The two new stopped-header cases each hit their fault in one cycle of a
+  sweep of nine offsets, measured against a calibration run; a change that
+  moves the RTL's pipeline by more than four cycles would let them pass
+  without reaching it. The bench's rule for a second flip to host counts an
+  INVALIDATE still open, or answered, in the cycle of the first flip's bias
+  write towards the second flip, which matches the RTL's boundary cycle with
+  no margin.
 - Starting utilization: 0.5261 against 52% on the die fixed at RTL freeze,
   after the repairs grew the block to 105,854 synthesized cells; row
   `start_utilization`.
-
-- Core clock skew: 81.1 ps against 80 on the run of fd9f4cf, on the RTL
-  before the repairs. The latest sinks are `bias.check_data` registers behind
-  `clkbuf_leaf_1116_clk_regs` to `clkbuf_leaf_1118_clk_regs` at 441.8 ps,
-  where that leaf level takes about 80 ps; the same tree met the target on
-  the routes of 4f291d0 and efb3c34 (63.3 and 62.1 ps). Their parent sits
-  west of the bias stack and the leaves in the channel between the tag and
-  data macros of way 3; the net has 159 um on M6 and M7 for a span of about
-  34 by 24 um. On efb3c34 a `ring_clk` trunk net into the same channel took
-  the same kind of way round and set the `ring_clk` port-register spread
-  (runs/full_run_efb3c34.rst). The clock-tree stage estimates straight M5
-  wires and does not see these routes; a tree whose channel leaves are fed
-  from inside the channel is the next step, not yet tried.
-- Hold at FF on the run of fd9f4cf is +0.19 ps at sign-off, on input paths from
-  `mem_rdata_data` into `line_write_data`: the ECO's second pass read +2.0 ps
-  on them with both corners loaded.
-- Sign-off's port skew on the run of fd9f4cf is 52.5 ps against 58.8
-  (29.9 ps on release 1.0), set by `bias.check_data[46]`, a register of the
-  same array (whether it hangs on the same leaf buffers was not read).
-- Trunk layers: 327 nets with 434.57 um off M6 and M7 on the run of fd9f4cf
-  (304 and 418.08 um on release 1.0). Global routing holds
-  them all on M6 and M7, and the detailed router, which has no layer range
-  per net, moves wire down near pins (runs/trunk_layers_71b506b.rst).
+- Trunk layers: 344 nets with 450.78 um off M6 and M7 on the run of 0b989de
+  (327 and 434.57 um on fd9f4cf). Global routing holds them all on M6 and M7,
+  and the detailed router, which has no layer range per net, moves wire down
+  near pins (runs/trunk_layers_71b506b.rst).
 - The block is about 3 times the planned 50,000 instances (doc/plan.rst,
   Size). The locked `cells` of 100,000 lets the sign-off size check pass
   anyway, so the miss stands under the project's own key `instances`.
@@ -316,7 +318,7 @@ only), ImageMagick (for `make image` only), and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls (38 min 39 s in a clean clone of 2ad81ed with an empty HOME at `FLOW_THREADS=5`, rc 0, beside a flow run of ten threads, against the aim of 20 minutes, and not measured alone; 40 min 34 s on 78e4d13 at `FLOW_THREADS=4`; 21 min 1 s on c4d15dd at `FLOW_THREADS=8` alone on the machine, before the bench grew): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
+| `make ci` | The test command that `.ci/run` calls (39 min 41 s in a clean clone of 805ce08 with an empty HOME at `FLOW_THREADS=6`, rc 0, beside a layout ECO of eight threads, against the aim of 20 minutes, and not measured alone; 38 min 39 s on 2ad81ed at `FLOW_THREADS=5`; 21 min 1 s on c4d15dd at `FLOW_THREADS=8` alone on the machine, before the bench grew): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `global_route`, `detailed_route`, `eco`, `final`, `gds` | One flow stage each, saved under `build/dcoh/`, rerun only when the content of its inputs changes |
 | `make views` | Hand-off views from the final database into `build/dcoh/views`: LEF abstract, timing model at SS, TT and FF (one corner a session), netlist, SPEF of each corner, standalone SDC of each mode, clock insertion delays, pin map, GDS, and a read-back of the LEF and models |
 | `make signoff` | Every stage to GDS, the whole `signoff run`, the views on its parasitics, then the project's own scripts and their failing cases; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
