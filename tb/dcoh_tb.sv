@@ -2181,6 +2181,12 @@ module dcoh_tb;
       if (cycle + 2 > start) bench_error($sformatf("racing header due in cycle %0d, already cycle %0d", start, cycle));
     endtask
 
+    // The device's held answers to back-invalidates are let through in a given cycle
+    static task automatic let_answers_through(longint unsigned when);
+      while (cycle < when) @(posedge clk);
+      device_hold_bi_rsp = 1'b0;
+    endtask
+
     // Two reads of a host line on consecutive cycles behind a SnpInv of the line, then reads of four device memory
     // lines. The device's answer is let through in a chosen cycle, and the first read is presented a given number of
     // cycles after it. With flip set, a device read of a host-bias page follows, whose flip to device needs MemRdFwd
@@ -2200,10 +2206,7 @@ module dcoh_tb;
       answer = 0;
       if (race) race_start(start);
       fork
-        begin
-          while (cycle < release_cycle) @(posedge clk);
-          device_hold_bi_rsp = 1'b0;
-        end
+        let_answers_through(release_cycle);
         if (race) begin
           present_read(line, start, tags[0]);
           present_read(line, start + 1, tags[1]);
@@ -2402,6 +2405,21 @@ module dcoh_tb;
       environment_defaults();
     endtask
 
+    // Device reads of host memory lines that wait for GO hold all but two general entries
+    static task automatic hold_general_entries(int first_line, output logic [7:0] reads [GENERAL_POOL],
+                                               output int holders);
+      holders = GENERAL_POOL - 2;
+      for (int i = 0; i < holders; i++) begin
+        host_hold_go[host_memory_line(first_line + i)] = 1'b1;
+        reads[i] = device_issue(DEV_READ_SHARED, host_memory_line(first_line + i));
+      end
+      for (int i = 0; i < holders; i++)
+        for (int waited = 0; !device_forwarded(reads[i]); waited++) begin
+          if (waited > 2000) fail($sformatf("device read %0d of %0d not sent as D2H Req", i, holders));
+          @(posedge clk);
+        end
+    endtask
+
     // Flip waiters and a host read that need three general entries, with two free
     static task automatic waiter_room_cases();
       logic [7:0] reads [GENERAL_POOL];
@@ -2409,16 +2427,7 @@ module dcoh_tb;
       int holders;
       drain();
       race_environment();
-      holders = GENERAL_POOL - 2;
-      for (int i = 0; i < holders; i++) begin
-        host_hold_go[host_memory_line(3600 + i)] = 1'b1;
-        reads[i] = device_issue(DEV_READ_SHARED, host_memory_line(3600 + i));
-      end
-      for (int i = 0; i < holders; i++)
-        for (int waited = 0; !device_forwarded(reads[i]); waited++) begin
-          if (waited > 2000) fail($sformatf("device read %0d of %0d not sent as D2H Req", i, holders));
-          @(posedge clk);
-        end
+      hold_general_entries(3600, reads, holders);
       waiters_beside_read(3720, 1'b0, 0, answer);
       $display("note: flip with two waiters, bias write %0d cycles after the last line completes", answer);
       for (int offset = -RACE_WINDOW; offset <= RACE_WINDOW; offset++)
@@ -2454,10 +2463,7 @@ module dcoh_tb;
       answer = 0;
       if (race) race_start(start);
       fork
-        begin
-          while (cycle < release_cycle) @(posedge clk);
-          device_hold_bi_rsp = 1'b0;
-        end
+        let_answers_through(release_cycle);
         if (race) present_read(range0_line(3776 + index, 9), start, host_tag);
       join
       for (int i = 0; i < 2; i++) wait_snoop(uqids[i], 2000);
@@ -2475,16 +2481,7 @@ module dcoh_tb;
       drain();
       race_environment();
       host_read_check(range0_line(3776, 0));
-      holders = GENERAL_POOL - 2;
-      for (int i = 0; i < holders; i++) begin
-        host_hold_go[host_memory_line(3780 + i)] = 1'b1;
-        reads[i] = device_issue(DEV_READ_SHARED, host_memory_line(3780 + i));
-      end
-      for (int i = 0; i < holders; i++)
-        for (int waited = 0; !device_forwarded(reads[i]); waited++) begin
-          if (waited > 2000) fail($sformatf("device read %0d of %0d not sent as D2H Req", i, holders));
-          @(posedge clk);
-        end
+      hold_general_entries(3780, reads, holders);
       stops_beside_read(0, 1'b0, 0, answer);
       $display("note: snoops held at the device, D2H Rsp %0d cycles after their answers are let through", answer);
       for (int offset = -RACE_WINDOW; offset <= RACE_WINDOW; offset++)
@@ -3174,10 +3171,7 @@ module dcoh_tb;
       answer = 0;
       if (race) race_start(start);
       fork
-        begin
-          while (cycle < release_cycle) @(posedge clk);
-          device_hold_bi_rsp = 1'b0;
-        end
+        let_answers_through(release_cycle);
         if (race) begin
           present_read(line, start, tags[0]);
           to_cycle(start + 1);
