@@ -103,7 +103,11 @@ row marked open has no passing test yet.
        (runs/full_run_fd9f4cf.rst): no port register behind a clock gate,
        port registers 22.1 ps (``clk``) and 5.0 ps (``ring_clk``), port skew
        52.5 ps at sign-off, hold met at every corner (+0.19 ps at FF), core
-       skew 81.1 ps (open by 1.1 ps)
+       skew 81.1 ps (open by 1.1 ps); run of 0b989de
+       (runs/full_run_0b989de.rst): no port register behind a clock gate,
+       port registers 18.9 ps (``clk``) and 3.1 ps (``ring_clk``), port skew
+       19.8 ps at sign-off, hold met at every corner (+2.9 ps at FF), core
+       skew 58.3 ps (met)
    * - 9
      - The south edge needs 166.8 um of macros on a 175 um edge before
        channels, and a 10 um channel gives a 64x256 pin edge about 600 tracks
