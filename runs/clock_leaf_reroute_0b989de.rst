@@ -50,8 +50,10 @@ Leaf net                                  Before (SS)  After (SS)
 ======================================== ============ ===========
 
 The two leaf nets came out on M2 and M3 again (about 89 of 100 um and 81 of
-85 um) and a little longer, so the global route's layer range did not reach
-them as leaf clock nets. The slew rose by 6 to 7 ps, and commit 252a0be takes
+85 um) and a little longer. Their guides in the stage's database lie on M1 to
+M3 (68 and 71 guides, one on M4), as do those of a register's data net, so
+the incremental global route did not take the M4 to M7 range that the session
+set before it started. The slew rose by 6 to 7 ps, and commit 252a0be takes
 the stage out of the build. Its final stage was stopped, and the final stage
 and GDS of the ECO database were built again, so sign-off's run stands on the
 database that it judged.
