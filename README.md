@@ -43,7 +43,7 @@ checkout at 820136d, whose commits after 0b989de change no stage input. The
 commits after 820136d add bench cases and a check of bias-table writes
 (tb/ only), the reroute stage and its removal, and records; the bench,
 coverage and mutant figures of the current testbench come from `make ci` on
-a clean clone of 805ce08 (rc 0).
+clean clones of 805ce08 and f6610f6 (rc 0 on both).
 
 The last run that gave SIGNOFF PASS is that of fd9f4cf
 (runs/full_run_fd9f4cf.rst), on the RTL before the repairs: **SIGNOFF PASS**, 28 checks, the lock check passed,
@@ -90,16 +90,16 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Header rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 |
-| Inbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 |
-| Outbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 |
-| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, release run (b0b0636); the same in `make ci` on 805ce08 |
-| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, release run (b0b0636); `make compare-latency-fail`; the same in `make ci` on 805ce08 |
-| Coverage, all runs | 90% of lines and of branches | 99.4% of lines, 95.9% of branches (99.3% and 95.6% on release 1.0) | `make ci` on a clean clone of 805ce08; release run (b0b0636) |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, 18 of 20 (survivors 28, 103 and 109, see Open; 10 set aside by rule); 30 of 30 and 20 of 20 on release 1.0 | `make ci` on a clean clone of 805ce08; release run (b0b0636) |
+| Header rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6 |
+| Inbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6 |
+| Outbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6 |
+| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6 |
+| Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, release run (b0b0636); `make compare-latency-fail`; the same in `make ci` on 805ce08 and f6610f6 |
+| Coverage, all runs | 90% of lines and of branches | 99.4% of lines, 95.9% of branches (99.3% and 95.6% on release 1.0) | `make ci` on clean clones of 805ce08 and f6610f6; release run (b0b0636) |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 18 of 20 (survivors 28, 103 and 109, see Open; 10 set aside by rule); 30 of 30 and 20 of 20 on release 1.0 | `make ci` on clean clones of 805ce08 and f6610f6; release run (b0b0636) |
 | Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 105,854 synthesized and 145,648 placed before fill on 0b989de; 103,580 synthesized, 138,412 placed before fill on release 1.0, 143,065 on fd9f4cf (miss; by unit in doc/plan.rst, Size) | runs of 0b989de and fd9f4cf, release run (b0b0636) |
 | Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | release run (b0b0636) |
-| Starting utilization | 52% | 52.61% (0.5261 in the floorplan check, miss, row `start_utilization`); 52.05% on release 1.0 | floorplan check in `make ci` on a clean clone of 805ce08 (the floorplan of 0b989de); release run (b0b0636) |
+| Starting utilization | 52% | 52.61% (0.5261 in the floorplan check, miss, row `start_utilization`); 52.05% on release 1.0 | floorplan check in `make ci` on a clean clone of f6610f6 (the floorplan of 0b989de); release run (b0b0636) |
 | Setup, SS, 5% OCV, 35 ps | met at sign-off | +2.9 ps at sign-off on 0b989de (-24.5 extracted before the ECO); +2.5 ps on release 1.0, +5.4 ps on fd9f4cf | run of 0b989de, release run (b0b0636), run of fd9f4cf |
 | Hold, every corner | met at sign-off | 0b989de: +2.9 ps at FF, +8.4 ps at TT, +17.2 ps at SS; release 1.0: +1.9 ps at FF; fd9f4cf: +0.19 ps at FF | run of 0b989de, release run (b0b0636), run of fd9f4cf |
 | Slew and capacitance | within the limits | none over at any corner (0b989de: worst 0.3074 ns against 0.32 at SS, 19.28 fF against 23.04; release 1.0: 0.315 ns, 20.96 fF) | run of 0b989de, release run (b0b0636) |
@@ -114,7 +114,7 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 | Clock nets above the leaf buffers on M6 and M7 only | no violation | 344 nets with 450.78 um off M6 and M7 on 0b989de, 327 nets with 434.57 um on fd9f4cf, 304 nets with 418.08 um on release 1.0 (miss); none off them after global routing | `make rules`, runs of 0b989de and fd9f4cf, release run (b0b0636) |
 | Global route overflow | none | 0 on every route | run of 0b989de; release run (b0b0636) |
 | Detailed route | no violation | 0 after 12 rounds on 0b989de, and sign-off's routing, drc and lvs pass; 0 after 9 rounds on release 1.0 | run of 0b989de; release run (b0b0636) |
-| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clone of 805ce08 |
+| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass on the global placement | `signoff run --early` in `make ci`, clean clones of 805ce08 and f6610f6 |
 | Scan chains | 16, stitched by placement | 16 of 1,551 to 1,552 bits on 0b989de, scan_out gated by scan_en (AND2x6) behind a port buffer; shift simulation passes 16 of 16 chains on the final netlist and fails on its case; `scan_out[15]` hold +81.5 ps at FF in shift mode | `make scan-shift`, `make scan-shift-fails`, sign-off, run of 0b989de |
 | Four-state simulation after reset | no unknown control output | none unknown; fails on its case | `make xsim`, `make xsim-fail`, run of 0b989de |
 
@@ -318,7 +318,7 @@ only), ImageMagick (for `make image` only), and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls (39 min 41 s in a clean clone of 805ce08 with an empty HOME at `FLOW_THREADS=6`, rc 0, beside a layout ECO of eight threads, against the aim of 20 minutes, and not measured alone; 38 min 39 s on 2ad81ed at `FLOW_THREADS=5`; 21 min 1 s on c4d15dd at `FLOW_THREADS=8` alone on the machine, before the bench grew): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
+| `make ci` | The test command that `.ci/run` calls (50 min 12 s in a clean clone of f6610f6 with an empty HOME at `FLOW_THREADS=4`, rc 0, beside a whole sign-off run; 39 min 41 s on 805ce08 at `FLOW_THREADS=6` beside a layout ECO of eight threads; both against the aim of 20 minutes, and not measured alone; 38 min 39 s on 2ad81ed at `FLOW_THREADS=5`; 21 min 1 s on c4d15dd at `FLOW_THREADS=8` alone on the machine, before the bench grew): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `global_route`, `detailed_route`, `eco`, `final`, `gds` | One flow stage each, saved under `build/dcoh/`, rerun only when the content of its inputs changes |
 | `make views` | Hand-off views from the final database into `build/dcoh/views`: LEF abstract, timing model at SS, TT and FF (one corner a session), netlist, SPEF of each corner, standalone SDC of each mode, clock insertion delays, pin map, GDS, and a read-back of the LEF and models |
 | `make signoff` | Every stage to GDS, the whole `signoff run`, the views on its parasitics, then the project's own scripts and their failing cases; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
