@@ -109,6 +109,12 @@ Routing, drc, lvs              0 opens, shorts and router violations; 0 drc viol
 Mutants                        2 of 2 items; survivors 28, 103 and 109
 ============================== =========================================================
 
+A second whole sign-off run on the same final database (sha256 prefix
+aaaacf2cef5d5703), with the checkout at f6610f6, whose bench holds the new
+cases and whose ``signoff/pending`` lists the slew miss under the keys of the
+two items, ended **SIGNOFF OPEN** in 6,063 s: 27 checks passed, clocks open,
+with the same figures in ``runs/signoff.csv``.
+
 Project's scripts
 -----------------
 
@@ -132,5 +138,6 @@ Views
 every step. The read-back counted 0 obstructions over the keep-out (178.234
 257.560 198.234 277.560 um), which is open in the outline and on M1 to M7,
 2,774 pins in the LEF and 2,772 in each model with none only in one of them.
-The views were built again after the final stage had been built again, which
-left the database as sign-off judged it.
+The views were built again after the final stage had been built again
+(after the reroute of runs/clock_leaf_reroute_0b989de.rst), on a database
+with the same sha256 prefix aaaacf2cef5d5703, with the same read-back.

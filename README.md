@@ -35,8 +35,9 @@ requests and the write-back acknowledgement in the RTL, and it changes the
 abstract's keep-out and the shift constraints (see Closed). An ECO stage that
 routed the two leaf nets again raised their slew and left the build
 (runs/clock_leaf_reroute_0b989de.rst). The slew miss now stands in
-`signoff/pending`, so a sign-off run of this layout would end SIGNOFF OPEN;
-no such run has been made.
+`signoff/pending`, and a second whole sign-off run of the same database with
+the checkout at f6610f6 (current bench and pending rows) ended **SIGNOFF
+OPEN**: 27 checks passed, clocks open on those two rows, the same figures.
 
 The figures of that run come from a build of 0b989de's stages with the
 checkout at 820136d, whose commits after 0b989de change no stage input. The
