@@ -338,7 +338,7 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - as full_run_5516f78
      - 21,617 without fill
    * - full_run_0b989de (``make signoff`` in a clean clone of 0b989de, the RTL repairs, at ``FLOW_THREADS=10``; from the ECO on with the checkout at 820136d)
-     - sign-off: SIGNOFF FAIL, 27 checks passed, clocks failed (clock-pin slew 67.688 ps at TT against 60, 13 pins); the project's scripts pass but the trunk rule (344 nets, 450.78 um)
+     - sign-off: SIGNOFF FAIL, 27 checks passed, clocks failed (clock-pin slew 67.688 ps at TT against 60, 13 pins); SIGNOFF OPEN on the same database at f6610f6 with the miss pending; the project's scripts pass but the trunk rule (344 nets, 450.78 um)
      - -3.4 after the clock tree, +0.2 on the last global route; -24.5 extracted before the ECO, +2.9 at sign-off
      - 0.0 at sign-off
      - +1.5 ps after the clock tree, +8.0 ps on the last global route, +2.9 ps at FF at sign-off
