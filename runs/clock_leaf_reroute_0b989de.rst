@@ -58,6 +58,12 @@ the stage out of the build. Its final stage was stopped, and the final stage
 and GDS of the ECO database were built again, so sign-off's run stands on the
 database that it judged.
 
+.. image:: clock_leaf_reroute_0b989de.png
+
+The picture is the stage's routed database, drawn by ``flow/image.tcl``. The
+two leaf nets lie in the west half of the core, too small to tell apart at
+this scale.
+
 What this leaves
 ----------------
 
