@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row below is a failing case that they showed,
 the fix that the plan or the specification took, and the test or run that
-covers it. Rows 12 to 17 come from a second reading of the plan, and row 18
-from a later change to the flip walker. The status
+covers it. Rows 12 to 17 come from a second reading of the plan, row 18
+from a later change to the flip walker, and rows 19 and 20 from a later
+change to the end of a host-to-device flip. The status
 column says what has been run, on the commit that last changed this table. A
 row marked open has no passing test yet.
 
@@ -208,3 +209,25 @@ row marked open has no passing test yet.
        configuration, and its known-bad variant 13 fails ``messages_pages``.
        The rule that no new line is sent while a freed line is open needs two
        pages of two lines and has not finished in the model (open)
+   * - 19
+     - The host reads 16 lines of a host-bias page in turn, one read every 7
+       cycles, while a device read of line 1 waits for the page's flip. Each
+       host read of a complete line made it incomplete again, so some line was
+       always open and the device read was never served. A flip-end hold that
+       ended after 16 cycles without room let a host access take the page back
+       first.
+     - serious
+     - Once every line is complete or requested, the flip is sealed, and a
+       host read of a complete line waits for the bias write. While device
+       reads wait, host headers leave two general entries free, and the hold
+       lasts until the waiters queued at the flip end have entries.
+     - Bench run ``flip_h2d``, polled page cases.
+     - open until the bench case passes on a layout run
+   * - 20
+     - Host reads of another page that hit the bias cache took up to 15
+       cycles to reach ``mem_req`` beside a flip end, because both host
+       channels got no grant from every flip end to the end of its hold.
+     - serious
+     - Only host headers of the waiting device reads' lines stop in the hold.
+     - Bench run ``latency``, flip-end cases.
+     - open until the bench case passes on a layout run

@@ -393,34 +393,42 @@ completes each one with M2S MemRdFwd (or MemWrFwd) carrying the CQID in
 ``tag[11:0]``, and the line is complete once that message is compared. The
 host must answer a RdOwnNoData only when it holds no copy of the line and will
 keep none from the reads of the line that it sent before the answer. A host
-access to a line of the page during the flip is served as host bias. A host
-read compared after its line is complete makes the line incomplete again, and
-the block requests that line again. A read compared before that needs nothing
-more. When every line is complete the block writes the bias bit and then
-serves the waiting device request. A bias bit counts as written once both
-beats of its table write have been accepted on ``mem_wdata``. A host access to
-the page compared after every line is complete waits until the bias bit is
-written and is then served as an access to a device-bias page. If the page
-went back to host bias before the waiting device request is served, that
-request starts a new flip.
+access to a line of the page during the flip is served as host bias, and a
+read compared before its line is complete needs nothing more. Until fewer
+than 8 lines are left that are neither complete nor requested, a host read
+compared after its line is complete makes the line incomplete again, and the
+block requests that line again. After that the flip is sealed: such a read
+waits until the bias bit is written and is then served as an access to a
+device-bias page. When every
+line is complete the block writes the bias bit and then serves the waiting
+device request. A bias bit counts as written once both beats of its table
+write have been accepted on ``mem_wdata``. A host access to the page compared
+after every line is complete waits for the bias bit in the same way.
 
 A RdOwnNoData waits for the earlier requests to its line other than host
 reads. It passes an open host read unless a request of another kind waits
-behind that read. While the host reads one line of the page, at any rate, the
-block therefore requests that line again only until every other line of the
-page is complete, and at most once more after that. Reads spread over several
-lines of the page can still hold the flip open, since each of those lines can
-be read again after it completes. When the bias bit is written, the device
-requests that waited for the flip are compared before the host accesses that
-waited for the bias bit, and a host access to the page that arrives until then
-waits with them. The waiting device request is served before host accesses
-that waited for the bias bit, and those to its line wait until it is complete.
-Once the flip ends, the device request therefore waits only for a request to
-its line that was already being served, and then for its own memory read,
-whatever the rate of host reads to the page. Only when the tracker has no room
-for the next device request for 16 cycles do the host accesses go first, and
-one of them can then take the page back to host bias, so that the device
-request waits for that flip and starts a new one.
+behind that read. A sealed flip therefore ends when the lines left at the
+seal, at most 7 to request and 7 already requested, are answered, whatever
+the host's reads to the page. The host reads that wait for a sealed flip keep general entries of
+the tracker, and a MemRdFwd can queue behind a host read that finds none. If
+M2S Req gets no grant for 16 cycles while the flip is sealed, the block serves
+the waiting reads as host-bias reads, requests their lines again and seals the
+flip again 32 cycles later.
+
+When the bias bit is written, the device requests that waited for the flip
+are compared before the host accesses that waited for the bias bit, each one
+before a host access to its line that arrives until then. Host accesses to
+other lines go on. The waiting device request is served before host accesses
+that waited for the bias bit, and those to its line wait until it is
+complete. No flip starts until those device requests have taken their
+entries, except a flip to host that starts while none of them has room to be
+compared. While device requests wait for a flip, host requests leave two
+general entries free, so that room comes once the requests already in the
+tracker are served. Once the flip ends, the device request therefore waits
+only for the device requests ahead of it, for a flip to host that started
+without room, for a request to its line that was already being served, and
+then for its own memory read. A device request that finds the page back in
+host bias starts a new flip.
 
 A device-to-host flip makes a device-bias page host-bias. The block sends an
 INVALIDATE for each of the page's 64 lines, writes dirty data to memory, and

@@ -127,7 +127,9 @@ and the general pool has the rest (E = ``TRACKER_ENTRIES`` - 12).
 A general header is issued by the arbiter only when a general entry is free
 for it, counting the header already in the compare cycle. A host header also
 leaves the last general entry free, so that host reads held back by S2M DRS
-credits can't keep a device write-back out of the tracker. A snoop that finds
+credits can't keep a device write-back out of the tracker, and the last two
+while a device read waits for a flip or its hold, so that the first waiter
+finds room when the flip ends. A snoop that finds
 an entry waiting for the host does not park. It goes to the device at once and
 sets the entry's ``snoop_passed`` bit. Host headers skip walker entries in the
 compare. Walker headers skip the window compare. A RdOwnNoData line also skips
@@ -135,21 +137,31 @@ the entries of host reads that have no other kind of header parked or stopped
 behind them, so a line that the host keeps reading is not sent back for as
 long as one of its reads is open.
 
+Once fewer lines of a flip to device are left to request than the walker
+keeps in flight, the walker seals the flip. A host read of a complete line then waits in the walker wait
+for the bias write, so no line opens again and the flip ends when the lines
+left are answered. The held reads keep general entries, and a
+MemRdFwd can queue behind a host read that finds none. If M2S Req gets no
+grant for 16 cycles while the flip is sealed, the walker drops the seal, the
+held reads are served as host-bias reads and their lines are requested again,
+and the seal returns 32 cycles later.
+
 When a flip ends while device reads wait for it, the host entries that waited
-for its bias write are woken in the same cycle. The tracker holds their replays
-until no waiter is left to load or on its way to the compare, so the waiters
-are compared first. The host channels get no grant in the four cycles from any
-flip end, and none while the hold lasts. The first waiter is loaded four
-cycles after the flip end, by which time every host header compared before the
-end has been decided. While the hold lasts, the engine sends a host access to
-the page of a flip to device that has just ended into the walker wait as well,
-and its replay is held with the others. A waiter passes the held entries of its
-line and takes an entry of its own. Those held entries stay held until every
-entry that a waiter took in the hold is freed, and the other headers of the
-line skip the waiter's entry in the compare, so they queue behind the held
-entries. The hold also ends after 16 cycles without a waiter load, because a
-waiter that finds no room may need the general entries that the held entries
-keep.
+for its bias write are woken in the same cycle. The engine marks the waiters
+queued at that moment, and the tracker holds the woken replays until each of
+them has been compared and has taken an entry, so the waiters are compared
+first. The first waiter is loaded four cycles after the flip end, by which time
+every host header compared before the end has been decided. While the hold
+lasts, a host header of a waiter's line stops until the hold ends, the device
+channel gets no grant, no device request starts a flip, and no host access
+starts one while a waiter has room to load. Host headers of other lines go on.
+The engine sends a host access to the page of the flip that has just ended
+into the walker wait as well, and its replay is held with the others. A waiter
+passes the held entries of its line and takes an entry of its own. Those held
+entries stay held until every entry that a waiter took in the hold is freed,
+and the other headers of the line skip the waiter's entry in the compare, so
+they queue behind the held entries. A waiter that must wait for a new flip
+goes to the tail of the queue and starts that flip after the hold.
 
 Each output of the engine (memory port, NDR, zero data, back-invalidate, the
 three D2H channels, ``dev_rsp``, slot drops and walker line events) has a pick

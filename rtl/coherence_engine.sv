@@ -41,6 +41,10 @@ module coherence_engine
   output header_t waiter_header,
   input  logic waiter_ready,
   output logic device_hold,
+  output logic [LINE_ADDR_BITS-1:0] waiter_lines [FLIP_WAITERS],
+  output logic [FLIP_WAITERS-1:0] waiter_lines_valid,
+  output logic hold_waiters,                       // waiters of the last flip end not yet loaded
+  output logic host_margin,                        // host headers leave room for the waiters
 
   // FLIP WALKER
   input  logic to_host_active,
@@ -52,6 +56,10 @@ module coherence_engine
   input  logic [PAGE_BITS-1:0] to_device_page,
   input  logic flip_end,
   input  logic flip_hold,                          // the tracker holds the replays woken by a flip end
+  input  logic flip_starts_held,                   // no device request starts a flip
+  input  logic host_flips_held,                    // no host access starts a flip
+  input  logic [63:0] sealed_lines,
+  input  logic unseal,
   output logic flip_start_valid,
   output logic flip_start_to_device,
   output logic [PAGE_BITS-1:0] flip_start_page,
@@ -412,8 +420,9 @@ module coherence_engine
   logic [N-1:0] served_q;
 
   // A host access starts its page's flip to host unless another flip to host runs or a flip to
-  // device is writing its bias bit. One whose page is already flipping waits for that flip.
-  assign flip_allowed = !to_host_active && !to_device_closing && !flip_start_valid;
+  // device is writing its bias bit. One whose page is already flipping waits for that flip. After
+  // a flip end the waiting device requests go first while they have room.
+  assign flip_allowed = !to_host_active && !to_device_closing && !flip_start_valid && !host_flips_held;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
@@ -464,7 +473,8 @@ module coherence_engine
   // While the tracker holds the replays woken by the end of a flip to device, a host access of
   // that page waits in S_WALKER as well, so that it can't start the flip back to host before the
   // waiting device read is compared. The tracker's hold covers its replay, which is requested
-  // while the hold lasts and in the cycle after it.
+  // while the hold lasts and in the cycle after it. A flip to host that starts in the hold leaves
+  // the held page as it is.
   logic device_flip_q;                            // the last flip to run was to device
   logic [PAGE_BITS-1:0] ended_page_q;
   logic hold_after_q;
@@ -477,7 +487,7 @@ module coherence_engine
       device_flip_q <= 1'b0;
       hold_after_q <= 1'b0;
     end else begin
-      if (to_device_active || to_host_active) begin
+      if ((to_device_active || to_host_active) && !flip_hold) begin
         device_flip_q <= to_device_active;
       end
       hold_after_q <= flip_hold;
@@ -485,14 +495,14 @@ module coherence_engine
   end
 
   always_ff @(posedge clk) begin
-    if (to_device_active) begin
+    if (to_device_active && !flip_hold) begin
       ended_page_q <= to_device_page;
     end
   end
 
   assign hold_now = (flip_end && waiter_valid) || flip_hold;
   assign held_page_hit = hold_now && device_flip_q && (ended_page_q == page);
-  assign walker_wake = flip_end || (!to_device_active && (flip_hold || hold_after_q));
+  assign walker_wake = flip_end || (!to_device_active && (flip_hold || hold_after_q)) || unseal;
   assign miss = !(bias_valid && bias_hit);
   assign device_bias = bias_value;
   assign is_read = (h.source == SOURCE_M2S_REQ) && ((h.opcode == MEM_RD) || (h.opcode == MEM_RD_DATA));
@@ -509,7 +519,10 @@ module coherence_engine
   state_t after_memory;
   logic start_flip;
   logic redo;
+  logic sealed_read;
   logic [3:0] error;
+
+  assign sealed_read = is_read && device_page_hit && sealed_lines[stage6_dpa[5:0]];
 
   always_comb begin
     next_state = S_RETIRE;
@@ -543,7 +556,7 @@ module coherence_engine
           error = ERROR_OPCODE;
           next_kind = K_HOST_ERROR;
           next_state = (h.source == SOURCE_M2S_RWD) ? S_DROP : S_NDR;
-        end else if ((device_page_hit && to_device_closing) || held_page_hit) begin
+        end else if ((device_page_hit && to_device_closing) || held_page_hit || sealed_read) begin
           next_state = S_WALKER;
         end else if (!device_page_hit && (host_page_hit || (!miss && device_bias))) begin
           next_state = S_BI;
@@ -604,7 +617,7 @@ module coherence_engine
           end else begin
             // A host access that starts its flip in this cycle goes first
             wait_flip = 1'b1;
-            start_flip = walker_idle && !(|want_flip);
+            start_flip = walker_idle && !(|want_flip) && !flip_starts_held;
             wait_start = start_flip;
           end
         end
@@ -1722,35 +1735,51 @@ module coherence_engine
   // FLIP WAITERS
   // Device reads that wait for a flip queue here in order. They go round again once no flip runs,
   // and device requests stop while a waiter other than the one that started the flip is here.
-  localparam int WAITERS = 8;
+  // A flip end marks the waiters queued by then, and while the tracker holds the replays only
+  // those are sent. One that waits again goes to the tail and starts its flip after the hold.
+  localparam int WAITERS = FLIP_WAITERS;
   localparam int WAITER_BITS = $clog2(WAITERS);
 
   logic [WAITERS-1:0] waiter_held_q;
+  logic [WAITERS-1:0] waiter_queued_q;
   logic [WAITER_BITS:0] waiter_head_q;
   logic [WAITER_BITS:0] waiter_tail_q;
+  logic [WAITER_BITS:0] hold_tail_q;              // tail at the last flip end with waiters
   logic waiter_push;
   logic waiter_pop;
 
   assign waiter_push = decide && wait_flip;
   assign waiter_pop = waiter_valid && waiter_ready;
-  assign waiter_valid = (waiter_head_q != waiter_tail_q) && walker_idle;
+  assign hold_waiters = (waiter_head_q != hold_tail_q);
+  assign waiter_valid = (waiter_head_q != waiter_tail_q) && walker_idle && (!flip_hold || hold_waiters);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       waiter_head_q <= '0;
       waiter_tail_q <= '0;
+      hold_tail_q <= '0;
       waiter_held_q <= '0;
+      waiter_queued_q <= '0;
       device_hold <= 1'b0;
+      host_margin <= 1'b0;
     end else begin
       waiter_head_q <= waiter_head_q + (WAITER_BITS + 1)'(waiter_pop);
       waiter_tail_q <= waiter_tail_q + (WAITER_BITS + 1)'(waiter_push);
+      if (flip_end && waiter_valid && !flip_hold) begin
+        hold_tail_q <= waiter_tail_q;
+      end else if (!flip_hold) begin
+        hold_tail_q <= waiter_head_q + (WAITER_BITS + 1)'(waiter_pop);
+      end
       if (waiter_pop) begin
         waiter_held_q[waiter_head_q[WAITER_BITS-1:0]] <= 1'b0;
+        waiter_queued_q[waiter_head_q[WAITER_BITS-1:0]] <= 1'b0;
       end
       if (waiter_push) begin
         waiter_held_q[waiter_tail_q[WAITER_BITS-1:0]] <= !wait_start;
+        waiter_queued_q[waiter_tail_q[WAITER_BITS-1:0]] <= 1'b1;
       end
       device_hold <= |waiter_held_q;
+      host_margin <= |waiter_queued_q;
     end
   end
 
@@ -1787,7 +1816,10 @@ module coherence_engine
     end
 
     assign waiter_q[w] = entry_q;
+    assign waiter_lines[w] = entry_q.addr;
   end
+
+  assign waiter_lines_valid = waiter_queued_q;
 
   always_comb begin
     waiter_front = waiter_q[waiter_head_q[WAITER_BITS-1:0]];

@@ -32,15 +32,21 @@ module conflict_tracker
   input  logic waiter_valid,
   input  header_t waiter_header,
   output logic waiter_ready,
+  input  logic [LINE_ADDR_BITS-1:0] waiter_lines [FLIP_WAITERS],
+  input  logic [FLIP_WAITERS-1:0] waiter_lines_valid,
+  input  logic hold_waiters,                       // waiters of the last flip end not yet loaded
+  input  logic host_margin,                        // host headers leave room for the waiters
 
   // ARBITER FLOW CONTROL
   output logic [CHANNELS-1:0] channel_stop,
-  output logic [2:0] general_room,                 // [0] one entry free, [1] two, [2] three
+  output logic [3:0] general_room,                 // [0] one entry free, [1] two, [2] three, [3] four
   output logic [1:0] snoop_room,
   output logic [1:0] walker_room,
   input  logic device_hold,                        // device requests wait for a flip
   input  logic flip_end,                           // pulse, a flip wrote its bias bit
   output logic flip_hold,                          // replays woken by the flip end are held
+  output logic flip_starts_held,                   // no device request starts a flip
+  output logic host_flips_held,                    // no host access starts a flip
 
   // ENTRY STATE FROM THE ENGINE
   input  logic [TRACKER_ENTRIES-1:0] host_wait,    // snoops pass these entries
@@ -190,6 +196,7 @@ module conflict_tracker
   logic [ENTRY_BITS-1:0] stop_blocker_q [SLOTS];
   logic [N-1:0] stop_blocker_one_q [SLOTS];       // the same entry, one-hot
   logic [SLOTS-1:0] same_pool_q;                  // the header may take its blocker's entry
+  logic [SLOTS-1:0] stop_hold_q;                  // the header waits for the hold end only
   logic [SLOTS-1:0] stop_older_q [SLOTS];          // [i][j]: slot i stopped before slot j
   logic [SLOTS-1:0] stop_behind_q [SLOTS];         // released stops that the slot waits behind
   logic [SLOTS-1:0] offered_q;                    // slot whose header is in the compare
@@ -342,7 +349,25 @@ module conflict_tracker
   end
 
   assign behind = |earlier_hit;
-  assign conflict = (|blocking) || behind;
+
+  // WAITER LINES
+  // While the replays of a flip end are held, a host header that meets the line of a device read
+  // waiting for that flip stops until the hold ends, so that the device read is compared first.
+  // Host headers of other lines go on.
+  logic hold_q;
+  logic replay_waiter_q;                          // the replay register holds a waiter
+  logic waiter_line_hit;
+  logic hold_stop;
+
+  always_comb begin
+    waiter_line_hit = replay_valid && replay_waiter_q && (replay_header.addr == stop_compare_addr);
+    for (int w = 0; w < FLIP_WAITERS; w++) begin
+      waiter_line_hit = waiter_line_hit || (waiter_lines_valid[w] && (waiter_lines[w] == stop_compare_addr));
+    end
+  end
+
+  assign hold_stop = hold_q && is_m2s && waiter_line_hit;
+  assign conflict = (|blocking) || behind || hold_stop;
 
   // Only a host header parks, behind a general entry whose slot is free and not promised to a
   // stopped header. A walker header that conflicts is not issued, and the walker tries the line
@@ -356,7 +381,7 @@ module conflict_tracker
   logic [N-1:0] free_walker_one;
   logic [N-1:0] free_one;
 
-  assign park = fresh && conflict && is_m2s && !behind && !(|(blocking & (full | ~GENERAL_POOL)));
+  assign park = fresh && conflict && is_m2s && !behind && !hold_stop && !(|(blocking & (full | ~GENERAL_POOL)));
   assign stop = fresh && conflict && !park && !is_walker;
   assign retry = fresh && conflict && is_walker;
   assign allocate = fresh && !conflict;
@@ -369,6 +394,8 @@ module conflict_tracker
 
   logic snoop_passing_q;
   logic [N-1:0] passed_q;
+  logic hold_stop_q;                              // the pending stop waits for the hold end only
+  logic waiter_pending_q;                         // the pending header is a waiter
 
   assign snoop_passed = snoop_passing_q ? passed_q : '0;
 
@@ -380,6 +407,8 @@ module conflict_tracker
       park_q <= 1'b0;
       stop_q <= 1'b0;
       behind_q <= 1'b0;
+      hold_stop_q <= 1'b0;
+      waiter_pending_q <= 1'b0;
       pending_offered_q <= '0;
     end else begin
       out_valid <= in_valid && (owned || is_completion || allocate);
@@ -388,6 +417,8 @@ module conflict_tracker
       park_q <= park;
       stop_q <= stop && !behind;
       behind_q <= stop && behind;
+      hold_stop_q <= stop && !behind && hold_stop && !(|blocking);
+      waiter_pending_q <= waiter_compare_q;
       pending_offered_q <= in_valid ? offered_q : '0;
     end
   end
@@ -458,7 +489,8 @@ module conflict_tracker
       take_slot[k] = oldest_same_pool[k] && (|(pass_stopped & stop_blocker_one_q[k]));
       release_slot[k] = waiting[k]
                      && ((|((free_now | ((k / 2 == CHANNEL_H2D_REQ) ? host_wait : '0)) & stop_blocker_one_q[k]))
-                         || (|(stop_behind_q[k] & pending_offered_q)));
+                         || (|(stop_behind_q[k] & pending_offered_q))
+                         || (stop_hold_q[k] && !hold_q));
     end
     take_header = '0;
     for (int k = 0; k < SLOTS; k++) begin
@@ -468,49 +500,49 @@ module conflict_tracker
 
   // FLIP END
   // A flip that ends with device requests waiting for it wakes the host headers that waited for its
-  // bias write in the same cycle. Their replays are held until no waiter is left to load or in
-  // flight to the compare, so that the device read that started a flip to device is compared
-  // before host accesses that would take the page back. The hold also ends after 16 cycles without
-  // a waiter load, because a waiter that finds no room may need the general entries that the held
-  // headers keep. The first waiter is loaded four cycles after the flip end, when every host
-  // header compared before the end has been decided and waits in the hold too. The host channels
-  // get no grant from the flip end to the end of the hold, since a host header compared in that
-  // time could take an entry of a waiter's line that the waiter does not pass.
+  // bias write in the same cycle. Their replays are held until every waiter queued at the flip end
+  // has been compared and has taken an entry, so that the device read that started a flip to
+  // device is compared before host accesses that would take the page back. The first waiter is
+  // loaded four cycles after the flip end, when every host header compared before the end has been
+  // decided and waits in the hold too. Host headers of the waiters' lines stop in the hold (see
+  // WAITER LINES), and the device channel gets no grant, so the waiters keep the room that host
+  // headers leave them. No device request starts a flip in the hold, and no host access while a
+  // waiter has room to load.
   // A waiter passes the held entries of its line. Those stay held until every entry that a waiter
   // took in the hold is freed, so that the device read is served before them. Other headers of the
   // line skip the waiter's entry and queue behind the held entries, so only a device header stopped
   // on it can take it over.
   logic hold_take;
   logic hold_end;
-  logic hold_q;
   logic hold_capture;
-  logic [3:0] hold_cycles_q;
   logic [2:0] settling_q;
   logic settling;
-  logic host_pause;
   logic [N-1:0] deferred_q;                       // held until the waiters' entries are freed
   logic [N-1:0] replay_requested;
   logic [N-1:0] held_release;
   logic [N-1:0] deferred_release;
   logic waiter_load;
   logic waiter_flight;
-  logic replay_waiter_q;                          // the replay register holds a waiter
+  logic waiter_stopped;
+  logic device_room;
+  logic [SLOTS-1:0] stop_waiter_q;                // the slot holds a waiter
 
-  assign waiter_flight = (replay_valid && replay_waiter_q) || waiter_compare_q;
+  assign waiter_flight = (replay_valid && replay_waiter_q) || waiter_compare_q || waiter_pending_q;
+  assign waiter_stopped = |(stop_valid_q & stop_waiter_q);
   assign hold_take = flip_end && waiter_valid;
-  assign hold_end = hold_q && ((!waiter_valid && !waiter_flight) || (&hold_cycles_q));
+  assign hold_end = hold_q && !hold_waiters && !waiter_flight && !waiter_stopped;
   assign hold_capture = hold_take || (hold_q && !hold_end);
   assign replay_requested = hold_capture ? (replay_request & serving_q) : replay_request;
   assign held_release = hold_end ? (waking_q & ~deferred_q) : '0;
   assign deferred_release = (!hold_q && !(|serving_q)) ? deferred_q : '0;
   assign settling = flip_end || (|settling_q);
-  assign host_pause = settling || hold_q;
   assign flip_hold = hold_q;
+  assign flip_starts_held = hold_take || hold_q;
+  assign host_flips_held = hold_take || (hold_q && (settling || device_room));
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       hold_q <= 1'b0;
-      hold_cycles_q <= '0;
       settling_q <= '0;
       waking_q <= '0;
       deferred_q <= '0;
@@ -518,7 +550,6 @@ module conflict_tracker
       waiter_compare_q <= 1'b0;
     end else begin
       hold_q <= hold_take || (hold_q && !hold_end);
-      hold_cycles_q <= (hold_take || waiter_load) ? '0 : (hold_cycles_q + 4'(hold_q));
       settling_q <= {settling_q[1:0], flip_end};
       waking_q <= (hold_end ? '0 : waking_q) | (hold_capture ? (replay_request & ~serving_q) : '0);
       deferred_q <= (deferred_q & ~deferred_release) | ((waiter_compare_q && allocate) ? (hit & waking_q) : '0);
@@ -644,7 +675,8 @@ module conflict_tracker
   // A pending stop goes into a free slot of its channel. A header sent round again that stops
   // once more keeps its slot with the new blocker. A blocking entry freed in the compare cycle or
   // in this one releases the header at once, because the entry number may already belong to
-  // another line. A header behind a released stop waits until that stop has been compared again.
+  // another line. A header behind a released stop waits until that stop has been compared again,
+  // and one stopped on a waiter's line until the hold ends.
   logic pending_stop;
   logic pending_free;
   logic [SLOTS-1:0] push_slot;
@@ -733,6 +765,8 @@ module conflict_tracker
         stop_blocker_one_q[k] <= pending_stop_q;
         stop_behind_q[k] <= behind_q ? behind_hit_q : '0;
         same_pool_q[k] <= pending_same_pool_q && !behind_q;
+        stop_hold_q[k] <= hold_stop_q;
+        stop_waiter_q[k] <= waiter_pending_q;
       end
     end
   end
@@ -755,9 +789,7 @@ module conflict_tracker
     for (int c = 0; c < STOP_CHANNELS; c++) begin
       channel_stop[c] = stop_valid_q[2*c] || stop_valid_q[2*c+1] || stopping_q[c];
     end
-    channel_stop[CHANNEL_DEV_REQ] = channel_stop[CHANNEL_DEV_REQ] || device_hold;
-    channel_stop[CHANNEL_M2S_REQ] = channel_stop[CHANNEL_M2S_REQ] || host_pause;
-    channel_stop[CHANNEL_M2S_RWD] = channel_stop[CHANNEL_M2S_RWD] || host_pause;
+    channel_stop[CHANNEL_DEV_REQ] = channel_stop[CHANNEL_DEV_REQ] || device_hold || hold_q;
   end
 
   // ROOM
@@ -776,7 +808,7 @@ module conflict_tracker
   logic taking_general;
   logic taking_snoop;
   logic taking_walker;
-  logic [3:0] general_room_q;                     // one to four entries free
+  logic [4:0] general_room_q;                     // one to five entries free
   logic [1:0] snoop_room_q;
   logic [1:0] walker_room_q;
   logic general_freed;
@@ -804,7 +836,7 @@ module conflict_tracker
     end else begin
       claimed_q <= parked_valid | pending_park_q | reserved_same_pool | pending_stop_same_pool;
       held_q <= (park || stop) ? blocker : '0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 5; k++) begin
         general_room_q[k] <= taking_general ? (general_open >= 8'(k + 2)) : (general_open >= 8'(k + 1));
       end
       for (int k = 0; k < 2; k++) begin
@@ -817,7 +849,7 @@ module conflict_tracker
   assign general_freed = |(retire_free & GENERAL_POOL);
   assign snoop_freed = |(retire_free & SNOOP_POOL);
   assign walker_freed = |(retire_free & WALKER_POOL);
-  assign general_room = general_room_q[2:0] | ({general_room_q[1:0], 1'b1} & {3{general_freed}});
+  assign general_room = general_room_q[3:0] | ({general_room_q[2:0], 1'b1} & {4{general_freed}});
   assign snoop_room = snoop_room_q | ({snoop_room_q[0], 1'b1} & {2{snoop_freed}});
   assign walker_room = walker_room_q | ({walker_room_q[0], 1'b1} & {2{walker_freed}});
 
@@ -837,7 +869,8 @@ module conflict_tracker
   // in the compare and the one that the arbiter grants or the replay register hands over in this
   // cycle may each take a general entry. A device header therefore waits for two free general
   // entries beyond a general header in the compare, and a host header for three, since the last
-  // general entry is kept for device requests. A stopped snoop waits for two snoop entries,
+  // general entry is kept for device requests, and four while device requests wait for a flip
+  // (host_margin) or its hold. A stopped snoop waits for two snoop entries,
   // because the snoop channel gets no grant while one of its headers is stopped. Only the
   // registered room is counted, which keeps the room of entries freed now off the header muxes.
   // The entry to replay is picked from the next state of the replay flags into a register, so it
@@ -851,7 +884,6 @@ module conflict_tracker
   logic [STOP_POOLS-1:0] pool_room;
   logic [STOP_POOLS-1:0] stop_pool_taken;
   logic load_enable;
-  logic device_room;
   logic host_room;
   logic device_compare;
   logic device_next;
@@ -880,7 +912,8 @@ module conflict_tracker
   assign load_enable = (!replay_valid || replay_ready) && !reset_q;
   assign replay_load = load_enable ? replay_pick : '0;
   assign device_room = taking_general ? general_room_q[2] : general_room_q[1];
-  assign host_room = taking_general ? general_room_q[3] : general_room_q[2];
+  assign host_room = (host_margin || hold_q) ? (taking_general ? general_room_q[4] : general_room_q[3])
+                                            : (taking_general ? general_room_q[3] : general_room_q[2]);
 
   // A waiter that meets an earlier request takes a device stop register, so one must be left for
   // it after the stopped device headers, the one being stopped, a device header in the compare and
@@ -944,7 +977,7 @@ module conflict_tracker
     end else if (load_enable) begin
       replay_valid <= replay_any || waiter_load || stop_load;
       replay_from_stop_q <= stop_load ? stop_pick : '0;
-      replay_waiter_q <= waiter_load;
+      replay_waiter_q <= waiter_load || (stop_load && (|(stop_pick & stop_waiter_q)));
     end
   end
 
@@ -993,7 +1026,7 @@ module conflict_tracker
       room_walker: assert (ones((~valid_q | free_now) & WALKER_POOL) >= ones(N'(walker_room)));
       host_reserve: assert (!(allocate && is_m2s) || (ones(~valid_q & GENERAL_POOL) >= 8'd2));
       held_quiet: assert (!(|(waking_q & (replay_pending_q | replay_request | ~valid_q))));
-      held_after_waiters: assert (!(|held_release) || !waiter_valid || (&hold_cycles_q));
+      held_after_waiters: assert (!(|held_release) || (!hold_waiters && !waiter_stopped));
       deferred_quiet: assert (!(|(deferred_q & (replay_pending_q | replay_request | ~valid_q))));
       serving_valid: assert (!(|(serving_q & ~valid_q)));
       serving_held: assert (!(|serving_q) || (|deferred_q) || hold_q);
@@ -1007,7 +1040,7 @@ module conflict_tracker
     if (checks_armed && !reset_q) begin
       for (int k = 0; k < SLOTS; k++) begin
         if (waiting_q[k]) begin
-          stop_blocked: assert ((|stop_blocker_one_q[k]) != (|stop_behind_q[k]));
+          stop_blocked: assert ((2'(|stop_blocker_one_q[k]) + 2'(|stop_behind_q[k]) + 2'(stop_hold_q[k])) == 2'd1);
           for (int e = 0; e < N; e++) begin
             if (stop_blocker_one_q[k][e]) begin
               stop_blocker_line: assert (valid_q[e] && (own_q[e].addr == stop_header_q[k].addr));

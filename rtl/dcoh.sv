@@ -223,7 +223,7 @@ module dcoh
   logic [LINE_ADDR_BITS-1:0] compare_addr [GROUPS];
   logic [LINE_ADDR_BITS-1:0] stop_compare_addr;
   logic [CHANNELS-1:0] channel_stop;
-  logic [2:0] general_room;
+  logic [3:0] general_room;
   logic [1:0] snoop_room;
   logic [1:0] walker_room;
   logic decode_start;
@@ -245,6 +245,16 @@ module dcoh
   logic [TRACKER_ENTRIES-1:0] replay_request;
   logic [TRACKER_ENTRIES-1:0] snoop_passed;
   logic device_hold;
+  logic [LINE_ADDR_BITS-1:0] waiter_lines [FLIP_WAITERS];
+  logic [FLIP_WAITERS-1:0] waiter_lines_valid;
+  logic hold_waiters;
+  logic host_margin;
+  logic host_room_margin;
+  logic flip_starts_held;
+  logic host_flips_held;
+  logic [63:0] sealed_lines;
+  logic unseal;
+  logic host_starved;
   logic walker_retry;
   logic [5:0] walker_retry_line;
   logic walker_retry_own;
@@ -870,6 +880,10 @@ module dcoh
   );
 
   // HEADER PIPELINE
+  // Host headers keep one more general entry free while device reads wait for a flip or its hold
+  assign host_room_margin = host_margin || flip_hold;
+  assign host_starved = m2s_req_valid && !m2s_req_ready;
+
   header_arbiter #(
     .TRACKER_ENTRIES(TRACKER_ENTRIES)
   ) arbiter (
@@ -896,6 +910,7 @@ module dcoh
     .channel_stop(channel_stop),
     .stall(stall_request),
     .general_room(general_room),
+    .host_margin(host_room_margin),
     .snoop_room(snoop_room),
     .walker_room(walker_room),
     .out_valid(compare_valid),
@@ -1003,9 +1018,15 @@ module dcoh
     .device_hold(device_hold),
     .flip_end(flip_end),
     .flip_hold(flip_hold),
+    .flip_starts_held(flip_starts_held),
+    .host_flips_held(host_flips_held),
     .waiter_valid(waiter_valid),
     .waiter_header(waiter_header),
     .waiter_ready(waiter_ready),
+    .waiter_lines(waiter_lines),
+    .waiter_lines_valid(waiter_lines_valid),
+    .hold_waiters(hold_waiters),
+    .host_margin(host_margin),
     .host_wait(host_wait),
     .retire(retire),
     .replay_request(replay_request),
@@ -1046,6 +1067,10 @@ module dcoh
     .waiter_header(waiter_header),
     .waiter_ready(waiter_ready),
     .device_hold(device_hold),
+    .waiter_lines(waiter_lines),
+    .waiter_lines_valid(waiter_lines_valid),
+    .hold_waiters(hold_waiters),
+    .host_margin(host_margin),
     .to_host_active(to_host_active),
     .to_host_closing(to_host_closing),
     .to_host_page(to_host_page),
@@ -1055,6 +1080,10 @@ module dcoh
     .to_device_page(to_device_page),
     .flip_end(flip_end),
     .flip_hold(flip_hold),
+    .flip_starts_held(flip_starts_held),
+    .host_flips_held(host_flips_held),
+    .sealed_lines(sealed_lines),
+    .unseal(unseal),
     .flip_start_valid(flip_start_valid),
     .flip_start_to_device(flip_start_to_device),
     .flip_start_page(flip_start_page),
@@ -1202,6 +1231,9 @@ module dcoh
     .retry_valid(walker_retry),
     .retry_line(walker_retry_line),
     .retry_own(walker_retry_own),
+    .host_starved(host_starved),
+    .sealed_lines(sealed_lines),
+    .unseal(unseal),
     .bias_write_valid(bias_write_valid),
     .bias_write_ready(bias_write_ready),
     .bias_write_word(bias_write_word),

@@ -56,6 +56,11 @@ module flip_walker
   input  logic [5:0] retry_line,
   input  logic retry_own,
 
+  // HOST READS HELD BY THE SEAL
+  input  logic host_starved,                    // M2S Req has a header and no grant
+  output logic [PAGE_LINES-1:0] sealed_lines,   // host reads of these lines wait for the bias write
+  output logic unseal,                          // pulse, the held reads are served after all
+
   // BIAS WRITE
   output logic bias_write_valid,
   input  logic bias_write_ready,
@@ -375,6 +380,50 @@ module flip_walker
       host_done_q <= host_done_q | complete_host;
     end
     device_done_q <= device_done_next;
+  end
+
+  // SEAL
+  // Once fewer lines of the flip to device are left to request than the walker keeps in flight, a
+  // host read of a done line waits for the bias write, so that no line opens again and the flip
+  // ends when the lines left are answered. The held reads take general entries, and a MemRdFwd
+  // can queue behind a read that finds none. When M2S Req has had no grant for 16 cycles the seal
+  // is dropped, the held reads are served and their lines requested again, and the seal returns
+  // only after 32 cycles.
+  logic seal_q;
+  logic [3:0] starved_cycles_q;
+  logic [4:0] seal_wait_q;
+
+  // Lines left to request, counted up to 15
+  function automatic logic [3:0] left_count(input logic [PAGE_LINES-1:0] taken);
+    logic [6:0] total;
+    total = '0;
+    for (int i = 0; i < PAGE_LINES; i++) begin
+      total = total + 7'(!taken[i]);
+    end
+    return (total > 7'd15) ? 4'd15 : total[3:0];
+  endfunction
+
+  assign unseal = seal_q && host_starved && (&starved_cycles_q);
+  assign sealed_lines = (seal_q && device_issuing) ? device_done_q : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_q || !device_issuing || start_valid || unseal) begin
+      seal_q <= 1'b0;
+    end else if ((left_count(device_done_q | device_busy_q) < 4'(WALKER_LINES)) && (seal_wait_q == '0)) begin
+      seal_q <= 1'b1;
+    end
+    if (reset_q || !seal_q || !host_starved) begin
+      starved_cycles_q <= '0;
+    end else begin
+      starved_cycles_q <= starved_cycles_q + 4'd1;
+    end
+    if (reset_q) begin
+      seal_wait_q <= '0;
+    end else if (unseal) begin
+      seal_wait_q <= '1;
+    end else if (seal_wait_q != '0) begin
+      seal_wait_q <= seal_wait_q - 5'd1;
+    end
   end
 
   // Exactly one bit clear, by a tree of pairs

@@ -33,7 +33,8 @@ module header_arbiter
   // FLOW CONTROL
   input  logic [CHANNELS-1:0] channel_stop,      // by channel index
   input  logic stall,                            // bias SRAM write takes this slot
-  input  logic [2:0] general_room,               // [0] one entry free, [1] two, [2] three
+  input  logic [3:0] general_room,               // [0] one entry free, [1] two, [2] three, [3] four
+  input  logic host_margin,                      // host headers leave one more entry
   input  logic [1:0] snoop_room,
   input  logic [1:0] walker_room,
 
@@ -79,7 +80,9 @@ module header_arbiter
   // ENTRY POOLS
   // The header granted last cycle is in the compare now and may still take an entry, so a pool
   // needs one spare entry beyond it. Host headers leave the last general entry to device
-  // requests, so that host reads held by S2M DRS credits can't keep a device write-back out.
+  // requests, so that host reads held by S2M DRS credits can't keep a device write-back out, and
+  // the last two while device reads wait for a flip, so that the first of them finds room when the
+  // flip ends.
   logic last_general;
   logic last_snoop;
   logic last_walker;
@@ -90,7 +93,8 @@ module header_arbiter
   logic completion;
 
   assign general_ok = last_general ? general_room[1] : general_room[0];
-  assign host_ok = last_general ? general_room[2] : general_room[1];
+  assign host_ok = host_margin ? (last_general ? general_room[3] : general_room[2])
+                               : (last_general ? general_room[2] : general_room[1]);
   assign snoop_ok = last_snoop ? snoop_room[1] : snoop_room[0];
   assign walker_ok = last_walker ? walker_room[1] : walker_room[0];
 

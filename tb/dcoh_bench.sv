@@ -99,6 +99,7 @@ package dcoh_bench;
   int host_fwd_latency_max = 20;
   bit host_hold_forwards;
   bit host_forwards_past_reads;          // flip lines completed while uncached reads of the line are open
+  bit host_forwards_past_later_reads;    // flip lines completed once the line's requests sent before them are done
   bit host_hold_go [host_line_t];
   logic [3:0] host_writepull_opcode = H2D_GO_WRITE_PULL;
   int device_valid_delay_max = 3;
@@ -136,6 +137,7 @@ package dcoh_bench;
     host_fwd_latency_max = 20;
     host_hold_forwards = 1'b0;
     host_forwards_past_reads = 1'b0;
+    host_forwards_past_later_reads = 1'b0;
     host_hold_go.delete();
     host_writepull_opcode = H2D_GO_WRITE_PULL;
     device_valid_delay_max = 3;
@@ -532,6 +534,12 @@ package dcoh_bench;
     return 1'b0;
   endfunction
 
+  // Open requests of the line queued before the given cycle
+  function automatic bit host_line_open_before(host_line_t addr, longint unsigned queued_by);
+    foreach (host_requests[tag]) if (host_requests[tag].addr == addr && host_requests[tag].queued_cycle < queued_by) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Open requests of the line other than uncached reads
   function automatic bit host_line_held(host_line_t addr);
     foreach (host_requests[tag])
@@ -600,7 +608,8 @@ package dcoh_bench;
       if (!device_unknown.exists(request.plan.dpa_line) && data != expected)
         fail($sformatf("read %h (DPA line %h): DRS data\n  %s\nexpected\n  %s", request.addr,
                        request.plan.dpa_line, hex_line(data), hex_line(expected)));
-      check_host_install(request.addr, request.snp_type == SNP_INV ? STATE_E : STATE_S);
+      // An uncached read that the flip passed installs nothing, and its data may come after the device's own.
+      if (!request.forwarded_past) check_host_install(request.addr, request.snp_type == SNP_INV ? STATE_E : STATE_S);
       check_served_bias(request);
       check_after_bias_write(request, "DRS");
       if (request.snp_type == SNP_INV || request.snp_type == SNP_DATA)
@@ -956,7 +965,9 @@ package dcoh_bench;
         if (request.writeback_open) begin
           if (host_requests.exists(request.writeback_tag)) continue;
           d2h_requests[cqid].writeback_open = 1'b0;
-        end else if (host_forwards_past_reads ? host_line_held(request.addr) : host_line_open(request.addr)) begin
+        end else if (host_forwards_past_reads ? host_line_held(request.addr)
+                     : (host_forwards_past_later_reads ? host_line_open_before(request.addr, request.cycle)
+                                                       : host_line_open(request.addr))) begin
           continue;
         end else if (host_copy_dirty(request.addr)) begin
           d2h_requests[cqid].writeback_open = 1'b1;

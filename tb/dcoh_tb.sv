@@ -334,6 +334,44 @@ module dcoh_tb;
     end
   end
 
+  // READ STREAM LATENCY
+  // Every MemRd of one 64-line page is timed from its presentation to the first cycle of its read on mem_req.
+  bit stream_armed = 1'b0;
+  host_line_t stream_host_first = '0;
+  device_line_t stream_dpa_first = '0;
+  bit stream_open [64];
+  longint unsigned stream_presented [64];
+  int stream_reads = 0;
+  int stream_late = 0;                   // above the hit latency bound
+  int stream_worst = 0;
+  longint unsigned stream_worst_cycle = 0;
+  int stream_bound = 8;
+
+  always @(posedge clk) begin
+    int index, latency;
+    if (stream_armed && rst_n) begin
+      if (cxl_m2s_req_valid && cxl_m2s_req_opcode == MEM_RD && cxl_m2s_req_addr - stream_host_first < 40'd64) begin
+        index = int'(cxl_m2s_req_addr - stream_host_first);
+        if (stream_open[index]) bench_error($sformatf("read stream sends line %0d again before its memory read", index));
+        stream_open[index] = 1'b1;
+        stream_presented[index] = core_cycle;
+      end
+      if (mem_req_valid && !mem_req_write && mem_req_addr - stream_dpa_first < 34'd64) begin
+        index = int'(mem_req_addr - stream_dpa_first);
+        if (stream_open[index]) begin
+          stream_open[index] = 1'b0;
+          latency = int'(core_cycle - stream_presented[index]);
+          stream_reads++;
+          if (latency > stream_bound) stream_late++;
+          if (latency > stream_worst) begin
+            stream_worst = latency;
+            stream_worst_cycle = stream_presented[index];
+          end
+        end
+      end
+    end
+  end
+
   // SAME-LINE COMPARE PROBES
   bit compare_probes = 1'b0;
   longint unsigned header_presented [logic [15:0]];
@@ -408,7 +446,8 @@ module dcoh_tb;
 
   // RANDOM TRAFFIC
   bit random_stop = '0;
-  bit polling = '0;                      // host reads of one line in the background
+  bit polling = '0;                      // host reads in the background
+  host_line_t polled_lines [$];          // read in turn by poll_lines
   host_line_t random_device_lines [$];
   host_line_t random_host_lines [$];
 
@@ -835,6 +874,7 @@ module dcoh_tb;
       bias_cache_cases();
       compare_latency_cases();
       held_bias_writes();
+      flip_end_latency_cases();
     endtask
 
     // BIAS CACHE
@@ -950,6 +990,80 @@ module dcoh_tb;
                          hex_line(expected)));
       end
       device_valid_delay_max = 3;
+    endtask
+
+    // Host reads of one host-bias page whose table word is cached stream at one every 2 or 3 cycles while flips of
+    // pages of another word end beside them, three flips to device and then the same pages back to host. Every read
+    // of the stream must reach mem_req within the hit bound.
+    static task automatic flip_end_latency_cases();
+      localparam int STREAM_PAGE = 120 * 1024;
+      localparam int FLIPPED_PAGE = 120 * 1024 + 64;  // next table word
+      localparam int FLIPS = 3;
+      string names [2], misses;
+      logic [7:0] device_tag;
+      logic [15:0] host_tag;
+      host_line_t line;
+      drain();
+      link_idle_pct = 0;
+      credit_return_delay = 0;
+      memory_in_order = 1;
+      memory_latency_min = 20;
+      memory_latency_max = 20;
+      memory_req_ready_pct = 100;
+      memory_wdata_ready_pct = 100;
+      host_fwd_latency_min = 2;
+      host_fwd_latency_max = 6;
+      host_read_check(range0_line(STREAM_PAGE, 0));
+      wait_idle();
+      stream_host_first = range0_line(STREAM_PAGE, 0);
+      stream_dpa_first = device_line_of(stream_host_first);
+      stream_bound = 8;
+      names = '{"device", "host"};
+      misses = "";
+      for (int direction = 0; direction < 2; direction++) begin
+        stream_open = '{default: 1'b0};
+        stream_reads = 0;
+        stream_late = 0;
+        stream_worst = 0;
+        stream_armed = 1'b1;
+        polling = 1'b1;
+        fork
+          stream_page_reads(stream_host_first);
+        join_none
+        for (int flip = 0; flip < FLIPS; flip++) begin
+          wait_cycles(random_range(30, 50));
+          line = range0_line(FLIPPED_PAGE + flip, 5 + flip);
+          if (direction == 0) begin
+            device_tag = device_issue(DEV_READ_SHARED, line);
+            wait_device(device_tag, 6000);
+          end else begin
+            host_tag = host_read(line);
+            wait_host(host_tag, 6000);
+          end
+        end
+        wait_cycles(60);
+        polling = 1'b0;
+        wait_idle();
+        stream_armed = 1'b0;
+        $display("note: %0d stream reads beside %0d flips to %s, %0d above %0d cycles, worst %0d presented in cycle %0d",
+                 stream_reads, FLIPS, names[direction], stream_late, stream_bound, stream_worst, stream_worst_cycle);
+        $display("FIGURE read_latency_flip_to_%s_end_cycles %0d", names[direction], stream_worst);
+        if (stream_worst > stream_bound)
+          misses = {misses, $sformatf(" flips to %s: %0d of %0d reads late, worst %0d cycles presented in cycle %0d;",
+                                      names[direction], stream_late, stream_reads, stream_worst, stream_worst_cycle)};
+      end
+      environment_defaults();
+      if (misses != "")
+        fail($sformatf("host reads that hit the bias cache reached mem_req in more than %0d cycles beside flip ends:%s",
+                       stream_bound, misses));
+    endtask
+
+    static task automatic stream_page_reads(host_line_t first);
+      for (int i = 0; polling; i = (i + 1) % 64) begin
+        while (host_line_open(first + 40'(i))) @(posedge clk);
+        void'(host_read(first + 40'(i)));
+        wait_cycles(random_range(2, 3));
+      end
     endtask
 
     // SAME-LINE COMPARE
@@ -2562,6 +2676,7 @@ module dcoh_tb;
       waiter_stop_cases();
 
       polled_line_reads();
+      polled_page_reads('{2});
     endtask
 
     // A device read of a host-bias line that the host polls with uncached reads, at three polling rates. The host
@@ -2603,6 +2718,75 @@ module dcoh_tb;
       while (polling) begin
         void'(host_read(line));
         wait_cycles(random_range(period - period / 5, period + period / 5));
+      end
+    endtask
+
+    // A device read of a host-bias page while the host reads several lines of that page in turn, as a host does that
+    // polls flags in device memory. The read must be served within a bound whatever the host's reads, and the host
+    // goes on reading for a while after it. Each case runs to its end, and the misses fail the run after the last.
+    // Cases 0 and 1, sixteen and nine lines every 7 cycles, still miss at 24 entries and run only as test
+    // flip_poll_misses.
+    static task automatic polled_page_reads(int cases [$]);
+      localparam int DEVICE_FLIP_BOUND_CYCLES = 4000;  // from the device request to its DATA
+      localparam int READS_AFTER = 300;
+      int lines [16], counts [3], periods [3], pages [3], worst;
+      bit past_reads [3];
+      logic [7:0] device_tag;
+      longint unsigned start, served;
+      string misses, completions;
+      lines = '{0, 1, 7, 8, 14, 15, 21, 22, 28, 29, 35, 36, 42, 43, 50, 57};
+      counts = '{16, 9, 12};
+      periods = '{7, 7, 5};
+      past_reads = '{1'b0, 1'b0, 1'b1};
+      pages = '{63, 1410, 1411};
+      misses = "";
+      worst = 0;
+      drain();
+      foreach (cases[c]) begin
+        int i;
+        i = cases[c];
+        host_fwd_latency_min = 2;
+        host_fwd_latency_max = 6;
+        host_forwards_past_reads = past_reads[i];
+        host_forwards_past_later_reads = !past_reads[i];
+        polled_lines.delete();
+        for (int l = 0; l < counts[i]; l++) polled_lines.push_back(range0_line(pages[i], lines[l]));
+        polling = 1'b1;
+        fork
+          poll_lines(periods[i]);
+        join_none
+        wait_cycles(100);
+
+        // Device read of line 1, then the reads go on past its DATA
+        start = cycle;
+        device_tag = device_issue(DEV_READ_SHARED, range0_line(pages[i], 1));
+        while (device_requests.exists(device_tag) && cycle - start < DEVICE_FLIP_BOUND_CYCLES) @(posedge clk);
+        served = cycle;
+        if (!device_requests.exists(device_tag)) wait_cycles(READS_AFTER);
+        polling = 1'b0;
+        if (device_requests.exists(device_tag)) begin
+          wait_device(device_tag, 20000);
+          served = cycle;
+        end
+        if (int'(served - start) > worst) worst = int'(served - start);
+        completions = past_reads[i] ? "past open reads" : "after the DRS of earlier reads";
+        $display("note: device read of line 1 of page %0d served %0d cycles after it was queued, host reading %0d lines, one read every %0d cycles, completions %s",
+                 pages[i], served - start, counts[i], periods[i], completions);
+        if (served - start > DEVICE_FLIP_BOUND_CYCLES)
+          misses = {misses, $sformatf(" %0d lines every %0d cycles: %0d;", counts[i], periods[i], served - start)};
+        drain();
+      end
+      environment_defaults();
+      $display("FIGURE flip_poll_device_read_cycles %0d", worst);
+      if (misses != "")
+        fail($sformatf("device read of a host-bias page not served within %0d cycles while the host reads several lines of the page (cycles to DATA, the host stopping at the bound):%s",
+                       DEVICE_FLIP_BOUND_CYCLES, misses));
+    endtask
+
+    static task automatic poll_lines(int period);
+      for (int i = 0; polling; i = (i + 1) % polled_lines.size()) begin
+        void'(host_read(polled_lines[i]));
+        wait_cycles(random_range(period - 1, period + 1));
       end
     endtask
 
@@ -3841,6 +4025,7 @@ module dcoh_tb;
       "order": bench_tasks::test_order();
       "snoop": bench_tasks::test_snoop();
       "flip_h2d": bench_tasks::test_flip_h2d();
+      "flip_poll_misses": bench_tasks::polled_page_reads('{0, 1});
       "flip_d2h": bench_tasks::test_flip_d2h();
       "credits": bench_tasks::test_credits();
       "decode": bench_tasks::test_decode();
