@@ -297,23 +297,6 @@ stop-replay-fail:
 	@grep "^BENCH FAIL" "$(STOP_REPLAY_FAIL)/run/bench/run.test=snoop.log"
 	@echo "the bench fails on tests/cases/stop_replay_opcode_lost.patch as it should"
 
-# KNOWN MISS
-# The device read of a host-bias page whose 16 or nine lines the host reads in turn, one read every 7 cycles, can be
-# served only after the host stops reading. The test runs in a copy whose bench has that run alone, outside CI, and
-# prints its result. It fails while the miss stands.
-FLIP_POLL_MISS = $(BUILD)/flip_poll_miss
-
-.PHONY: flip-poll-miss
-flip-poll-miss:
-	rm -rf $(FLIP_POLL_MISS)
-	mkdir -p $(FLIP_POLL_MISS)/signoff
-	cp -r design.json rtl tb models doc flow constraints $(FLIP_POLL_MISS)/
-	cp signoff/dcoh.toml signoff/dcoh.limits.toml $(FLIP_POLL_MISS)/signoff/
-	python3 -c "import json; p = '$(FLIP_POLL_MISS)/design.json'; d = json.load(open(p)); d['bench']['plusargs'] = ['+test=flip_poll_misses']; json.dump(d, open(p, 'w'), indent=2)"
-	cd $(FLIP_POLL_MISS) && $(SIGNOFF) run $(CONFIG) --only bench -j $(FLOW_THREADS) --out run > signoff.log 2>&1 || true
-	@grep "^note: device read\|^BENCH" "$(FLIP_POLL_MISS)/run/bench/run.test=flip_poll_misses.log"
-	@! grep -q "^BENCH FAIL" "$(FLIP_POLL_MISS)/run/bench/run.test=flip_poll_misses.log"
-
 # SIZE
 # Cells, flops and area by unit of the synthesized netlist, or of the one that SIZE_NETLIST names. The table in the
 # plan's Size section comes from it. An unparsed line must stop it.

@@ -93,7 +93,9 @@ module cxl_link_model
   int outbound_credits [5] = '{default: 0};  // held by the block
   int outbound_to_grant [5] = '{default: 0};
   longint unsigned outbound_due [5][$];
+  int taken_now [5] = '{default: 0};
   logic [4:0] outbound_pulse = '0;
+  logic [4:0] next_pulse;
   int grant_delay = '0;
 
   // BEAT STATE
@@ -126,7 +128,7 @@ module cxl_link_model
   function automatic void take_outbound(int channel, string name);
     if (outbound_credits[channel] <= 0) fail({"block sends on ", name, " without a credit"});
     outbound_credits[channel]--;
-    outbound_due[channel].push_back(cycle + 64'(credit_return_delay));
+    taken_now[channel]++;
   endfunction
 
   function automatic void return_inbound(int channel, string name);
@@ -153,6 +155,7 @@ module cxl_link_model
         outbound_credits[c] = 0;
         outbound_to_grant[c] = outbound_initial_credits[c];
         outbound_due[c].delete();
+        taken_now[c] = 0;
       end
       outbound_pulse <= '0;
       rwd_second = 1'b0;
@@ -252,19 +255,28 @@ module cxl_link_model
       end
 
       // OUTBOUND CREDITS TO THE BLOCK
+      // Credits taken in this cycle are queued here rather than in take_outbound, since Verilator lost some of the
+      // queue writes made in that function while the queue was not empty, and the block then ran short of outbound
+      // credits in long runs.
+      for (int c = 0; c < 5; c++) begin
+        for (int n = 0; n < taken_now[c]; n++) outbound_due[c].push_back(cycle + 64'(credit_return_delay));
+        taken_now[c] = 0;
+      end
       for (int c = 0; c < 5; c++) if (outbound_pulse[c]) outbound_credits[c]++;
       if (grant_delay > 0) grant_delay--;
+      next_pulse = '0;
       for (int c = 0; c < 5; c++) begin
-        outbound_pulse[c] <= 1'b0;
-        if (grant_delay != 0) continue;
-        if (outbound_to_grant[c] > 0) begin
-          outbound_to_grant[c]--;
-          outbound_pulse[c] <= 1'b1;
-        end else if (!hold_outbound_credits[c] && outbound_due[c].size() != 0 && outbound_due[c][0] <= cycle) begin
-          void'(outbound_due[c].pop_front());
-          outbound_pulse[c] <= 1'b1;
+        if (grant_delay == 0) begin
+          if (outbound_to_grant[c] > 0) begin
+            outbound_to_grant[c]--;
+            next_pulse[c] = 1'b1;
+          end else if (!hold_outbound_credits[c] && outbound_due[c].size() != 0 && outbound_due[c][0] <= cycle) begin
+            void'(outbound_due[c].pop_front());
+            next_pulse[c] = 1'b1;
+          end
         end
       end
+      outbound_pulse <= next_pulse;
 
       // INBOUND CREDITS FROM THE BLOCK
       if (cxl_m2s_req_crd) return_inbound(M2S_REQ, "M2S Req");

@@ -2676,7 +2676,7 @@ module dcoh_tb;
       waiter_stop_cases();
 
       polled_line_reads();
-      polled_page_reads('{2});
+      polled_page_reads('{0, 1, 2});
     endtask
 
     // A device read of a host-bias line that the host polls with uncached reads, at three polling rates. The host
@@ -2724,8 +2724,6 @@ module dcoh_tb;
     // A device read of a host-bias page while the host reads several lines of that page in turn, as a host does that
     // polls flags in device memory. The read must be served within a bound whatever the host's reads, and the host
     // goes on reading for a while after it. Each case runs to its end, and the misses fail the run after the last.
-    // Cases 0 and 1, sixteen and nine lines every 7 cycles, still miss at 24 entries and run only as test
-    // flip_poll_misses.
     static task automatic polled_page_reads(int cases [$]);
       localparam int DEVICE_FLIP_BOUND_CYCLES = 4000;  // from the device request to its DATA
       localparam int READS_AFTER = 300;
@@ -4025,7 +4023,6 @@ module dcoh_tb;
       "order": bench_tasks::test_order();
       "snoop": bench_tasks::test_snoop();
       "flip_h2d": bench_tasks::test_flip_h2d();
-      "flip_poll_misses": bench_tasks::polled_page_reads('{0, 1});
       "flip_d2h": bench_tasks::test_flip_d2h();
       "credits": bench_tasks::test_credits();
       "decode": bench_tasks::test_decode();
