@@ -67,7 +67,7 @@ row marked open has no passing test yet.
      - The stated line rate is met by CXL.mem traffic. The specification gives
        the device traffic bound E / R, and a bench run reports it.
      - Bench runs ``workload`` and ``credits``.
-     - rates 100 in ``workload``, device read rate 93% of the bound E / R in ``credits``
+     - rates 100 in ``workload``, device read rate 94% of the bound E / R in ``credits``
    * - 6
      - The host withholds S2M DRS credits while 64 reads fill the outbound
        buffer. A snoop to a dirty line then finds no outbound slot, so D2H Data
@@ -222,7 +222,9 @@ row marked open has no passing test yet.
        reads wait, host headers leave two general entries free, and the hold
        lasts until the waiters queued at the flip end have entries.
      - Bench run ``flip_h2d``, polled page cases.
-     - open until the bench case passes on a layout run
+     - bench ``flip_h2d`` passes (device read served in 705, 628 and 1,164
+       cycles for 16 and 9 lines every 7 cycles and 12 lines every 5); the
+       seal guard is reached by no case (open)
    * - 20
      - Host reads of another page that hit the bias cache took up to 15
        cycles to reach ``mem_req`` beside a flip end, because both host
@@ -230,4 +232,5 @@ row marked open has no passing test yet.
      - serious
      - Only host headers of the waiting device reads' lines stop in the hold.
      - Bench run ``latency``, flip-end cases.
-     - open until the bench case passes on a layout run
+     - bench ``latency`` passes (worst 8 cycles beside flips to device and
+       to host)

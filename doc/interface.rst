@@ -399,21 +399,22 @@ than 8 lines are left that are neither complete nor requested, a host read
 compared after its line is complete makes the line incomplete again, and the
 block requests that line again. After that the flip is sealed: such a read
 waits until the bias bit is written and is then served as an access to a
-device-bias page. When every
-line is complete the block writes the bias bit and then serves the waiting
-device request. A bias bit counts as written once both beats of its table
-write have been accepted on ``mem_wdata``. A host access to the page compared
-after every line is complete waits for the bias bit in the same way.
+device-bias page. When every line is complete the block writes the bias bit
+and then serves the waiting device request. A bias bit counts as written
+once both beats of its table write have been accepted on ``mem_wdata``. A
+host access to the page compared after every line is complete waits for the
+bias bit in the same way.
 
 A RdOwnNoData waits for the earlier requests to its line other than host
 reads. It passes an open host read unless a request of another kind waits
-behind that read. A sealed flip therefore ends when the lines left at the
-seal, at most 7 to request and 7 already requested, are answered, whatever
-the host's reads to the page. The host reads that wait for a sealed flip keep general entries of
-the tracker, and a MemRdFwd can queue behind a host read that finds none. If
-M2S Req gets no grant for 16 cycles while the flip is sealed, the block serves
-the waiting reads as host-bias reads, requests their lines again and seals the
-flip again 32 cycles later.
+behind that read. The seal comes once the lines that host reads open again
+are requested faster than they open. A sealed flip then ends when the lines
+left at the seal, at most 7 to request and 7 already requested, are
+answered, as long as the host reads that wait for it fit in the general
+entries of the tracker. A MemRdFwd can queue behind a host read that finds no
+entry, so if M2S Req gets no grant for 16 cycles while the flip is sealed, the
+block serves the waiting reads as host-bias reads, requests their lines again
+and seals the flip again 32 cycles later.
 
 When the bias bit is written, the device requests that waited for the flip
 are compared before the host accesses that waited for the bias bit, each one

@@ -2677,6 +2677,60 @@ module dcoh_tb;
 
       polled_line_reads();
       polled_page_reads('{0, 1, 2});
+      starved_seal_case();
+    endtask
+
+    // A device read of a host-bias page whose flip is sealed, while the host reads done lines of the page one every
+    // cycle or two and withholds its answers to the last lines. The held reads fill the general entries the host may
+    // use, so M2S Req gets no grant and the later MemRdFwds queue behind a read. The block must drop the seal, serve
+    // the held reads and request their lines again, and the flip then ends.
+    static task automatic starved_seal_case();
+      localparam int PAGE = 1420;
+      localparam int READS = 20;
+      localparam int HOLD_AT = 54;     // lines completed when the host starts withholding its answers
+      logic [7:0] device_tag;
+      logic [15:0] host_tags [READS];
+      logic [27:0] page;
+      int done_lines [$];
+      int requests_before, requests;
+      longint unsigned start;
+      drain();
+      host_fwd_latency_min = 2;
+      host_fwd_latency_max = 6;
+      page = page_of_line(range0_line(PAGE, 0));
+      requests_before = flip_line_requests;
+      start = cycle;
+      device_tag = device_issue(DEV_READ_SHARED, range0_line(PAGE, 63));
+
+      // Withhold the last answers once the flip is past its seal
+      while (!forwarded_lines.exists(page) || $countones(forwarded_lines[page]) < HOLD_AT) begin
+        if (cycle - start > 4000) fail("flip of the starved-seal page did not reach its last lines");
+        @(posedge clk);
+      end
+      host_hold_forwards = 1'b1;
+      wait_cycles(30);
+
+      // Reads of done lines, faster than the held ones leave
+      for (int l = 0; l < 64; l++) if (forwarded_lines[page][l] && l != 63) done_lines.push_back(l);
+      if (done_lines.size() < READS) fail($sformatf("only %0d lines of the page done at the hold", done_lines.size()));
+      for (int i = 0; i < READS; i++) begin
+        host_tags[i] = host_read(range0_line(PAGE, done_lines[i]));
+        wait_cycles(1 + i % 2);
+      end
+      wait_cycles(200);
+      host_hold_forwards = 1'b0;
+
+      for (int i = 0; i < READS; i++) wait_host(host_tags[i], 4000);
+      wait_device(device_tag, 4000);
+      requests = flip_line_requests - requests_before;
+      $display("note: sealed flip with M2S Req starved, device read served %0d cycles after it was queued, %0d RdOwnNoData for 64 lines",
+               cycle - start, requests);
+      if (requests <= 64)
+        fail($sformatf("held reads of a sealed flip were served without their lines being requested again (%0d RdOwnNoData)",
+                       requests));
+      if (!memory_bias(page)) fail("page of the starved-seal case not in device bias after its device read");
+      wait_idle();
+      environment_defaults();
     endtask
 
     // A device read of a host-bias line that the host polls with uncached reads, at three polling rates. The host

@@ -20,7 +20,16 @@ table in `doc/design_review.rst`, and the notes for the top-level owner in
 
 ## Status
 
-The current design is commit 0b989de, and it is **not signed off**. Its
+The current design is commit 45320b0, and it is **not signed off**. It
+changes the end of a host-to-device flip in the RTL (see Closed), and commit
+8258302 after it changes only the bench. Its layout
+(runs/full_run_45320b0.rst) runs from a clean clone of 45320b0 and has not
+reached sign-off yet, so no sign-off figure below describes this RTL. The
+stages done so far are in the record, with a starting utilization of 52.88%
+against 52% (row `start_utilization`).
+
+The last whole run is that of commit 0b989de, the RTL before the flip-end
+repairs. Its
 layout (runs/full_run_0b989de.rst) went from a clean clone through every
 stage to GDS, the whole sign-off run, the views and the project's scripts:
 **SIGNOFF FAIL**, with 27 checks passed, the lock check passed, and the
@@ -94,13 +103,13 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 | Header rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6 |
 | Inbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6 |
 | Outbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6 |
-| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss) | bench `test=latency`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6 |
+| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss); 8 beside flip ends in either direction (15 on e49b003) | bench `test=latency`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6; flip-end cases on 8258302 |
 | Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, release run (b0b0636); `make compare-latency-fail`; the same in `make ci` on 805ce08 and f6610f6 |
 | Coverage, all runs | 90% of lines and of branches | 99.4% of lines, 95.9% of branches (99.3% and 95.6% on release 1.0) | `make ci` on clean clones of 805ce08 and f6610f6; release run (b0b0636) |
 | Mutants caught | 85% of all, 70% in control | 29 of 30, 18 of 20 (survivors 28, 103 and 109, see Open; 10 set aside by rule); 30 of 30 and 20 of 20 on release 1.0 | `make ci` on clean clones of 805ce08 and f6610f6; release run (b0b0636) |
-| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 105,854 synthesized and 145,648 placed before fill on 0b989de; 103,580 synthesized, 138,412 placed before fill on release 1.0, 143,065 on fd9f4cf (miss; by unit in doc/plan.rst, Size) | runs of 0b989de and fd9f4cf, release run (b0b0636) |
+| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 106,804 synthesized and 115,959 placed on 45320b0 (run in progress); 105,854 synthesized and 145,648 placed before fill on 0b989de; 103,580 synthesized, 138,412 placed before fill on release 1.0, 143,065 on fd9f4cf (miss; by unit in doc/plan.rst, Size) | runs of 0b989de and fd9f4cf, release run (b0b0636) |
 | Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | release run (b0b0636) |
-| Starting utilization | 52% | 52.61% (0.5261 in the floorplan check, miss, row `start_utilization`); 52.05% on release 1.0 | floorplan check in `make ci` on a clean clone of f6610f6 (the floorplan of 0b989de); release run (b0b0636) |
+| Starting utilization | 52% | 52.88% on 45320b0 (miss, row `start_utilization`); 52.61% on 0b989de; 52.05% on release 1.0 | floorplan stage of the run of 45320b0; floorplan check in `make ci` on a clean clone of f6610f6 (the floorplan of 0b989de); release run (b0b0636) |
 | Setup, SS, 5% OCV, 35 ps | met at sign-off | +2.9 ps at sign-off on 0b989de (-24.5 extracted before the ECO); +2.5 ps on release 1.0, +5.4 ps on fd9f4cf | run of 0b989de, release run (b0b0636), run of fd9f4cf |
 | Hold, every corner | met at sign-off | 0b989de: +2.9 ps at FF, +8.4 ps at TT, +17.2 ps at SS; release 1.0: +1.9 ps at FF; fd9f4cf: +0.19 ps at FF | run of 0b989de, release run (b0b0636), run of fd9f4cf |
 | Slew and capacitance | within the limits | none over at any corner (0b989de: worst 0.3074 ns against 0.32 at SS, 19.28 fF against 23.04; release 1.0: 0.315 ns, 20.96 fF) | run of 0b989de, release run (b0b0636) |
@@ -125,9 +134,37 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 
 ### Closed
 
-In the RTL, testbench, constraints and view scripts of the current commit,
-checked by the bench and `make ci`, and laid out and signed off on the run of
-0b989de with the clock-pin slew miss of Open:
+In the RTL and testbench of 45320b0 and 8258302, checked by the bench and
+`make ci` and not yet laid out to sign-off:
+
+- A host read that hits the bias cache reaches `mem_req` within 8 cycles also
+  when a flip of another page ends beside it. Only a host header of a line
+  that a waiting device read asks for stops until the flip-end hold ends;
+  the host channels no longer stop for four cycles at every flip end and for
+  the whole hold. The flip-end cases of the `latency` run stream host reads
+  of one page, one every 2 or 3 cycles, beside three flips to device and
+  three back to host: worst 8 cycles, against 15 and 11 on e49b003.
+- A device read of a host-bias page is served while the host keeps reading
+  several lines of that page. Once fewer than 8 lines are left to request,
+  the flip is sealed and a host read of a complete line waits for the bias
+  write instead of opening the line again. The flip-end hold now lasts until
+  the device reads queued at the flip end have entries, with no 16-cycle
+  end: while device reads wait, host headers leave two general entries free,
+  and in the hold the device channel gets no grant and no flip starts
+  except a flip to host while no waiter has room (interface specification,
+  Flips). The `flip_h2d` cases read 16 and 9 lines of a page every 7 cycles
+  and 12 lines every 5 cycles: the device read is served in 705, 628 and
+  1,164 cycles against the case's 4,000; on e49b003 only after the host
+  stops (4,145 to 4,192).
+- The bench's link model lost some of the outbound credits that the block
+  used, through a queue write in a function that Verilator dropped, and left
+  the block one S2M DRS credit of 32 late in the `flip_h2d` run. The credits
+  are now queued in the clocked block, and the device-read rate of the
+  `credits` run is 94% of the bound E / R (93% before).
+
+In the RTL, testbench, constraints and view scripts of 0b989de, checked by
+the bench and `make ci`, and laid out and signed off on the run of 0b989de
+with the clock-pin slew miss of Open:
 
 - The repairs of commit 0b989de, each with a directed bench case that fails
   on the RTL before it (60593d1) and passes after:
@@ -254,14 +291,18 @@ The rows of `signoff/pending` on the current commit: `instances`,
   (commit 1f701c7) raised it to 79.8 ps at SS, since they came out on M2 and
   M3 again (runs/clock_leaf_reroute_0b989de.rst). A split of such leaves in
   the clock-tree stage needs a new run from there, not made.
-- The bound on a device read that waits for a flip to device holds for host
-  reads of one line of the page at any rate. Reads spread over several lines
-  of the page can still hold the flip open, and when the tracker has no room
-  for the waiting device request for 16 cycles the host accesses go first
-  (interface specification, Flips). A waiting device request that stops
-  behind a request already being served holds back no host access, and two
-  waiters of one line are not tested. Host headers get no grant for four
-  cycles at every flip end and for the length of its hold.
+- The flip seal holds host reads of complete lines in general entries. If
+  the host reads complete lines faster than the lines left are answered, the
+  held reads fill the entries and a MemRdFwd can queue behind a host read
+  that finds none; the guard then serves the held reads and requests their
+  lines again, so the flip is bounded only while the held reads fit (12
+  general entries at 24). No bench case reaches the guard yet, and a mutant
+  that disables it survives the bench. A flip to host that starts in a hold
+  for lack of room, and two waiters of one line, are not tested either.
+- The memory port hands finished read lines to the S2M DRS output lowest
+  slot first. When the link returns DRS credits slowly, a line in a high slot
+  can wait behind later lines in lower slots without limit; this was seen
+  with the link model's lost credits and is not covered by a case.
 - Three mutants survive the sign-off mutant run (29 of 30 and 18 of 20
   caught): 103, a stop slot's waiting bit kept for a few cycles after its
   release, which changes only whether a header compared in the cycle of an
