@@ -224,7 +224,7 @@ row marked open has no passing test yet.
      - Bench run ``flip_h2d``, polled page cases.
      - bench ``flip_h2d`` passes (device read served in 705, 628 and 1,164
        cycles for 16 and 9 lines every 7 cycles and 12 lines every 5); the
-       seal guard is reached by no case (open)
+       seal guard acts in a case of its own (84 RdOwnNoData for 64 lines)
    * - 20
      - Host reads of another page that hit the bias cache took up to 15
        cycles to reach ``mem_req`` beside a flip end, because both host

@@ -296,9 +296,10 @@ The rows of `signoff/pending` on the current commit: `instances`,
   held reads fill the entries and a MemRdFwd can queue behind a host read
   that finds none; the guard then serves the held reads and requests their
   lines again, so the flip is bounded only while the held reads fit (12
-  general entries at 24). No bench case reaches the guard yet, and a mutant
-  that disables it survives the bench. A flip to host that starts in a hold
-  for lack of room, and two waiters of one line, are not tested either.
+  general entries at 24). A `flip_h2d` case makes the guard act (84
+  RdOwnNoData for 64 lines, device read served in 949 cycles) and hangs with
+  the guard disabled. A flip to host that starts in a hold for lack of room,
+  and two waiters of one line, are not tested.
 - The memory port hands finished read lines to the S2M DRS output lowest
   slot first. When the link returns DRS credits slowly, a line in a high slot
   can wait behind later lines in lower slots without limit; this was seen
