@@ -105,8 +105,8 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 | Outbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6 |
 | Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss); 8 beside flip ends in either direction (15 on e49b003) | bench `test=latency`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6; flip-end cases on 8258302 |
 | Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, release run (b0b0636); `make compare-latency-fail`; the same in `make ci` on 805ce08 and f6610f6 |
-| Coverage, all runs | 90% of lines and of branches | 99.4% of lines, 95.9% of branches (99.3% and 95.6% on release 1.0) | `make ci` on clean clones of 805ce08 and f6610f6; release run (b0b0636) |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, 18 of 20 (survivors 28, 103 and 109, see Open; 10 set aside by rule); 30 of 30 and 20 of 20 on release 1.0 | `make ci` on clean clones of 805ce08 and f6610f6; release run (b0b0636) |
+| Coverage, all runs | 90% of lines and of branches | 99.5% of lines, 95.9% of branches on 8258302; 99.4% and 95.9% on f6610f6 (99.3% and 95.6% on release 1.0) | `make ci` on clean clones of 8258302, 805ce08 and f6610f6; release run (b0b0636) |
+| Mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 on 8258302 (survivors 28, 29, 103 and 109, see Open; 10 set aside by rule); 29 of 30 and 18 of 20 on f6610f6; 30 of 30 and 20 of 20 on release 1.0 | `make ci` on clean clones of 8258302, 805ce08 and f6610f6; release run (b0b0636) |
 | Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 106,804 synthesized and 115,959 placed on 45320b0 (run in progress); 105,854 synthesized and 145,648 placed before fill on 0b989de; 103,580 synthesized, 138,412 placed before fill on release 1.0, 143,065 on fd9f4cf (miss; by unit in doc/plan.rst, Size) | runs of 0b989de and fd9f4cf, release run (b0b0636) |
 | Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | release run (b0b0636) |
 | Starting utilization | 52% | 52.88% on 45320b0 (miss, row `start_utilization`); 52.61% on 0b989de; 52.05% on release 1.0 | floorplan stage of the run of 45320b0; floorplan check in `make ci` on a clean clone of f6610f6 (the floorplan of 0b989de); release run (b0b0636) |
@@ -304,16 +304,18 @@ The rows of `signoff/pending` on the current commit: `instances`,
   slot first. When the link returns DRS credits slowly, a line in a high slot
   can wait behind later lines in lower slots without limit; this was seen
   with the link model's lost credits and is not covered by a case.
-- Three mutants survive the sign-off mutant run (29 of 30 and 18 of 20
-  caught): 103, a stop slot's waiting bit kept for a few cycles after its
-  release, which changes only whether a header compared in the cycle of an
-  entry's freeing stops, a cycle that the compare-latency rule leaves free;
-  109, the walker's closing register stuck at 0, which its sealed register
-  covers; and 28, the engine's replay request in the cycle after a flip-end
-  hold lost, for which no case was found that frees an entry of the page one
-  cycle after the flip end. The RTL assertions `stop_blocker_line`,
-  `sealed_close` and `walker_woken` catch them, but sign-off runs its mutants
-  without assertions.
+- Four mutants survive the sign-off mutant run of `make ci` on a clean
+  clone of 8258302 (28 of 30 and 18 of 20 caught): 103, a stop slot's
+  waiting bit kept for a few cycles after its release, which changes only
+  whether a header compared in the cycle of an entry's freeing stops, a
+  cycle that the compare-latency rule leaves free; 109, the walker's closing
+  register stuck at 0, which its sealed register covers; 28, the engine's
+  record of the last flip's direction updated during a flip-end hold, which
+  matters only when a flip to host starts in the hold for lack of room, a
+  case the bench does not make; and 29, the reset of the register that keeps
+  the hold for one more cycle, which no case distinguishes. The RTL
+  assertions `stop_blocker_line` and `sealed_close` catch 103 and 109, but
+  sign-off runs its mutants without assertions.
 - The two new stopped-header cases each hit their fault in one cycle of a
   sweep of nine offsets, measured against a calibration run; a change that
   moves the RTL's pipeline by more than four cycles would let them pass
