@@ -30,6 +30,10 @@ Place            115,959  480        -8.7
 Scan             115,959  83         -14.0       33 dead cells removed
 Clock tree       138,302  1,735      -1.9        hold +0.3 ps; 25,057 flops with the
                                                  tree's own; 199 clock gates, 9 copies
+Global route     146,712  4,268      +0.7        hold +8.0 ps, no pin over the slew limit,
+                                                 0 overflow before and after 3 repair
+                                                 rounds, 78 trunk nets routed again, 0 left
+                                                 off M6 and M7 on the route
 ================ ======== ========== =========== ==========================================
 
 The synthesized block grew by 950 cells over 0b989de with the seal, the
@@ -41,5 +45,5 @@ stands in ``signoff/pending`` as ``start_utilization``.
 Not run yet
 -----------
 
-Global route (running when this was written), detailed route, ECO, final
-stage, GDS, the sign-off run, the project's scripts and the views.
+Detailed route (running when this was written), ECO, final stage, GDS, the
+sign-off run, the project's scripts and the views.

@@ -289,7 +289,10 @@ The rows of `signoff/pending` on the current commit: `instances`,
   drivers to SLVT lowers it by under 3 ps in a probe, and an ECO stage that
   routed the two leaves and their registers' nets again on the ECO database
   (commit 1f701c7) raised it to 79.8 ps at SS, since they came out on M2 and
-  M3 again (runs/clock_leaf_reroute_0b989de.rst). A split of such leaves in
+  M3 again (runs/clock_leaf_reroute_0b989de.rst). Its scripts stay in
+  `eco/clock_leaf_reroute/`, outside the build and CI, as they ran at commit
+  1f701c7, where they were `flow/eco_route.tcl` and `flow/eco_route.sh`
+  behind `make eco_route`. A split of such leaves in
   the clock-tree stage needs a new run from there, not made.
 - The flip seal holds host reads of complete lines in general entries. If
   the host reads complete lines faster than the lines left are answered, the
