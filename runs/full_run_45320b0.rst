@@ -12,6 +12,10 @@ limits, ``FLOW_THREADS=10 SIGNOFF_FLAGS=--record make signoff`` from
 tree stage is the one of 0b989de, with no split of long gated leaves, so the
 clock-pin slew miss of that run may come back.
 
+.. image:: global_route_45320b0.png
+
+The picture is the last global route, drawn by ``flow/image.tcl``.
+
 This record is written while the run goes on. It holds the stages done when
 it was written, and no sign-off figure yet.
 
