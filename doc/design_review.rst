@@ -222,7 +222,7 @@ row marked open has no passing test yet.
        reads wait, host headers leave two general entries free, and the hold
        lasts until the waiters queued at the flip end have entries.
      - Bench run ``flip_h2d``, polled page cases.
-     - bench ``flip_h2d`` passes (device read served in 705, 628 and 1,164
+     - bench ``flip_h2d`` passes (device read served in 1,237, 649 and 662
        cycles for 16 and 9 lines every 7 cycles and 12 lines every 5); the
        seal guard acts in a case of its own (84 RdOwnNoData for 64 lines)
    * - 20

@@ -2907,6 +2907,7 @@ module dcoh_tb;
       race_environment();
       held_bias_write(470);
       flip_end_beside_flip_start(472, 471);
+      held_page_beside_flip_to_host(474, 473);
       drain();
       compare_probes = 1'b0;
       environment_defaults();
@@ -2974,6 +2975,92 @@ module dcoh_tb;
       for (int i = 0; i < READS; i++) wait_host(reads[i], 4000);
       wait_host(other_tag, 4000);
       wait_device(device_tag, 6000);
+      wait_idle();
+    endtask
+
+    // A flip to device ends while its device read waits with one general entry free, too few for it, and a host read
+    // of a device-bias page waits to start that page's flip to host, so that flip starts in the hold. Two entries are
+    // freed while it runs, a host read of the flipped page takes one, and a device read stopped on a held snoop takes
+    // the other. The flipped page must stay device bias, and its host read unanswered, until the device read is done.
+    static task automatic held_page_beside_flip_to_host(int page_number, int other_page_number);
+      localparam int HOLDERS = GENERAL_POOL - 2;
+      host_line_t held [HOLDERS];
+      host_line_t stopped_line;
+      logic [7:0] reads [HOLDERS];
+      logic [7:0] device_tag, stopped_tag;
+      logic [15:0] other_tag, host_tag;
+      logic [11:0] uqid;
+      logic [27:0] page;
+      longint unsigned complete;
+      page = page_of_line(range0_line(page_number, 0));
+      device_tag = device_issue(DEV_READ_SHARED, range0_line(other_page_number, 2));
+      wait_device(device_tag, 6000);
+      wait_idle();
+
+      // Device reads of host lines that wait for GO, all but three general entries
+      for (int i = 0; i < HOLDERS; i++) begin
+        held[i] = host_memory_line(740 + i);
+        host_hold_go[held[i]] = 1'b1;
+      end
+      for (int i = 0; i < HOLDERS - 1; i++) reads[i] = device_issue(DEV_READ_SHARED, held[i]);
+      for (int i = 0; i < HOLDERS - 1; i++)
+        for (int waited = 0; !device_forwarded(reads[i]); waited++) begin
+          if (waited > 2000) fail($sformatf("device read %0d of host memory not sent as D2H Req", i));
+          @(posedge clk);
+        end
+
+      // Flip to device with its bias write held, and the host read waiting to flip the other page
+      device_tag = device_issue(DEV_READ_SHARED, range0_line(page_number, 5));
+      for (int waited = 0; !forwarded_lines.exists(page) || forwarded_lines[page] != '1; waited++) begin
+        if (waited > 6000) fail($sformatf("flip of page %h did not complete its lines within 6000 cycles", page));
+        @(posedge clk);
+      end
+      complete = cycle;
+      memory_wdata_ready_pct = 0;
+      other_tag = host_read(range0_line(other_page_number, 3));
+      wait_cycles(40);
+      reads[HOLDERS - 1] = device_issue(DEV_READ_SHARED, held[HOLDERS - 1]);
+      while (!device_forwarded(reads[HOLDERS - 1])) @(posedge clk);
+
+      // Device read stopped on a snoop whose answer the device holds
+      stopped_line = host_memory_line(740 + HOLDERS);
+      device_hold_bi_rsp = 1'b1;
+      uqid = host_snoop(H2D_SNP_INV, stopped_line);
+      wait_snoop_at_device(uqid);
+      host_hold_go[stopped_line] = 1'b1;
+      stopped_tag = device_issue(DEV_READ_SHARED, stopped_line);
+      wait_device_accepted(stopped_tag);
+      wait_cycles(10);
+
+      // Flip end, then two entries freed while the flip to host is held at the device
+      memory_wdata_ready_pct = 100;
+      for (int waited = 0; table_write_cycle <= complete; waited++) begin
+        if (waited > 2000) fail($sformatf("no bias write for page %h within 2000 cycles", page));
+        @(posedge clk);
+      end
+      wait_cycles(20);
+      for (int i = 0; i < 2; i++) host_hold_go.delete(held[i]);
+      for (int i = 0; i < 2; i++) wait_device(reads[i], 2000);
+      host_tag = host_read(range0_line(page_number, 20));
+      wait_cycles(20);
+      device_hold_bi_rsp = 1'b0;
+
+      // Device read of the flipped page first
+      for (int waited = 0; device_requests.exists(device_tag); waited++) begin
+        if (!host_request_open(host_tag))
+          fail($sformatf("host read of page %h answered before the device read that flipped it", page));
+        if (!memory_bias(page))
+          fail($sformatf("page %h back in host bias before the device read that flipped it was answered", page));
+        if (waited > 6000) fail($sformatf("device read of page %h not answered within 6000 cycles\n%s", page,
+                                          open_work()));
+        @(posedge clk);
+      end
+      host_hold_go.delete();
+      wait_host(host_tag, 4000);
+      wait_host(other_tag, 4000);
+      wait_snoop(uqid, 2000);
+      wait_device(stopped_tag, 4000);
+      for (int i = 2; i < HOLDERS; i++) wait_device(reads[i], 4000);
       wait_idle();
     endtask
 

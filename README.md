@@ -156,8 +156,8 @@ In the RTL and testbench of 45320b0 and 8258302, checked by the bench and
   and in the hold the device channel gets no grant and no flip starts
   except a flip to host while no waiter has room (interface specification,
   Flips). The `flip_h2d` cases read 16 and 9 lines of a page every 7 cycles
-  and 12 lines every 5 cycles: the device read is served in 705, 628 and
-  1,164 cycles against the case's 4,000; on e49b003 only after the host
+  and 12 lines every 5 cycles: the device read is served in 1,237, 649 and
+  662 cycles against the case's 4,000; on e49b003 only after the host
   stops (4,145 to 4,192).
 - The bench's link model lost some of the outbound credits that the block
   used, through a queue write in a function that Verilator dropped, and left
@@ -303,9 +303,8 @@ The rows of `signoff/pending` on the current commit: `instances`,
   that finds none; the guard then serves the held reads and requests their
   lines again, so the flip is bounded only while the held reads fit (12
   general entries at 24). A `flip_h2d` case makes the guard act (84
-  RdOwnNoData for 64 lines, device read served in 949 cycles) and hangs with
-  the guard disabled. A flip to host that starts in a hold for lack of room,
-  and two waiters of one line, are not tested.
+  RdOwnNoData for 64 lines, device read served in 944 cycles) and hangs with
+  the guard disabled. Two waiters of one line are not tested.
 - The memory port hands finished read lines to the S2M DRS output lowest
   slot first. When the link returns DRS credits slowly, a line in a high slot
   can wait behind later lines in lower slots without limit; this was seen
@@ -317,9 +316,13 @@ The rows of `signoff/pending` on the current commit: `instances`,
   cycle that the compare-latency rule leaves free; 109, the walker's closing
   register stuck at 0, which its sealed register covers; 28, the engine's
   record of the last flip's direction updated during a flip-end hold, which
-  matters only when a flip to host starts in the hold for lack of room, a
-  case the bench does not make; and 29, the reset of the register that keeps
-  the hold for one more cycle, which no case distinguishes. The RTL
+  matters only when a flip to host starts in the hold for lack of room; and
+  29, the reset of the register that keeps the hold for one more cycle, which
+  no case distinguishes. A `flip_h2d` case added after that run starts a flip
+  to host in the hold and fails with mutant 28 applied by hand (page back in
+  host bias before the device read that flipped it is answered); the same
+  mutant on the held page's register stays undetected and is taken as
+  equivalent, since no flip to device runs in a hold. The RTL
   assertions `stop_blocker_line` and `sealed_close` catch 103 and 109, but
   sign-off runs its mutants without assertions.
 - The two new stopped-header cases each hit their fault in one cycle of a
