@@ -26,10 +26,10 @@ changes the end of a host-to-device flip in the RTL (see Closed), and commit
 (runs/full_run_45320b0.rst) runs from a clean clone of 45320b0 and has not
 reached sign-off yet, so no sign-off figure below describes this RTL. The
 stages done so far are in the record, with a starting utilization of 52.88%
-against 52% (row `start_utilization`). `make ci` passes on a clean clone of 18e890f
-with an empty HOME (rc 0, 37 min 6 s at `FLOW_THREADS=4`): bench 15 of 15,
+against 52% (row `start_utilization`). `make ci` passes on a clean clone of 38e7dc9
+with an empty HOME (rc 0, 36 min 3 s at `FLOW_THREADS=4`): bench 15 of 15,
 coverage and mutants as in the table; the commits after it change the
-records, the README and `eco/` only.
+records and the README only.
 
 The last whole run is that of commit 0b989de, the RTL before the flip-end
 repairs. Its
@@ -108,8 +108,8 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 | Outbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6 |
 | Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss); 8 beside flip ends in either direction (15 on e49b003) | bench `test=latency`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6; flip-end cases on 8258302 |
 | Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, release run (b0b0636); `make compare-latency-fail`; the same in `make ci` on 805ce08 and f6610f6 |
-| Coverage, all runs | 90% of lines and of branches | 99.5% of lines, 95.9% of branches on 18e890f; 99.4% and 95.9% on f6610f6 (99.3% and 95.6% on release 1.0) | `make ci` on clean clones of 18e890f, 805ce08 and f6610f6; release run (b0b0636) |
-| Mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 on 18e890f (survivors 28, 29, 103 and 109, see Open; 10 set aside by rule); 29 of 30 and 18 of 20 on f6610f6; 30 of 30 and 20 of 20 on release 1.0 | `make ci` on clean clones of 18e890f, 805ce08 and f6610f6; release run (b0b0636) |
+| Coverage, all runs | 90% of lines and of branches | 99.5% of lines, 95.9% of branches on 38e7dc9; 99.4% and 95.9% on f6610f6 (99.3% and 95.6% on release 1.0) | `make ci` on clean clones of 38e7dc9, 805ce08 and f6610f6; release run (b0b0636) |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 18 of 20 on 38e7dc9 (survivors 29, 103 and 109, see Open; 10 set aside by rule); 28 of 30 on 18e890f; 29 of 30 and 18 of 20 on f6610f6; 30 of 30 and 20 of 20 on release 1.0 | `make ci` on clean clones of 38e7dc9, 18e890f, 805ce08 and f6610f6; release run (b0b0636) |
 | Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 106,804 synthesized and 115,959 placed on 45320b0 (run in progress); 105,854 synthesized and 145,648 placed before fill on 0b989de; 103,580 synthesized, 138,412 placed before fill on release 1.0, 143,065 on fd9f4cf (miss; by unit in doc/plan.rst, Size) | runs of 0b989de and fd9f4cf, release run (b0b0636) |
 | Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | release run (b0b0636) |
 | Starting utilization | 52% | 52.88% on 45320b0 (miss, row `start_utilization`); 52.61% on 0b989de; 52.05% on release 1.0 | floorplan stage of the run of 45320b0; floorplan check in `make ci` on a clean clone of f6610f6 (the floorplan of 0b989de); release run (b0b0636) |
@@ -309,22 +309,19 @@ The rows of `signoff/pending` on the current commit: `instances`,
   slot first. When the link returns DRS credits slowly, a line in a high slot
   can wait behind later lines in lower slots without limit; this was seen
   with the link model's lost credits and is not covered by a case.
-- Four mutants survive the sign-off mutant run of `make ci` on a clean
-  clone of 18e890f (28 of 30 and 18 of 20 caught): 103, a stop slot's
+- Three mutants survive the sign-off mutant run of `make ci` on a clean
+  clone of 38e7dc9 (29 of 30 and 18 of 20 caught): 103, a stop slot's
   waiting bit kept for a few cycles after its release, which changes only
   whether a header compared in the cycle of an entry's freeing stops, a
   cycle that the compare-latency rule leaves free; 109, the walker's closing
-  register stuck at 0, which its sealed register covers; 28, the engine's
-  record of the last flip's direction updated during a flip-end hold, which
-  matters only when a flip to host starts in the hold for lack of room; and
-  29, the reset of the register that keeps the hold for one more cycle, which
-  no case distinguishes. A `flip_h2d` case added after that run starts a flip
-  to host in the hold and fails with mutant 28 applied by hand (page back in
-  host bias before the device read that flipped it is answered); the same
-  mutant on the held page's register stays undetected and is taken as
-  equivalent, since no flip to device runs in a hold. The RTL
-  assertions `stop_blocker_line` and `sealed_close` catch 103 and 109, but
-  sign-off runs its mutants without assertions.
+  register stuck at 0, which its sealed register covers; and 29, the reset of
+  the register that keeps the flip-end hold for one more cycle, which no case
+  distinguishes. The RTL assertions `stop_blocker_line` and `sealed_close`
+  catch 103 and 109, but sign-off runs its mutants without assertions. Mutant
+  28 of 18e890f (the engine's record of the last flip's direction updated in
+  a hold) is caught since 38e7dc9 by a case that starts a flip to host in the
+  hold; the same change on the held page's register is taken as equivalent,
+  since no flip to device runs in a hold.
 - The two new stopped-header cases each hit their fault in one cycle of a
   sweep of nine offsets, measured against a calibration run; a change that
   moves the RTL's pipeline by more than four cycles would let them pass
@@ -372,7 +369,7 @@ only), ImageMagick (for `make image` only), and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls (37 min 6 s in a clean clone of 18e890f with an empty HOME at `FLOW_THREADS=4`, rc 0, beside a layout run of ten threads; 50 min 12 s on f6610f6 at `FLOW_THREADS=4` beside a whole sign-off run; 39 min 41 s on 805ce08 at `FLOW_THREADS=6` beside a layout ECO of eight threads; both against the aim of 20 minutes, and not measured alone; 38 min 39 s on 2ad81ed at `FLOW_THREADS=5`; 21 min 1 s on c4d15dd at `FLOW_THREADS=8` alone on the machine, before the bench grew): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
+| `make ci` | The test command that `.ci/run` calls (36 min 3 s in a clean clone of 38e7dc9 with an empty HOME at `FLOW_THREADS=4`, rc 0, beside a layout run of ten threads; 50 min 12 s on f6610f6 at `FLOW_THREADS=4` beside a whole sign-off run; 39 min 41 s on 805ce08 at `FLOW_THREADS=6` beside a layout ECO of eight threads; both against the aim of 20 minutes, and not measured alone; 38 min 39 s on 2ad81ed at `FLOW_THREADS=5`; 21 min 1 s on c4d15dd at `FLOW_THREADS=8` alone on the machine, before the bench grew): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `global_route`, `detailed_route`, `eco`, `final`, `gds` | One flow stage each, saved under `build/dcoh/`, rerun only when the content of its inputs changes |
 | `make views` | Hand-off views from the final database into `build/dcoh/views`: LEF abstract, timing model at SS, TT and FF (one corner a session), netlist, SPEF of each corner, standalone SDC of each mode, clock insertion delays, pin map, GDS, and a read-back of the LEF and models |
 | `make signoff` | Every stage to GDS, the whole `signoff run`, the views on its parasitics, then the project's own scripts and their failing cases; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
