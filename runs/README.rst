@@ -346,12 +346,12 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 router violations after 12 passes; sign-off's drc and lvs pass
      - 21,930.9 before fill
    * - full_run_45320b0 (``make signoff`` in a clean clone of 45320b0, the flip-end repairs, at ``FLOW_THREADS=10``; in progress)
-     - global route done, detailed route running when recorded
+     - detailed route in its 16th pass (4 violations) when recorded
      - -1.9 after the clock tree, +0.7 on the last global route
      - 0.0 on the last global route
      - +0.3 ps after the clock tree, +8.0 ps on the last global route
      - 0 on every route
-     - not yet routed
+     - 4 router violations after 15 passes, still routing
      - 22,050.6 after global routing
    * - clock_leaf_reroute_0b989de (ECO route stage of 1f701c7 on the ECO database of 0b989de, ``FLOW_THREADS=8``)
      - two clock leaf nets and 105 nets of their registers routed again; the final stage stopped

@@ -49,5 +49,11 @@ stands in ``signoff/pending`` as ``start_utilization``.
 Not run yet
 -----------
 
-Detailed route (running when this was written), ECO, final stage, GDS, the
-sign-off run, the project's scripts and the views.
+Detailed route: when this was written (20:47 UTC) it was in its 16th pass,
+with violations after each pass of 67,669, 14,988, 12,567, 1,671, 696, 345,
+115, 94, 55, 52, 35, 29, 28, 28, 4 and 4 (0b989de: 0 after 12 passes). It ran
+beside CI runs and bench runs of four threads each.
+
+Not run yet: the end of the detailed route, ECO, final stage, GDS, the
+sign-off run, the project's scripts and the views. The stages are saved in
+the run's build folder, so ``make`` goes on from the last one done.
