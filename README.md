@@ -336,6 +336,10 @@ The rows of `signoff/pending` on the current commit: `instances`,
   (327 and 434.57 um on fd9f4cf). Global routing holds them all on M6 and M7,
   and the detailed router, which has no layer range per net, moves wire down
   near pins (runs/trunk_layers_71b506b.rst).
+- `make ci` takes longer than the aim of 20 minutes: 36 min 3 s on
+  38e7dc9 at `FLOW_THREADS=4` beside a layout run, and 21 min 1 s on c4d15dd
+  alone on the machine at `FLOW_THREADS=8`, before the bench grew. It has not
+  been measured alone since.
 - The block is about 3 times the planned 50,000 instances (doc/plan.rst,
   Size). The locked `cells` of 100,000 lets the sign-off size check pass
   anyway, so the miss stands under the project's own key `instances`.
@@ -369,7 +373,7 @@ only), ImageMagick (for `make image` only), and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls (36 min 3 s in a clean clone of 38e7dc9 with an empty HOME at `FLOW_THREADS=4`, rc 0, beside a layout run of ten threads; 50 min 12 s on f6610f6 at `FLOW_THREADS=4` beside a whole sign-off run; 39 min 41 s on 805ce08 at `FLOW_THREADS=6` beside a layout ECO of eight threads; both against the aim of 20 minutes, and not measured alone; 38 min 39 s on 2ad81ed at `FLOW_THREADS=5`; 21 min 1 s on c4d15dd at `FLOW_THREADS=8` alone on the machine, before the bench grew): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
+| `make ci` | The test command that `.ci/run` calls (36 min 3 s in a clean clone of 38e7dc9 with an empty HOME at `FLOW_THREADS=4`, rc 0, beside a layout run of ten threads; 50 min 12 s on f6610f6 at `FLOW_THREADS=4` beside a whole sign-off run; 39 min 41 s on 805ce08 at `FLOW_THREADS=6` beside a layout ECO of eight threads; all three against the aim of 20 minutes, and not measured alone; 38 min 39 s on 2ad81ed at `FLOW_THREADS=5`; 21 min 1 s on c4d15dd at `FLOW_THREADS=8` alone on the machine, before the bench grew): sign-off of lock, design, bench, mutants and coverage, the compare-latency, stop-replay and size-table failing cases, the flow through global placement, `signoff run --early` on that database, and the floorplan check with its failing cases |
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `global_route`, `detailed_route`, `eco`, `final`, `gds` | One flow stage each, saved under `build/dcoh/`, rerun only when the content of its inputs changes |
 | `make views` | Hand-off views from the final database into `build/dcoh/views`: LEF abstract, timing model at SS, TT and FF (one corner a session), netlist, SPEF of each corner, standalone SDC of each mode, clock insertion delays, pin map, GDS, and a read-back of the LEF and models |
 | `make signoff` | Every stage to GDS, the whole `signoff run`, the views on its parasitics, then the project's own scripts and their failing cases; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
