@@ -6,7 +6,8 @@ RUMUR_FLAGS := --threads $(THREADS) --colour off
 
 # CONFIGURATIONS
 # Each run is a model and a set of constant overrides, written to a copy under build/model.
-RUNS := messages_host messages_flip messages_pages messages_one_entry pipeline_order pipeline_two_lines
+RUNS := messages_host messages_flip messages_pages messages_one_entry messages_flip_back pipeline_order \
+  pipeline_two_lines
 
 # The message model spends a budget of agent actions and then must drain, so a stuck state is
 # a deadlock. The pipeline clock always ticks, so there a deadlock is a state whose rules all
@@ -27,6 +28,12 @@ messages_pages.constants := HOST_LINES=0 DEVICE_PAGES=2 PAGE_LINES=1
 messages_one_entry.source := messages
 messages_one_entry.deadlock := stuck
 messages_one_entry.constants := HOST_LINES=0 GENERAL_ENTRIES=1
+
+# Two pages of two lines, so that a flip back meets a flip or a host access of the other page.
+# Only three agent actions fit in the time limit.
+messages_flip_back.source := messages
+messages_flip_back.deadlock := stuck
+messages_flip_back.constants := HOST_LINES=0 DEVICE_PAGES=2 PAGE_LINES=2 OPERATIONS=3
 
 pipeline_order.source := pipeline
 pipeline_order.deadlock := stuttering

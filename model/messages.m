@@ -17,6 +17,8 @@ const
   -- 13 a suspended flip's line gives up its entry without keeping its CQID open
   -- 14 a host access to a device-bias page is answered when its flip starts
   -- 15 the line of a host access that waits for its flip is not complete for that flip
+  -- 16 a device read of a touched line is served after the bias write
+  -- 17 no flip back is started, so touched lines stay with the host
   HOST_LINES: 1;
   DEVICE_PAGES: 1;
   PAGE_LINES: 2;
@@ -94,6 +96,16 @@ type
     done: array [PageLine] of boolean;
     suspended: boolean;
     closing: boolean;
+    own: PageLine;                          -- line of the device read that started a flip to device
+    touched: array [PageLine] of boolean;   -- complete lines that the host has read since
+  end;
+
+  -- Page is kept from the bias write until its flip to host ends, and pending until that flip starts.
+  FlipBack: record
+    pending: boolean;
+    page: Page;
+    touched: array [PageLine] of boolean;
+    waiting: 0 .. QUEUE_DEPTH;              -- device requests still to compare ahead of it
   end;
 
   Home: enum { IDLE, SNOOP_READ, SNOOP_WRITE, WAIT_WRITE_DATA, READING, WRITING, RECALL, FORWARD };
@@ -121,6 +133,7 @@ var
   entries: array [EntryId] of Entry;
   toDevice: Flip;
   toHost: Flip;
+  back: FlipBack;
   waiter: Msg;
   openLine: array [EntryId] of Line;    -- RdOwnNoData of a suspended flip still open on this CQID
   queuedBias: array [Page] of Bias;     -- late bias write, variant 6 only
@@ -228,7 +241,40 @@ end;
 
 function WalkerBusy(): boolean;
 begin
-  return toDevice.active | toHost.active | !isundefined(waiter.kind);
+  return toDevice.active | toHost.active | !isundefined(waiter.kind) | back.pending;
+end;
+
+function Touched(l: Line): boolean;
+begin
+  if isundefined(back.page) then
+    return false;
+  end;
+  return back.page = PageOf(l) & back.touched[IndexOf(l)];
+end;
+
+function FlipBackAhead(p: Page): boolean;
+begin
+  return back.pending & back.page != p;
+end;
+
+function DevMustWait(h: Msg): boolean;
+var
+  p: Page;
+begin
+  if IsHostLine(h.line) then
+    return false;
+  end;
+  if VARIANT != 7 & (h.kind = WRITE_LINE | h.kind = CLEAN_EVICT) then
+    return false;
+  end;
+  p := PageOf(h.line);
+  if VARIANT != 16 & back.pending & Touched(h.line) then
+    return true;
+  end;
+  if !isundefined(waiter.kind) & waiter.line = h.line then
+    return FlipCovers(p) | (bias[p] = HOST_BIAS & toHost.active);
+  end;
+  return FlipCovers(p) | (bias[p] = HOST_BIAS & WalkerBusy());
 end;
 
 -- QUEUES AND NETWORKS
@@ -459,8 +505,19 @@ begin
 end;
 
 -- FLIPS
+procedure ClearFlipBack();
+begin
+  undefine back;
+  back.pending := false;
+end;
+
 procedure StartToHost(p: Page);
 begin
+  if back.pending then
+    assert back.page = p "flip to host ahead of the flip back";
+    back.pending := false;
+    undefine back.waiting;
+  end;
   if toDevice.active then
     toDevice.suspended := true;
   end;
@@ -473,12 +530,15 @@ begin
   toHost.closing := false;
 end;
 
-procedure StartToDevice(p: Page);
+procedure StartToDevice(l: Line);
 begin
+  ClearFlipBack();
   toDevice.active := true;
-  toDevice.page := p;
+  toDevice.page := PageOf(l);
+  toDevice.own := IndexOf(l);
   for i: PageLine do
     toDevice.done[i] := false;
+    toDevice.touched[i] := false;
   end;
   toDevice.suspended := false;
   toDevice.closing := false;
@@ -493,18 +553,54 @@ end;
 procedure FinishToHost();
 begin
   bias[toHost.page] := HOST_BIAS;
+  if !isundefined(back.page) then
+    if back.page = toHost.page then
+      ClearFlipBack();
+    end;
+  end;
   EndFlip(toHost);
   if toDevice.active then
     toDevice.suspended := false;
     for i: PageLine do
       toDevice.done[i] := false;
+      toDevice.touched[i] := false;
     end;
   end;
 end;
 
+-- The device requests at the head of the channel that wait for this flip are compared ahead of
+-- the flip back. A request stopped on an entry is not one of them.
 procedure FinishToDevice();
+var
+  any: boolean;
+  waiting: 0 .. QUEUE_DEPTH;
+  behind: boolean;
 begin
+  waiting := 0;
+  behind := false;
+  for i: QueueIndex do
+    if i < devReq.count & !behind then
+      if DevMustWait(devReq.items[i]) then
+        waiting := waiting + 1;
+      else
+        behind := true;
+      end;
+    end;
+  end;
+
   bias[toDevice.page] := DEVICE_BIAS;
+  any := false;
+  for i: PageLine do
+    any := any | toDevice.touched[i];
+  end;
+  if any then
+    back.pending := VARIANT != 17;
+    back.page := toDevice.page;
+    back.touched := toDevice.touched;
+    if VARIANT != 17 then
+      back.waiting := waiting;
+    end;
+  end;
   EndFlip(toDevice);
 end;
 
@@ -525,6 +621,7 @@ begin
           toDevice.suspended := false;
           for i: PageLine do
             toDevice.done[i] := false;
+            toDevice.touched[i] := false;
           end;
         end;
       else
@@ -593,7 +690,7 @@ begin
     HoldForFlip(e);
   elsif bias[p] = HOST_BIAS then
     ServeHost(e);
-  elsif toHost.active | (toDevice.active & toDevice.closing) then
+  elsif toHost.active | (toDevice.active & toDevice.closing) | FlipBackAhead(p) then
     entries[e].phase := WAIT_FLIP;
   elsif VARIANT = 5 & toDevice.active then
     ServeHost(e);
@@ -601,23 +698,6 @@ begin
     StartToHost(p);
     HoldForFlip(e);
   end;
-end;
-
-function DevMustWait(h: Msg): boolean;
-var
-  p: Page;
-begin
-  if IsHostLine(h.line) then
-    return false;
-  end;
-  if VARIANT != 7 & (h.kind = WRITE_LINE | h.kind = CLEAN_EVICT) then
-    return false;
-  end;
-  p := PageOf(h.line);
-  if !isundefined(waiter.kind) & waiter.line = h.line then
-    return FlipCovers(p) | (bias[p] = HOST_BIAS & toHost.active);
-  end;
-  return FlipCovers(p) | (bias[p] = HOST_BIAS & WalkerBusy());
 end;
 
 procedure DecideDeviceLine(e: EntryId);
@@ -663,7 +743,7 @@ begin
 
   -- host bias, walker free
   else
-    StartToDevice(p);
+    StartToDevice(l);
     if VARIANT = 2 then
       entries[e].phase := WAIT_BIAS;
     elsif VARIANT = 12 then
@@ -693,8 +773,12 @@ begin
     if toDevice.active & toDevice.page = p & toDevice.closing & VARIANT != 9 then
       entries[e].phase := WAIT_BIAS;
     elsif toDevice.active & toDevice.page = p then
-      if h.kind = M2S_RD then
-        toDevice.done[IndexOf(l)] := false;
+      if h.kind = M2S_RD & !toDevice.suspended & toDevice.done[IndexOf(l)] then
+        if IndexOf(l) = toDevice.own then
+          toDevice.done[IndexOf(l)] := false;
+        else
+          toDevice.touched[IndexOf(l)] := true;
+        end;
       end;
       ServeHost(e);
     elsif bias[p] = DEVICE_BIAS | (toHost.active & toHost.page = p) then
@@ -834,6 +918,7 @@ begin
   undefine devHeldValue;
   undefine entries;
   undefine waiter;
+  ClearFlipBack();
   undefine openLine;
   undefine queuedBias;
   undefine m2sReq;
@@ -1391,8 +1476,15 @@ begin
   Accept(h, SNOOP_POOL);
 end;
 
+-- While a flip back is pending, the device channel stops once the requests that waited for the
+-- flip have been compared.
+function DeviceStopped(): boolean;
+begin
+  return back.pending & isundefined(waiter.kind) & back.waiting = 0;
+end;
+
 rule "block takes a device request"
-  DevHeadValid() & !DevMustWait(DevHead()) & CanAccept(DevHead(), GENERAL_POOL)
+  DevHeadValid() & !DeviceStopped() & !DevMustWait(DevHead()) & CanAccept(DevHead(), GENERAL_POOL)
 ==>
 var
   h: Msg;
@@ -1402,8 +1494,29 @@ begin
     undefine waiter;
   else
     Pop(devReq);
+    if back.pending then
+      back.waiting := back.waiting - 1;
+    end;
   end;
   Accept(h, GENERAL_POOL);
+end;
+
+rule "device request waits for the flip back"
+  back.pending & back.waiting > 0 & devReq.count > 0 & isundefined(waiter.kind) & DevMustWait(devReq.items[0])
+==>
+begin
+  back.waiting := 0;
+end;
+
+-- As for any flip to host, the flip back also starts when the requests ahead of it have no
+-- general entry to be compared in. Host accesses to another device-bias page wait for it and can
+-- hold every general entry.
+rule "walker starts the flip back"
+  back.pending & !toHost.active & !toDevice.active
+  & ((isundefined(waiter.kind) & back.waiting = 0) | !HasFree(GENERAL_POOL))
+==>
+begin
+  StartToHost(back.page);
 end;
 
 function WalkerHeader(k: Kind; l: Line): Msg;
@@ -1449,10 +1562,19 @@ end;
 
 rule "host access starts its flip"
   !isundefined(entries[e].kind) & entries[e].phase = WAIT_FLIP
-  & !toHost.active & !(toDevice.active & toDevice.closing)
+  & !toHost.active & !(toDevice.active & toDevice.closing) & !FlipBackAhead(PageOf(entries[e].line))
 ==>
 begin
   AfterInvalidate(e);
+  CheckFlips();
+end;
+
+rule "host access joins its page's flip"
+  !isundefined(entries[e].kind) & entries[e].phase = WAIT_FLIP
+  & toHost.active & toHost.page = PageOf(entries[e].line)
+==>
+begin
+  HoldForFlip(e);
   CheckFlips();
 end;
 
@@ -1690,7 +1812,7 @@ invariant "bias"
   forall l: Line do
     !IsHostLine(l) ->
       ((bias[PageOf(l)] = HOST_BIAS & isundefined(queuedBias[PageOf(l)]) -> devState[l] = I)
-     & (bias[PageOf(l)] = DEVICE_BIAS & isundefined(queuedBias[PageOf(l)]) -> hostCopy[l] = I))
+     & (bias[PageOf(l)] = DEVICE_BIAS & isundefined(queuedBias[PageOf(l)]) & !Touched(l) -> hostCopy[l] = I))
   end;
 
 function Quiescent(): boolean;
@@ -1698,7 +1820,7 @@ begin
   if m2sReq.count > 0 | m2sRwd.count > 0 | h2dReq.count > 0 | devReq.count > 0 then
     return false;
   end;
-  if toDevice.active | toHost.active | !isundefined(waiter.kind) then
+  if toDevice.active | toHost.active | !isundefined(waiter.kind) | back.pending then
     return false;
   end;
   for e: EntryId do
