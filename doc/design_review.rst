@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row below is a failing case that they showed,
 the fix that the plan or the specification took, and the test or run that
 covers it. Rows 12 to 17 come from a second reading of the plan, row 18
-from a later change to the flip walker, and rows 19 and 20 from a later
-change to the end of a host-to-device flip. The status
+from a later change to the flip walker, rows 19 and 20 from a later
+change to the end of a host-to-device flip, and rows 21 to 24 from the
+change that lets host reads mark lines of a flip to device instead of
+opening them again. The status
 column says what has been run, on the commit that last changed this table. A
 row marked open has no passing test yet.
 
@@ -217,14 +219,15 @@ row marked open has no passing test yet.
        ended after 16 cycles without room let a host access take the page back
        first.
      - serious
-     - Once every line is complete or requested, the flip is sealed, and a
-       host read of a complete line waits for the bias write. While device
-       reads wait, host headers leave two general entries free, and the hold
-       lasts until the waiters queued at the flip end have entries.
+     - Only the flip's own line opens again. A host read of another complete
+       line marks it as read, and the page goes back to host bias after the
+       waiting device reads (row 23). While device reads wait, host headers
+       leave two general entries free, and the hold lasts until the waiters
+       queued at the flip end have entries.
      - Bench run ``flip_h2d``, polled page cases.
-     - bench ``flip_h2d`` passes (device read served in 1,237, 649 and 662
-       cycles for 16 and 9 lines every 7 cycles and 12 lines every 5); the
-       seal guard acts in a case of its own (84 RdOwnNoData for 64 lines)
+     - bench ``flip_h2d`` passes on the change of rows 21 to 24 (device read
+       served in 564, 575 and 544 cycles for 16 and 9 lines every 7 cycles
+       and 12 lines every 5)
    * - 20
      - Host reads of another page that hit the bias cache took up to 15
        cycles to reach ``mem_req`` beside a flip end, because both host
@@ -234,3 +237,59 @@ row marked open has no passing test yet.
      - Bench run ``latency``, flip-end cases.
      - bench ``latency`` passes (worst 8 cycles beside flips to device and
        to host)
+   * - 21
+     - A flip to host of page A ends while a device read of host-bias page C
+       waits, and two device reads of page B hold both device stop registers
+       behind host reads of B that wait for B's flip to host. The first
+       waiter could not load without a stop register, and no host access
+       could start a flip while the waiter had a general entry, so the hold
+       never ended.
+     - serious
+     - In the hold a host access may start a flip while the next waiter lacks
+       a general entry or a device stop register, or while a waiter is
+       stopped.
+     - Bench run ``flip_h2d``, stop register case.
+     - bench ``flip_h2d`` passes (every request answered within 10,000
+       cycles, for device reads 14 to 20 cycles after the INVALIDATE of B);
+       the case fails on the RTL before the change
+   * - 22
+     - A sealed flip held a host read of a complete line until its bias
+       write. Two host writes of that line parked behind it and stopped M2S
+       RwD, and the host's write of an open line behind them, which it sends
+       before its answer, never came in.
+     - serious
+     - No host access waits for a flip to device before every line is
+       complete (row 23), so only the bias write can hold one.
+     - Bench run ``flip_h2d``, write-back case.
+     - bench ``flip_h2d`` passes (every request answered within 8,000
+       cycles); the case fails on the RTL before the change
+   * - 23
+     - Host reads of 16 lines of a host-bias page at one read every 1 or 2
+       cycles fill the general entries while a sealed flip holds them, and a
+       MemRdFwd queued behind them never comes in. Held reads need storage
+       that grows with the host's read rate.
+     - serious
+     - Host reads never wait for a flip to device. A read of a complete line
+       other than the flip's own line marks it as read and leaves it
+       complete. After the bias write, device reads of untouched lines are
+       served, those of touched lines wait again, and the block starts a
+       flip to host of the page ahead of any other flip.
+     - Bench run ``flip_h2d``, polled page cases. Message model.
+     - bench ``flip_h2d``: device read served in 672, 611 and 572 cycles for
+       16 and 9 lines every 2 cycles; at about one read per cycle (9 and 32
+       lines) it is served only once the host stops (4,250 and 4,564 cycles),
+       a listed miss (open). Message model: every configuration passes, and
+       known-bad variants 16 and 17 fail ``messages_flip``
+   * - 24
+     - The memory port handed finished read lines to S2M DRS and to
+       ``dev_rsp`` lowest slot first, so with slow DRS credits a line in a
+       high slot waited for as long as lower slots kept filling.
+     - serious
+     - The engine's pickers and the memory port's handoff take the next entry
+       or slot above the last one, wrapping round, and S2M DRS and
+       ``dev_rsp`` take turns when both can load.
+     - Bench run ``credits``, slow DRS credit case.
+     - bench ``credits`` passes (worst read 1,652 cycles from presentation to
+       DRS over 5,000 cycles of reads, against 2,010 and 1,900); the case
+       fails on the RTL before the change (worst 6,640 cycles, 56 of 372
+       reads over the bound)

@@ -394,42 +394,46 @@ completes each one with M2S MemRdFwd (or MemWrFwd) carrying the CQID in
 host must answer a RdOwnNoData only when it holds no copy of the line and will
 keep none from the reads of the line that it sent before the answer. A host
 access to a line of the page during the flip is served as host bias, and a
-read compared before its line is complete needs nothing more. Until fewer
-than 8 lines are left that are neither complete nor requested, a host read
-compared after its line is complete makes the line incomplete again, and the
-block requests that line again. After that the flip is sealed: such a read
-waits until the bias bit is written and is then served as an access to a
-device-bias page. When every line is complete the block writes the bias bit
-and then serves the waiting device request. A bias bit counts as written
-once both beats of its table write have been accepted on ``mem_wdata``. A
-host access to the page compared after every line is complete waits for the
-bias bit in the same way.
+read compared before its line is complete needs nothing more. The line of the
+device read that starts the flip is the flip's own line. A host read compared
+after the own line is complete makes it incomplete again, and the block
+requests it again. A host read compared after any other line is complete
+leaves the line complete and marks it as read by the host. When every line is
+complete the block writes the bias bit. A bias bit counts as written once
+both beats of its table write have been accepted on ``mem_wdata``. A host
+access to the page compared after every line is complete waits for the bias
+bit and is then served as an access to a device-bias page.
 
 A RdOwnNoData waits for the earlier requests to its line other than host
 reads. It passes an open host read unless a request of another kind waits
-behind that read. The seal comes once the lines that host reads open again
-are requested faster than they open. A sealed flip then ends when the lines
-left at the seal, at most 7 to request and 7 already requested, are
-answered, as long as the host reads that wait for it fit in the general
-entries of the tracker. A MemRdFwd can queue behind a host read that finds no
-entry, so if M2S Req gets no grant for 16 cycles while the flip is sealed, the
-block serves the waiting reads as host-bias reads, requests their lines again
-and seals the flip again 32 cycles later.
+behind that read. Only the own line can open again, so the flip ends once
+every other line has been answered and the own line has been answered after
+that, whatever the rate of host reads.
 
 When the bias bit is written, the device requests that waited for the flip
 are compared before the host accesses that waited for the bias bit, each one
 before a host access to its line that arrives until then. Host accesses to
-other lines go on. The waiting device request is served before host accesses
-that waited for the bias bit, and those to its line wait until it is
-complete. No flip starts until those device requests have taken their
-entries, except a flip to host that starts while none of them has room to be
-compared. While device requests wait for a flip, host requests leave two
-general entries free, so that room comes once the requests already in the
-tracker are served. Once the flip ends, the device request therefore waits
-only for the device requests ahead of it, for a flip to host that started
-without room, for a request to its line that was already being served, and
-then for its own memory read. A device request that finds the page back in
-host bias starts a new flip.
+other lines go on. A waiting device read of a line that the host read during
+the flip waits again, as for a flip, and every other one is served before the
+host accesses that waited for the bias bit. Those to its line wait until it is
+complete. If the host read any line during the flip, the host may still hold
+it, so once those device requests have been compared the block starts a
+device-to-host flip of the page ahead of any other flip. The device channel
+stops from the bias write until that flip starts. A device read that waited again starts a new flip to device once the
+page is back in host bias, with its line as the own line.
+
+No flip starts until the waiting device requests have taken their entries,
+except a flip to host while the next of them has no general entry or no
+device stop register to be compared in, or while one of them waits for an
+earlier request to its line. While device requests wait for a flip, host
+requests leave two general entries free, so that room comes once the requests
+already in the tracker are served. Once the flip ends, the device request
+therefore waits only for the device requests ahead of it, for a flip to host
+that started in that time, for a request to its line that was already being
+served, and then for its own memory read. Each flip to device serves the
+device read that started it, so apart from the flips to host that host
+accesses start, a device read waits for at most one flip to device and one
+flip back to host for each device read queued ahead of it.
 
 A device-to-host flip makes a device-bias page host-bias. The block sends an
 INVALIDATE for each of the page's 64 lines, writes dirty data to memory, and

@@ -137,14 +137,17 @@ the entries of host reads that have no other kind of header parked or stopped
 behind them, so a line that the host keeps reading is not sent back for as
 long as one of its reads is open.
 
-Once fewer lines of a flip to device are left to request than the walker
-keeps in flight, the walker seals the flip. A host read of a complete line then waits in the walker wait
-for the bias write, so no line opens again and the flip ends when the lines
-left are answered. The held reads keep general entries, and a
-MemRdFwd can queue behind a host read that finds none. If M2S Req gets no
-grant for 16 cycles while the flip is sealed, the walker drops the seal, the
-held reads are served as host-bias reads and their lines are requested again,
-and the seal returns 32 cycles later.
+The walker keeps the line of the device read that starts a flip to device as
+the flip's own line. A host read of the own line after its MemRdFwd clears
+its done bit, and the walker requests it again. A host read of any other
+complete line sets the line's touched bit and leaves it done, so the flip
+ends once every line has been answered, whatever the host reads. When the
+bias write finishes with a touched bit set, the walker raises ``flip_back``.
+The engine then sends a waiting device read of a touched line back to the
+waiter queue, stops the device channel, and once the waiters of the flip end
+have been compared starts a flip to host of the page ahead of any other flip.
+The touched bits clear when that flip ends, when a suspended flip restarts
+and when a flip to device starts.
 
 When a flip ends while device reads wait for it, the host entries that waited
 for its bias write are woken in the same cycle. The engine marks the waiters
@@ -153,8 +156,10 @@ them has been compared and has taken an entry, so the waiters are compared
 first. The first waiter is loaded four cycles after the flip end, by which time
 every host header compared before the end has been decided. While the hold
 lasts, a host header of a waiter's line stops until the hold ends, the device
-channel gets no grant, no device request starts a flip, and no host access
-starts one while a waiter has room to load. Host headers of other lines go on.
+channel gets no grant and no device request starts a flip. No host access
+starts one either while the next waiter has a general entry and a device stop
+register to load into and no waiter is stopped, because a waiter that lacks
+either can be waiting for that flip. Host headers of other lines go on.
 The engine sends a host access to the page of the flip that has just ended
 into the walker wait as well, and its replay is held with the others. A waiter
 passes the held entries of its line and takes an entry of its own. Those held
@@ -165,11 +170,15 @@ goes to the tail of the queue and starts that flip after the hold.
 
 Each output of the engine (memory port, NDR, zero data, back-invalidate, the
 three D2H channels, ``dev_rsp``, slot drops and walker line events) has a pick
-register in front of its output register. The pick of the lowest entry that
-requests the output is registered, and the picked entry is sent, and moves to
+register in front of its output register. The pick of the next entry above
+the last pick that requests the output, wrapping to the lowest, is
+registered, and the picked entry is sent, and moves to
 its next state, in a later cycle in which the output register is free. The
 picked entry is left out of the next pick, so every output still sends one
-entry per cycle. This adds one cycle to every request that an entry sends, but
+entry per cycle, and an entry waits for at most one pick of each other
+entry. The memory port hands finished read lines to S2M DRS and to
+``dev_rsp`` in the same round-robin order over its read slots, and when both
+can take a line in one cycle the one that took the last waits. This adds one cycle to every request that an entry sends, but
 not to a decision that goes straight to the memory port. The start of a
 device-to-host flip is picked the same way, and back-invalidate answers are
 registered once in the engine before they move an entry, because they come
@@ -312,7 +321,8 @@ MemRdFwd on an open CQID only ends its line, whether the entry is free or holds
 a line of the flip to host. The model checks that the device and the
 host never both own a line, that every read returns the last written value,
 that no device copy exists in a host-bias page and no host copy in a
-device-bias page, that no state receives a message it does not expect, and
+device-bias page other than a touched line whose flip back is due or runs,
+that no state receives a message it does not expect, and
 that everything drains once the agents have spent a budget of six actions.
 
 The pipeline model steps the header pipeline one cycle per rule, with the
@@ -325,9 +335,10 @@ the pipeline never stalls for good.
 Run                Size                                             States       Time
 ================== ================================================ ============ =======
 messages_host      1 host line, 1 device line                       1,610,372    22 s
-messages_flip      1 device page of 2 lines                         1,982,092    29 s
-messages_pages     2 device pages of 1 line                         3,230,259    45 s
-messages_one_entry 1 device page of 2 lines, 1 general entry        554,809      8 s
+messages_flip      1 device page of 2 lines                         4,908,774    71 s
+messages_pages     2 device pages of 1 line                         3,230,259    42 s
+messages_one_entry 1 device page of 2 lines, 1 general entry        2,314,417    25 s
+messages_flip_back 2 device pages of 2 lines, 3 agent actions       1,664,068    27 s
 pipeline_order     1 line, 8 headers, 3 general entries             94,110       3 s
 pipeline_two_lines 2 lines, 5 headers                               1,928,894    108 s
 ================== ================================================ ============ =======
@@ -348,7 +359,7 @@ RUN=... VARIANT=...``).
 Run                Known-bad rules that fail it first
 ================== ==================================
 messages_host      1, 2, 3, 4, 6, 7, 9, 11, 14, 15
-messages_flip      10
+messages_flip      10, 16, 17
 messages_pages     5, 13
 messages_one_entry 12
 pipeline_order     1, 4, 5, 6, 7
@@ -364,6 +375,11 @@ needs more than six agent actions is not covered. Two device pages of two lines
 each, where the cap and a suspension meet, ran past five minutes even with four
 agent actions. The rule that a flip sends no line while a freed line is still
 open is therefore not checked, only that the freed line keeps its CQID.
+``messages_flip_back`` has those two pages with three agent actions, so a flip
+back meets the other page's accesses and flips. With four actions it passes in
+563 s, over the limit. Only the pages of two lines can touch a line, because a
+page of one line has only its own line. The models check for deadlock, not for
+the bound on a device read's wait.
 
 What the models decided:
 

@@ -58,12 +58,13 @@ module coherence_engine
   input  logic flip_hold,                          // the tracker holds the replays woken by a flip end
   input  logic flip_starts_held,                   // no device request starts a flip
   input  logic host_flips_held,                    // no host access starts a flip
-  input  logic [63:0] sealed_lines,
-  input  logic unseal,
+  input  logic [63:0] touched_lines,
+  input  logic flip_back,                          // the flip to host of the last device page is due
   output logic flip_start_valid,
   output logic flip_start_to_device,
   output logic [PAGE_BITS-1:0] flip_start_page,
   output logic [2:0] flip_start_range,
+  output logic [5:0] flip_start_line,
   output logic redo_valid,
   output logic [5:0] redo_line,
   output logic held_line_valid,                    // a host access waiting for the flip to host holds this line
@@ -421,8 +422,10 @@ module coherence_engine
 
   // A host access starts its page's flip to host unless another flip to host runs or a flip to
   // device is writing its bias bit. One whose page is already flipping waits for that flip. After
-  // a flip end the waiting device requests go first while they have room.
-  assign flip_allowed = !to_host_active && !to_device_closing && !flip_start_valid && !host_flips_held;
+  // a flip end the waiting device requests go first while they have room, and then a flip back
+  // to host goes before any other.
+  assign flip_allowed = !to_host_active && !to_device_closing && !flip_start_valid && !host_flips_held
+                     && !(flip_back && !flip_hold);
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
@@ -502,7 +505,7 @@ module coherence_engine
 
   assign hold_now = (flip_end && waiter_valid) || flip_hold;
   assign held_page_hit = hold_now && device_flip_q && (ended_page_q == page);
-  assign walker_wake = flip_end || (!to_device_active && (flip_hold || hold_after_q)) || unseal;
+  assign walker_wake = flip_end || (!to_device_active && (flip_hold || hold_after_q));
   assign miss = !(bias_valid && bias_hit);
   assign device_bias = bias_value;
   assign is_read = (h.source == SOURCE_M2S_REQ) && ((h.opcode == MEM_RD) || (h.opcode == MEM_RD_DATA));
@@ -519,10 +522,10 @@ module coherence_engine
   state_t after_memory;
   logic start_flip;
   logic redo;
-  logic sealed_read;
+  logic touched_hit;
   logic [3:0] error;
 
-  assign sealed_read = is_read && device_page_hit && sealed_lines[stage6_dpa[5:0]];
+  assign touched_hit = flip_back && (to_device_page == page) && touched_lines[stage6_dpa[5:0]];
 
   always_comb begin
     next_state = S_RETIRE;
@@ -556,7 +559,7 @@ module coherence_engine
           error = ERROR_OPCODE;
           next_kind = K_HOST_ERROR;
           next_state = (h.source == SOURCE_M2S_RWD) ? S_DROP : S_NDR;
-        end else if ((device_page_hit && to_device_closing) || held_page_hit || sealed_read) begin
+        end else if ((device_page_hit && to_device_closing) || held_page_hit) begin
           next_state = S_WALKER;
         end else if (!device_page_hit && (host_page_hit || (!miss && device_bias))) begin
           next_state = S_BI;
@@ -605,7 +608,7 @@ module coherence_engine
           // A device read that must wait for a flip leaves the tracker and waits outside it, so
           // that its entry goes to any host request parked behind it.
           next_kind = K_LOCAL_READ;
-          if (host_page_hit || device_page_hit) begin
+          if (host_page_hit || device_page_hit || touched_hit) begin
             wait_flip = 1'b1;
           end else if (miss) begin
             next_state = S_FILL;
@@ -617,7 +620,7 @@ module coherence_engine
           end else begin
             // A host access that starts its flip in this cycle goes first
             wait_flip = 1'b1;
-            start_flip = walker_idle && !(|want_flip) && !flip_starts_held;
+            start_flip = walker_idle && !(|want_flip) && !flip_starts_held && !flip_back;
             wait_start = start_flip;
           end
         end
@@ -694,10 +697,11 @@ module coherence_engine
   assign response_entry = rsp_done ? decode(rsp_done_entry) : '0;
 
   // PICKERS
-  // Each output has a pick register and an output register. A picker registers the lowest entry
-  // that wants it, and the entry is sent and moves on in a later cycle in which the output
-  // register takes it. The picked entry is left out of the next pick, so each output still sends
-  // one entry per cycle, and no entry's next state waits on a pick among all entries.
+  // Each output has a pick register and an output register. A picker registers the next entry
+  // above its last pick that wants it, wrapping to the lowest, and the entry is sent and moves on
+  // in a later cycle in which the output register takes it. The picked entry is left out of the
+  // next pick, so each output still sends one entry per cycle, no entry's next state waits on a
+  // pick among all entries, and an entry waits for at most one pick of each other entry.
   localparam int PICKERS = 10;
   localparam int PICK_MEM = 0;
   localparam int PICK_NDR = 1;
@@ -719,6 +723,7 @@ module coherence_engine
   logic [PICKERS-1:0] send;
   logic [PICKERS-1:0] pick_load;
   logic [N-1:0] candidates [PICKERS];
+  logic [N-1:0] above [PICKERS];
 
   // Memory port: the bias cache, then the entries, then the decision
   assign bias_memory_ready = mp_req_ready;
@@ -758,7 +763,11 @@ module coherence_engine
       send[p] = output_load[p] && ready_pick[p];
       pick_load[p] = !ready_pick[p] || send[p];
       candidates[p] = want[p] & ~pick_q[p];
-      pick[p] = first(candidates[p]);
+      above[p] = '0;
+      for (int e = 1; e < N; e++) begin
+        above[p][e] = above[p][e-1] || pick_q[p][e-1];
+      end
+      pick[p] = (|(candidates[p] & above[p])) ? first(candidates[p] & above[p]) : first(candidates[p]);
     end
   end
 
@@ -1193,13 +1202,19 @@ module coherence_engine
     end
   end
 
+  // The flip back starts once the waiting device requests have been compared. No host access
+  // or device request starts a flip while it is due, outside the tracker's hold.
+  logic back_start;
+
+  assign back_start = flip_back && walker_idle && !flip_hold && !flip_starts_held;
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       flip_start_valid <= 1'b0;
       redo_valid <= 1'b0;
       forward_valid <= 1'b0;
     end else begin
-      flip_start_valid <= (decide && start_flip) || (|grant_flip);
+      flip_start_valid <= (decide && start_flip) || (|grant_flip) || back_start;
       redo_valid <= decide && redo;
       forward_valid <= |forward_own;
     end
@@ -1211,15 +1226,20 @@ module coherence_engine
   logic [2:0] device_start_range_q;
   logic [PAGE_BITS-1:0] host_start_page_q;
   logic [2:0] host_start_range_q;
+  logic [2:0] device_flip_range_q;                // range of the last flip to device, for its flip back
 
   always_ff @(posedge clk) begin
     flip_start_to_device <= decide && start_flip;
     device_start_page_q <= page;
     device_start_range_q <= stage6_range;
-    host_start_page_q <= flip_page;
-    host_start_range_q <= flip_range;
+    host_start_page_q <= back_start ? to_device_page : flip_page;
+    host_start_range_q <= back_start ? device_flip_range_q : flip_range;
+    flip_start_line <= stage6_dpa[5:0];
     redo_line <= stage6_dpa[5:0];
     forward_line <= forward_own_line;
+    if (flip_start_valid && flip_start_to_device) begin
+      device_flip_range_q <= device_start_range_q;
+    end
   end
 
   assign flip_start_page = flip_start_to_device ? device_start_page_q : host_start_page_q;
@@ -1778,7 +1798,7 @@ module coherence_engine
         waiter_held_q[waiter_tail_q[WAITER_BITS-1:0]] <= !wait_start;
         waiter_queued_q[waiter_tail_q[WAITER_BITS-1:0]] <= 1'b1;
       end
-      device_hold <= |waiter_held_q;
+      device_hold <= (|waiter_held_q) || flip_back;
       host_margin <= |waiter_queued_q;
     end
   end

@@ -506,8 +506,9 @@ module conflict_tracker
   // loaded four cycles after the flip end, when every host header compared before the end has been
   // decided and waits in the hold too. Host headers of the waiters' lines stop in the hold (see
   // WAITER LINES), and the device channel gets no grant, so the waiters keep the room that host
-  // headers leave them. No device request starts a flip in the hold, and no host access while a
-  // waiter has room to load.
+  // headers leave them. No device request starts a flip in the hold, and no host access while the
+  // next waiter has a general entry and a device stop register to load into and no waiter is
+  // stopped. Either wait can last until a host access's flip has run.
   // A waiter passes the held entries of its line. Those stay held until every entry that a waiter
   // took in the hold is freed, so that the device read is served before them. Other headers of the
   // line skip the waiter's entry and queue behind the held entries, so only a device header stopped
@@ -538,7 +539,7 @@ module conflict_tracker
   assign settling = flip_end || (|settling_q);
   assign flip_hold = hold_q;
   assign flip_starts_held = hold_take || hold_q;
-  assign host_flips_held = hold_take || (hold_q && (settling || device_room));
+  assign host_flips_held = hold_take || (hold_q && (settling || (device_room && device_stop_room && !waiter_stopped)));
 
   always_ff @(posedge clk) begin
     if (reset_q) begin

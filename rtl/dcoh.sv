@@ -252,9 +252,8 @@ module dcoh
   logic host_room_margin;
   logic flip_starts_held;
   logic host_flips_held;
-  logic [63:0] sealed_lines;
-  logic unseal;
-  logic host_starved;
+  logic [63:0] touched_lines;
+  logic flip_back;
   logic walker_retry;
   logic [5:0] walker_retry_line;
   logic walker_retry_own;
@@ -434,6 +433,7 @@ module dcoh
   logic flip_start_valid;
   logic flip_start_to_device;
   logic [FLIP_PAGE_BITS-1:0] flip_start_page;
+  logic [5:0] flip_start_line;
   logic [2:0] flip_start_range;
   logic to_host_active;
   logic to_host_closing;
@@ -882,7 +882,6 @@ module dcoh
   // HEADER PIPELINE
   // Host headers keep one more general entry free while device reads wait for a flip or its hold
   assign host_room_margin = host_margin || flip_hold;
-  assign host_starved = m2s_req_valid && !m2s_req_ready;
 
   header_arbiter #(
     .TRACKER_ENTRIES(TRACKER_ENTRIES)
@@ -1082,12 +1081,13 @@ module dcoh
     .flip_hold(flip_hold),
     .flip_starts_held(flip_starts_held),
     .host_flips_held(host_flips_held),
-    .sealed_lines(sealed_lines),
-    .unseal(unseal),
+    .touched_lines(touched_lines),
+    .flip_back(flip_back),
     .flip_start_valid(flip_start_valid),
     .flip_start_to_device(flip_start_to_device),
     .flip_start_page(flip_start_page),
     .flip_start_range(flip_start_range),
+    .flip_start_line(flip_start_line),
     .redo_valid(redo_valid),
     .redo_line(redo_line),
     .held_line_valid(held_line_valid),
@@ -1197,6 +1197,7 @@ module dcoh
     .start_to_device(flip_start_to_device),
     .start_page(flip_start_page),
     .start_range(flip_start_range),
+    .start_line(flip_start_line),
     .to_host_active(to_host_active),
     .to_host_closing(to_host_closing),
     .to_host_page(to_host_page),
@@ -1231,9 +1232,8 @@ module dcoh
     .retry_valid(walker_retry),
     .retry_line(walker_retry_line),
     .retry_own(walker_retry_own),
-    .host_starved(host_starved),
-    .sealed_lines(sealed_lines),
-    .unseal(unseal),
+    .touched_lines(touched_lines),
+    .flip_back(flip_back),
     .bias_write_valid(bias_write_valid),
     .bias_write_ready(bias_write_ready),
     .bias_write_word(bias_write_word),

@@ -10,7 +10,7 @@ package dcoh_pkg;
   localparam int ENTRY_BITS = 6;         // up to 48 tracker entries
   localparam int SNOOP_ENTRIES = 4;      // one per H2D Req credit
   localparam int WALKER_LINES = 8;       // flip lines in flight
-  localparam int FLIP_WAITERS = 8;       // device reads waiting for a flip
+  localparam int FLIP_WAITERS = 16;      // device reads waiting for a flip, with those granted before the stop
 
   // INBOUND CREDITS
   localparam int M2S_REQ_CREDITS = 16;

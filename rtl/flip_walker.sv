@@ -13,6 +13,7 @@ module flip_walker
   input  logic start_to_device,
   input  logic [PAGE_BITS-1:0] start_page,      // DPA[39:12]
   input  logic [2:0] start_range,
+  input  logic [5:0] start_line,                // line of the device read that starts a flip to device
 
   // FLIP STATE
   output logic to_host_active,
@@ -56,10 +57,9 @@ module flip_walker
   input  logic [5:0] retry_line,
   input  logic retry_own,
 
-  // HOST READS HELD BY THE SEAL
-  input  logic host_starved,                    // M2S Req has a header and no grant
-  output logic [PAGE_LINES-1:0] sealed_lines,   // host reads of these lines wait for the bias write
-  output logic unseal,                          // pulse, the held reads are served after all
+  // LINES READ BY THE HOST
+  output logic [PAGE_LINES-1:0] touched_lines,  // complete lines of the flip to device that the host read
+  output logic flip_back,                       // the page went to device bias with touched lines
 
   // BIAS WRITE
   output logic bias_write_valid,
@@ -104,6 +104,10 @@ module flip_walker
   logic device_idle_q;                          // no line busy, likewise
   logic device_one_left_q;                      // exactly one done bit clear, likewise
   logic device_sealed_q;                        // the last line is complete, the close is to come
+  logic [5:0] own_line_q;                       // line of the device read that started the flip to device
+  logic [PAGE_LINES-1:0] touched_q;
+  logic back_q;
+  logic reopen;
 
   // ISSUE
   // Lines are taken in order by a pointer that sweeps the page until every line is done. The
@@ -207,6 +211,7 @@ module flip_walker
   logic [PAGE_LINES-1:0] complete_host;
   logic [PAGE_LINES-1:0] complete_device;
   logic [PAGE_LINES-1:0] redo;
+  logic [PAGE_LINES-1:0] touch;
   logic [PAGE_LINES-1:0] device_busy_next;
   logic [PAGE_LINES-1:0] device_done_next;
 
@@ -218,6 +223,7 @@ module flip_walker
     complete_host = '0;
     complete_device = '0;
     redo = '0;
+    touch = '0;
     if (accept) begin
       if (issue_own_q) begin
         accept_device[pointer_q] = 1'b1;
@@ -246,8 +252,12 @@ module flip_walker
     if (late_forward_valid) begin
       end_device[late_forward_line] = 1'b1;
     end
-    if (redo_valid) begin
+    // A host read of a complete line opens it again only on the flip's own line. On any other
+    // line the host may keep its copy, and the page goes back to host bias after the flip.
+    if (reopen) begin
       redo[redo_line] = 1'b1;
+    end else if (redo_valid) begin
+      touch[redo_line] = device_done_q[redo_line] || complete_device[redo_line];
     end
     if (held_valid) begin
       complete_host[held_line] = 1'b1;
@@ -261,14 +271,15 @@ module flip_walker
   logic device_sealing;
   logic write_finished;
 
+  assign reopen = redo_valid && (redo_line == own_line_q);
   assign host_complete = host_issuing && (&host_done_q) && !(|host_busy_q);
-  // A host read decided in the cycle before can still clear a done bit, so its redo holds the
-  // close back by a cycle.
-  assign device_complete = device_issuing && device_all_done_q && device_idle_q && !redo_valid;
+  // A host read of the own line decided in the cycle before can still clear its done bit, so it
+  // holds the close back by a cycle.
+  assign device_complete = device_issuing && device_all_done_q && device_idle_q && !reopen;
   // The MemRdFwd of the last open line seals the flip in the cycle after its decision, so the
   // next host access waits for the bias write and can't open a line again. The bias write still
   // waits until every line event is in.
-  assign device_sealing = device_issuing && device_one_left_q && forward_valid && !redo_valid && !start_valid;
+  assign device_sealing = device_issuing && device_one_left_q && forward_valid && !reopen && !start_valid;
   assign to_device_closing = device_closing_q || device_sealed_q || device_sealing || device_complete;
   assign write_finished = (write_state == WRITE_WAIT) && bias_write_done;
   assign bias_write_valid = (write_state == WRITE_REQUEST);
@@ -366,6 +377,7 @@ module flip_walker
     if (start_valid && start_to_device) begin
       to_device_page <= start_page;
       to_device_range <= start_range;
+      own_line_q <= start_line;
     end
     if (start_valid && !start_to_device) begin
       to_host_page <= start_page;
@@ -382,49 +394,27 @@ module flip_walker
     device_done_q <= device_done_next;
   end
 
-  // SEAL
-  // Once fewer lines of the flip to device are left to request than the walker keeps in flight, a
-  // host read of a done line waits for the bias write, so that no line opens again and the flip
-  // ends when the lines left are answered. The held reads take general entries, and a MemRdFwd
-  // can queue behind a read that finds none. When M2S Req has had no grant for 16 cycles the seal
-  // is dropped, the held reads are served and their lines requested again, and the seal returns
-  // only after 32 cycles.
-  logic seal_q;
-  logic [3:0] starved_cycles_q;
-  logic [4:0] seal_wait_q;
-
-  // Lines left to request, counted up to 15
-  function automatic logic [3:0] left_count(input logic [PAGE_LINES-1:0] taken);
-    logic [6:0] total;
-    total = '0;
-    for (int i = 0; i < PAGE_LINES; i++) begin
-      total = total + 7'(!taken[i]);
-    end
-    return (total > 7'd15) ? 4'd15 : total[3:0];
-  endfunction
-
-  assign unseal = seal_q && host_starved && (&starved_cycles_q);
-  assign sealed_lines = (seal_q && device_issuing) ? device_done_q : '0;
-
+  // FLIP BACK
+  // Touched lines stay complete, so the flip ends whatever the host's rate of reads. The page
+  // then goes back to host bias: the waiting device reads of untouched lines are served first,
+  // and a flip to host of the page starts before any other flip. A flip to host of another page
+  // that ends before it leaves the touched lines as they are.
   always_ff @(posedge clk) begin
-    if (reset_q || !device_issuing || start_valid || unseal) begin
-      seal_q <= 1'b0;
-    end else if ((left_count(device_done_q | device_busy_q) < 4'(WALKER_LINES)) && (seal_wait_q == '0)) begin
-      seal_q <= 1'b1;
+    if (reset_q || (start_valid && start_to_device) || (write_finished && to_host_closing && !back_q)) begin
+      touched_q <= '0;
+    end else if (device_issuing) begin
+      touched_q <= touched_q | touch;
     end
-    if (reset_q || !seal_q || !host_starved) begin
-      starved_cycles_q <= '0;
-    end else begin
-      starved_cycles_q <= starved_cycles_q + 4'd1;
-    end
-    if (reset_q) begin
-      seal_wait_q <= '0;
-    end else if (unseal) begin
-      seal_wait_q <= '1;
-    end else if (seal_wait_q != '0) begin
-      seal_wait_q <= seal_wait_q - 5'd1;
+    if (reset_q || (start_valid && start_to_device)
+        || (start_valid && !start_to_device && (start_page == to_device_page))) begin
+      back_q <= 1'b0;
+    end else if (write_finished && !to_host_closing && (|touched_q)) begin
+      back_q <= 1'b1;
     end
   end
+
+  assign touched_lines = touched_q;
+  assign flip_back = back_q;
 
   // Exactly one bit clear, by a tree of pairs
   function automatic logic one_clear(input logic [PAGE_LINES-1:0] bits);
@@ -484,6 +474,7 @@ module flip_walker
       forward_open: assert (!(forward_valid && device_issuing)
                             || (device_busy_q[forward_line] && !device_done_q[forward_line]));
       closing_redo: assert (!redo_valid || !(device_sealed_q || device_closing_q));
+      back_first: assert (!(start_valid && start_to_device && back_q));
       sealed_close: assert (sealed_cycles < 5'd16);
     end
   end

@@ -176,6 +176,15 @@ module memory_port
     return {|group_any, group, position};
   endfunction
 
+  // First set bit after a slot, wrapping round to the lowest, with its valid flag on top.
+  function automatic logic [SLOT_BITS:0] next_set(input logic [SLOTS-1:0] vector, input logic [SLOT_BITS-1:0] last);
+    logic [SLOTS-1:0] above;
+    logic [SLOT_BITS:0] upper;
+    above = vector & ~((SLOTS'(2) << last) - SLOTS'(1));
+    upper = first_set(above);
+    return upper[SLOT_BITS] ? upper : first_set(vector);
+  endfunction
+
   // REQUEST QUEUE
   // An empty queue is bypassed, so a request handed over in one cycle is on mem_req in the next.
   request_t request_queue [REQUEST_DEPTH];
@@ -423,6 +432,9 @@ module memory_port
   // does not follow the priority encoder in one cycle. One line is handed over per cycle, twice
   // the rate at which lines complete. A picked line stays pending, masked from the next pick,
   // until it is handed over, so the encoder does not feed back into the pending flags.
+  // Each pick searches round from the slot after the one in its pick register, so a finished
+  // line waits for at most READ_SLOTS - 1 handoffs to its own destination while lower slots
+  // keep filling. When both destinations can load in one cycle, the one that loaded last waits.
   logic [SLOTS-1:0] pending_q;
   logic [SLOTS-1:0] device_slot;
   logic [SLOTS-1:0] done_vector;
@@ -436,6 +448,9 @@ module memory_port
   logic device_pick_valid_q;
   logic [SLOT_BITS-1:0] host_pick_q;
   logic [SLOT_BITS-1:0] device_pick_q;
+  logic host_open;
+  logic device_open;
+  logic device_first_q;                          // dev_rsp wins the next cycle that both can load
   logic host_load;
   logic device_load;
   logic host_refill;
@@ -449,10 +464,12 @@ module memory_port
     end
   end
 
-  assign host_next = first_set(pending_q & ~device_slot & ~host_held);
-  assign device_next = first_set(pending_q & device_slot & ~device_held);
-  assign host_load = host_pick_valid_q && (!host_line_valid || host_line_ready);
-  assign device_load = device_pick_valid_q && (!device_line_valid || device_line_ready) && !host_load;
+  assign host_next = next_set(pending_q & ~device_slot & ~host_held, host_pick_q);
+  assign device_next = next_set(pending_q & device_slot & ~device_held, device_pick_q);
+  assign host_open = host_pick_valid_q && (!host_line_valid || host_line_ready);
+  assign device_open = device_pick_valid_q && (!device_line_valid || device_line_ready);
+  assign host_load = host_open && !(device_open && device_first_q);
+  assign device_load = device_open && !host_load;
   assign host_refill = !host_pick_valid_q || host_load;
   assign device_refill = !device_pick_valid_q || device_load;
   assign handoff_slot = host_load ? host_pick_q : device_pick_q;
@@ -471,10 +488,14 @@ module memory_port
       pending_q <= '0;
       host_pick_valid_q <= 1'b0;
       device_pick_valid_q <= 1'b0;
+      device_first_q <= 1'b0;
       host_line_valid <= 1'b0;
       device_line_valid <= 1'b0;
     end else begin
       pending_q <= (pending_q & ~host_taken & ~device_taken) | done_vector;
+      if (host_load || device_load) begin
+        device_first_q <= host_load;
+      end
       if (host_refill) begin
         host_pick_valid_q <= host_next[SLOT_BITS];
       end

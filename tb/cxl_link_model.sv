@@ -92,7 +92,9 @@ module cxl_link_model
   int inbound_credits [5] = '{default: 0};
   int outbound_credits [5] = '{default: 0};  // held by the block
   int outbound_to_grant [5] = '{default: 0};
-  longint unsigned outbound_due [5][$];
+  localparam int RETURN_WINDOW = 256;        // cycles, above the longest credit return delay
+  int outbound_due [5][RETURN_WINDOW];       // credits coming due, by cycle modulo the window
+  int outbound_ready [5] = '{default: 0};    // due and not yet returned
   int taken_now [5] = '{default: 0};
   logic [4:0] outbound_pulse = '0;
   logic [4:0] next_pulse;
@@ -154,7 +156,8 @@ module cxl_link_model
 
         outbound_credits[c] = 0;
         outbound_to_grant[c] = outbound_initial_credits[c];
-        outbound_due[c].delete();
+        outbound_ready[c] = 0;
+        for (int k = 0; k < RETURN_WINDOW; k++) outbound_due[c][k] = 0;
         taken_now[c] = 0;
       end
       outbound_pulse <= '0;
@@ -255,12 +258,15 @@ module cxl_link_model
       end
 
       // OUTBOUND CREDITS TO THE BLOCK
-      // Credits taken in this cycle are queued here rather than in take_outbound, since Verilator lost some of the
-      // queue writes made in that function while the queue was not empty, and the block then ran short of outbound
-      // credits in long runs.
+      // Credits are counted by the cycle in which they come due, in a ring of counters. A queue of due cycles per
+      // channel lost its pops under Verilator, so that every credit came back in the cycle after its use.
+      if (credit_return_delay < 0 || credit_return_delay >= RETURN_WINDOW)
+        bench_error($sformatf("credit return delay %0d outside 0 to %0d", credit_return_delay, RETURN_WINDOW - 1));
       for (int c = 0; c < 5; c++) begin
-        for (int n = 0; n < taken_now[c]; n++) outbound_due[c].push_back(cycle + 64'(credit_return_delay));
+        outbound_due[c][int'((cycle + 64'(credit_return_delay)) % RETURN_WINDOW)] += taken_now[c];
         taken_now[c] = 0;
+        outbound_ready[c] += outbound_due[c][int'(cycle % RETURN_WINDOW)];
+        outbound_due[c][int'(cycle % RETURN_WINDOW)] = 0;
       end
       for (int c = 0; c < 5; c++) if (outbound_pulse[c]) outbound_credits[c]++;
       if (grant_delay > 0) grant_delay--;
@@ -270,8 +276,8 @@ module cxl_link_model
           if (outbound_to_grant[c] > 0) begin
             outbound_to_grant[c]--;
             next_pulse[c] = 1'b1;
-          end else if (!hold_outbound_credits[c] && outbound_due[c].size() != 0 && outbound_due[c][0] <= cycle) begin
-            void'(outbound_due[c].pop_front());
+          end else if (!hold_outbound_credits[c] && outbound_ready[c] > 0) begin
+            outbound_ready[c]--;
             next_pulse[c] = 1'b1;
           end
         end

@@ -59,6 +59,7 @@ package dcoh_bench;
   int unsigned flips_to_device;
   int unsigned flips_to_host;
   int unsigned flips_to_host_repeated;   // second flips of a page already host bias
+  int unsigned flips_back;               // flips to host owed by a flip to device whose lines the host read
   int unsigned flip_line_requests;
   int unsigned memory_reads;
   int unsigned memory_writes;
@@ -165,6 +166,7 @@ package dcoh_bench;
     flips_to_device = 0;
     flips_to_host = 0;
     flips_to_host_repeated = 0;
+    flips_back = 0;
     flip_line_requests = 0;
     memory_reads = 0;
     memory_writes = 0;
@@ -291,6 +293,34 @@ package dcoh_bench;
   device_line_t invalidates_answered [$];              // answered in cycle invalidates_answered_cycle
   longint unsigned invalidates_answered_cycle;
   int flip_requests_open [logic [27:0]];
+  longint unsigned flip_request_cycle;                 // last RdOwnNoData
+
+  // A host read sent after its line's MemRdFwd leaves the line complete, and the host may keep a copy. The page then
+  // owes a flip back to host, counted from the cycle of its device-bias write, and no flip to device may start until
+  // the page is host bias again.
+  logic [63:0] lines_read_after_forward [logic [27:0]];
+  bit copy_after_forward [host_line_t];                // host copy taken by such a read
+  longint unsigned device_bias_cycle [logic [27:0]];
+  longint unsigned flip_back_due [logic [27:0]];       // by device-bias write cycle
+  bit flip_back_abandoned [logic [27:0]];              // by a core reset
+
+  function automatic bit line_forwarded(device_line_t line);
+    if (!forwarded_lines.exists(page_of(line))) return 1'b0;
+    return forwarded_lines[page_of(line)][line[5:0]];
+  endfunction
+
+  // Every line answered and none requested again. A read that opens the own line again shows only when that line is
+  // requested, so a later MemRdFwd of the page clears what this reported.
+  function automatic bit flip_lines_complete(logic [27:0] page);
+    if (forwarded_lines[page] != '1) return 1'b0;
+    if (!flip_requests_open.exists(page)) return 1'b1;
+    return flip_requests_open[page] == 0;
+  endfunction
+
+  function automatic bit copy_read_after_forward(host_line_t line);
+    if (!copy_after_forward.exists(line)) return 1'b0;
+    return copy_after_forward[line];
+  endfunction
 
   // OWNERSHIP CHECKS
   function automatic void check_device_install(host_line_t line, logic [1:0] state);
@@ -343,10 +373,14 @@ package dcoh_bench;
                        forwarded_lines[page]));
       if (flip_requests_open[page] != 0)
         fail($sformatf("page %h set to device bias with %0d RdOwnNoData still open", page, flip_requests_open[page]));
+      if (!lines_read_after_forward.exists(page)) lines_read_after_forward[page] = '0;
       if (complete)
         foreach (lines[i])
-          if (host_cache.exists(lines[i]))
-            fail($sformatf("ownership: page %h set to device bias while the host holds line %h", page, lines[i]));
+          if (host_cache.exists(lines[i]) && !copy_read_after_forward(lines[i]))
+            fail($sformatf("ownership: page %h set to device bias while the host holds line %h, which it did not read after the line's MemRdFwd",
+                           page, lines[i]));
+      if (lines_read_after_forward[page] != '0) flip_back_due[page] = cycle;
+      device_bias_cycle[page] = cycle;
       flips_to_device++;
     end else begin
       if (invalidated_lines[page] != '1)
@@ -356,9 +390,13 @@ package dcoh_bench;
         foreach (lines[i])
           if (device_holding(lines[i]) != STATE_I)
             fail($sformatf("ownership: page %h set to host bias while the device holds line %h", page, lines[i]));
+      if (flip_back_due.exists(page)) flips_back++;
+      flip_back_due.delete(page);
+      flip_back_abandoned.delete(page);
       flips_to_host++;
     end
     forwarded_lines.delete(page);
+    lines_read_after_forward.delete(page);
     next_invalidated(page, device_bias);
     set_bias(page, device_bias);
   endfunction
@@ -462,6 +500,8 @@ package dcoh_bench;
     line_t expected;
     bit after_bias_write;                // answered only once its page is host bias in memory
     bit forwarded_past;                  // sent before the host completed its flip line, so it keeps no copy
+    bit after_forward;                   // a read sent after the MemRdFwd of its line, in the flip of its page
+    bit after_flip_lines;                // and once every line of that flip was complete
   } host_request_t;
 
   m2s_req_t m2s_req_queue [$];
@@ -522,6 +562,10 @@ package dcoh_bench;
     if (host_requests.exists(tag)) begin
       host_requests[tag].sent = 1'b1;
       host_requests[tag].sent_cycle = cycle;
+      if (host_requests[tag].plan.outcome == OUTCOME_READ && line_forwarded(host_requests[tag].plan.dpa_line)) begin
+        host_requests[tag].after_forward = 1'b1;
+        host_requests[tag].after_flip_lines = flip_lines_complete(page_of(host_requests[tag].plan.dpa_line));
+      end
     end
   endfunction
 
@@ -534,9 +578,10 @@ package dcoh_bench;
     return 1'b0;
   endfunction
 
-  // Open requests of the line queued before the given cycle
+  // Open requests of the line queued before or in the given cycle. One queued in the cycle in which a RdOwnNoData
+  // arrives may already be on its way, so it counts as earlier.
   function automatic bit host_line_open_before(host_line_t addr, longint unsigned queued_by);
-    foreach (host_requests[tag]) if (host_requests[tag].addr == addr && host_requests[tag].queued_cycle < queued_by) return 1'b1;
+    foreach (host_requests[tag]) if (host_requests[tag].addr == addr && host_requests[tag].queued_cycle <= queued_by) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -561,10 +606,28 @@ package dcoh_bench;
     logic [27:0] page;
     page = page_of(request.plan.dpa_line);
     if (!memory_bias(page) || request.forwarded_past) return;
+
+    // A read decided while the flip to device still ran is served as host bias, and its data may leave after the
+    // bias write. It marked its line as read, so the page owes the flip back even if that has begun.
+    if (request.after_forward && !request.after_flip_lines) begin
+      owe_late_flip_back(page, request.addr);
+      return;
+    end
     if (invalidated_lines.exists(page))
       if (invalidated_lines[page][request.plan.dpa_line[5:0]]) return;
     fail($sformatf("read of %h answered in device-bias page %h without invalidating the device's line",
                    request.addr, page));
+  endfunction
+
+  function automatic void owe_late_flip_back(logic [27:0] page, host_line_t line);
+    if (flip_back_due.exists(page)) return;
+    if (!device_bias_cycle.exists(page))
+      fail($sformatf("read of %h sent after its MemRdFwd answered in device-bias page %h, whose flip to device was not seen",
+                     line, page));
+    if (flip_request_cycle > device_bias_cycle[page])
+      fail($sformatf("RdOwnNoData in cycle %0d while page %h owed a flip back, set to device bias in cycle %0d after the host read line %h during the flip (its DRS comes only now)",
+                     flip_request_cycle, page, device_bias_cycle[page], line));
+    flip_back_due[page] = device_bias_cycle[page];
   endfunction
 
   function automatic void retire_host(logic [15:0] tag);
@@ -591,6 +654,7 @@ package dcoh_bench;
     host_request_t request;
     line_t expected;
     bit expected_poison;
+    logic [27:0] page;
     if (!host_requests.exists(tag) || !host_requests[tag].plan.drs || host_requests[tag].drs_done)
       fail($sformatf("S2M DRS with tag %h that expects no data", tag));
     request = host_requests[tag];
@@ -612,8 +676,15 @@ package dcoh_bench;
       if (!request.forwarded_past) check_host_install(request.addr, request.snp_type == SNP_INV ? STATE_E : STATE_S);
       check_served_bias(request);
       check_after_bias_write(request, "DRS");
-      if (request.snp_type == SNP_INV || request.snp_type == SNP_DATA)
+      if (request.after_forward && line_forwarded(request.plan.dpa_line)) begin
+        page = page_of(request.plan.dpa_line);
+        if (!lines_read_after_forward.exists(page)) lines_read_after_forward[page] = '0;
+        lines_read_after_forward[page][request.plan.dpa_line[5:0]] = 1'b1;
+      end
+      if (request.snp_type == SNP_INV || request.snp_type == SNP_DATA) begin
         host_cache[request.addr] = '{request.snp_type == SNP_INV ? STATE_E : STATE_S, 1'b0, data};
+        copy_after_forward[request.addr] = request.after_forward;
+      end
     end
     host_requests[tag].drs_done = 1'b1;
     trace(request.addr, $sformatf("DRS tag %h", tag));
@@ -906,6 +977,10 @@ package dcoh_bench;
       if (flip_requests_open[request.page] > FLIP_LINES_IN_FLIGHT)
         fail($sformatf("page %h has %0d RdOwnNoData open, more than %0d", request.page,
                        flip_requests_open[request.page], FLIP_LINES_IN_FLIGHT));
+      foreach (flip_back_due[held_page])
+        fail($sformatf("RdOwnNoData for line %h of page %h while page %h, set to device bias in cycle %0d after the host read its lines during the flip, is not yet back in host bias",
+                       addr, request.page, held_page, flip_back_due[held_page]));
+      flip_request_cycle = cycle;
       flip_line_requests++;
       request.due = cycle + 64'(random_range(host_fwd_latency_min, host_fwd_latency_max));
     end else begin
@@ -1082,6 +1157,14 @@ package dcoh_bench;
     if (!forwarded_lines.exists(request.page)) forwarded_lines[request.page] = '0;
     forwarded_lines[request.page][request.line_index] = 1'b1;
     flip_requests_open[request.page]--;
+
+    // Reads of the line sent before this completion leave the host no copy, and reads of the page sent before it
+    // were decided while the flip still had a line open.
+    if (lines_read_after_forward.exists(request.page)) lines_read_after_forward[request.page][request.line_index] = 1'b0;
+    foreach (host_requests[tag]) begin
+      if (host_requests[tag].addr == request.addr) host_requests[tag].after_forward = 1'b0;
+      if (page_of(host_requests[tag].plan.dpa_line) == request.page) host_requests[tag].after_flip_lines = 1'b0;
+    end
     d2h_requests.delete(cqid);
   endfunction
 
@@ -1364,6 +1447,9 @@ package dcoh_bench;
     invalidates_open.delete();
     invalidates_answered.delete();
     flip_requests_open.delete();
+    foreach (flip_back_due[page]) flip_back_abandoned[page] = 1'b1;
+    flip_back_due.delete();
+    lines_read_after_forward.delete();
     reset_registers();
   endfunction
 
@@ -1421,6 +1507,23 @@ package dcoh_bench;
       break;
     end
     return text;
+  endfunction
+
+  // A core reset abandons a flip back, so its page may stay device bias while the host holds lines of it.
+  function automatic void check_flip_backs();
+    decode_t target;
+    logic [27:0] page;
+    foreach (flip_back_due[held_page])
+      fail($sformatf("end of test: page %h, set to device bias in cycle %0d after the host read its lines during the flip, never went back to host bias",
+                     held_page, flip_back_due[held_page]));
+    foreach (host_cache[line]) begin
+      target = decode(line);
+      if (!(target.hit && target.mine)) continue;
+      page = page_of(target.dpa_line);
+      if (flip_back_abandoned.exists(page)) continue;
+      if (memory_bias(page))
+        fail($sformatf("end of test: page %h left in device bias while the host holds line %h", page, line));
+    end
   endfunction
 
   // Every line must hold its last written value, wherever it now lives.

@@ -308,6 +308,19 @@ module dcoh_tb;
     return page_of(target.dpa_line);
   endfunction
 
+  // RdOwnNoData of the line seen at the port, answered or not
+  function automatic bit flip_line_asked(host_line_t line);
+    foreach (d2h_requests[cqid]) if (d2h_requests[cqid].flip && d2h_requests[cqid].addr == line) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // RdOwnNoData of the line that the host has not answered yet
+  function automatic bit flip_answer_waiting(host_line_t line);
+    foreach (d2h_requests[cqid])
+      if (d2h_requests[cqid].flip && d2h_requests[cqid].addr == line && !d2h_requests[cqid].answered) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic line_enable_t random_enable();
     return {$urandom, $urandom};
   endfunction
@@ -447,6 +460,8 @@ module dcoh_tb;
   // RANDOM TRAFFIC
   bit random_stop = '0;
   bit polling = '0;                      // host reads in the background
+  bit polling_fast = '0;                 // as fast as M2S Req takes the reads
+  logic [2:0] polling_snoop_type = SNP_NO_OP;
   host_line_t polled_lines [$];          // read in turn by poll_lines
   host_line_t random_device_lines [$];
   host_line_t random_host_lines [$];
@@ -683,6 +698,23 @@ module dcoh_tb;
         waited++;
         if (waited > timeout) fail($sformatf("device request %0d not answered within %0d cycles\n%s", tag, timeout,
                                              open_work()));
+      end
+    endtask
+
+    // The named case fails unless every listed request is answered within the bound, counted from its start.
+    static task automatic wait_answers(string name, logic [15:0] host_tags [$], logic [7:0] device_tags [$],
+                                       longint unsigned start, int bound);
+      int host_open, device_open;
+      forever begin
+        host_open = 0;
+        device_open = 0;
+        foreach (host_tags[i]) if (host_request_open(host_tags[i])) host_open++;
+        foreach (device_tags[i]) if (device_requests.exists(device_tags[i])) device_open++;
+        if (host_open == 0 && device_open == 0) break;
+        if (cycle - start > 64'(bound))
+          fail($sformatf("%s: %0d of %0d host requests and %0d of %0d device requests not answered within %0d cycles of the case start\n%s",
+                         name, host_open, host_tags.size(), device_open, device_tags.size(), bound, open_work()));
+        @(posedge clk);
       end
     endtask
 
@@ -1076,10 +1108,11 @@ module dcoh_tb;
       end while (cycle < when);
     endtask
 
-    static task automatic present_read(host_line_t line, longint unsigned when, output logic [15:0] tag);
+    static task automatic present_read(host_line_t line, longint unsigned when, output logic [15:0] tag,
+                                       input logic [2:0] snp_type = SNP_NO_OP);
       to_cycle(when);
       m2s_req_not_before = when;
-      tag = host_read(line);
+      tag = host_read(line, snp_type);
     endtask
 
     static task automatic present_write(host_line_t line, line_t value, longint unsigned when, output logic [15:0] tag);
@@ -2615,7 +2648,7 @@ module dcoh_tb;
       logic [27:0] page;
       logic [31:0] status;
       line_t value;
-      int flips_before;
+      int flips_before, back_before;
 
       // Device read starting a flip
       flips_before = flips_to_device;
@@ -2653,15 +2686,25 @@ module dcoh_tb;
       for (int i = 0; i < 32; i++) if (host_cache.exists(range0_line(402, i)))
         fail("host still caches a line of a page now in device bias");
 
-      // Host reads of lines already completed, then the flip must ask for them again
+      // Host reads of lines already completed keep them complete. The device read of the own line is served in device
+      // bias, and one of a line that the host read waits for the flip back and then flips the page again.
       host_fwd_latency_min = 60;
       host_fwd_latency_max = 90;
+      page = page_of_line(range0_line(403, 0));
+      flips_before = flips_to_device;
+      back_before = flips_back;
       device_tag = device_issue(DEV_READ_SHARED, range0_line(403, 63));
       wait_cycles(150);
       for (int i = 0; i < 8; i++) host_tags[i] = host_read(range0_line(403, i), SNP_INV);
       for (int i = 0; i < 8; i++) wait_host(host_tags[i], 2000);
+      if (flips_to_device != flips_before) bench_error($sformatf("flip of page %h ended before its lines were read", page));
+      tags[0] = device_issue(DEV_READ_OWN, range0_line(403, 0));
       wait_device(device_tag, 8000);
+      wait_device(tags[0], 8000);
       wait_idle();
+      if (flips_back != back_before + 1 || flips_to_device != flips_before + 2)
+        fail($sformatf("page %h, whose complete lines the host read, made %0d flips to device and %0d flips back, expected 2 and 1",
+                       page, flips_to_device - flips_before, flips_back - back_before));
       host_fwd_latency_min = 4;
       host_fwd_latency_max = 20;
 
@@ -2676,15 +2719,76 @@ module dcoh_tb;
       waiter_stop_cases();
 
       polled_line_reads();
-      polled_page_reads('{0, 1, 2});
-      starved_seal_case();
+      polled_page_reads('{0, 1, 2, 3, 4, 5, 6, 7});
+      complete_line_reads_case();
+      late_read_data_case();
+      write_back_before_answer(5002);
     endtask
 
-    // A device read of a host-bias page whose flip is sealed, while the host reads done lines of the page one every
-    // cycle or two and withholds its answers to the last lines. The held reads fill the general entries the host may
-    // use, so M2S Req gets no grant and the later MemRdFwds queue behind a read. The block must drop the seal, serve
-    // the held reads and request their lines again, and the flip then ends.
-    static task automatic starved_seal_case();
+    // Once 60 lines of a flip to device have been asked for, the host reads line 0, already complete, writes it
+    // twice, and writes back the line of the last RdOwnNoData before it answers that one. The write-back must be
+    // served as host bias, so that the host answers and the flip ends, and every request is answered.
+    static task automatic write_back_before_answer(int page_number);
+      localparam int ANSWER_BOUND = 8000;      // cycles from the device read
+      localparam int ASKED_LINES = 60;
+      host_line_t first, last;
+      logic [15:0] host_tags [$];
+      logic [7:0] device_tags [$];
+      logic [15:0] tag;
+      logic [63:0] asked_lines;
+      logic [27:0] page;
+      longint unsigned start, asked;
+      drain();
+      link_idle_pct = 0;
+      rwd_gap_pct = 0;
+      host_fwd_latency_min = 60;
+      host_fwd_latency_max = 80;
+      first = range0_line(page_number, 0);
+      last = first;
+      page = page_of_line(first);
+      start = cycle;
+      device_tags.push_back(device_issue(DEV_READ_SHARED, first));
+
+      // Lines asked for
+      asked_lines = '0;
+      while ($countones(asked_lines) < ASKED_LINES) begin
+        if (cycle - start > ANSWER_BOUND)
+          fail($sformatf("write-back before its answer: only %0d lines of page %h asked for", $countones(asked_lines),
+                         page));
+        @(posedge clk);
+        foreach (d2h_requests[cqid])
+          if (d2h_requests[cqid].flip && d2h_requests[cqid].page == page
+              && !asked_lines[d2h_requests[cqid].line_index]) begin
+            asked_lines[d2h_requests[cqid].line_index] = 1'b1;
+            last = d2h_requests[cqid].addr;
+          end
+      end
+      asked = cycle;
+
+      // Read and writes of line 0, then the write-back
+      present_read(first, asked + 1, tag);
+      host_requests[tag].override = 1'b1;
+      host_requests[tag].expected = device_value(device_line_of(first));
+      host_tags.push_back(tag);
+      present_write(first, random_line(), asked + 9, tag);
+      host_tags.push_back(tag);
+      present_write(first, random_line(), asked + 11, tag);
+      host_tags.push_back(tag);
+      present_write(last, random_line(), asked + 13, tag);
+      host_tags.push_back(tag);
+      m2s_req_not_before = 0;
+      m2s_rwd_not_before = 0;
+
+      wait_answers($sformatf("flip to device with a write-back of line %0d before its answer", last[5:0]), host_tags,
+                   device_tags, start, ANSWER_BOUND);
+      drain();
+      environment_defaults();
+    endtask
+
+    // A device read of a host-bias page while the host reads done lines of the page one every cycle or two and
+    // withholds its answers to the last lines. The reads leave their lines complete, so the flip ends once the last
+    // lines are answered, with no line requested twice, and the page then goes back to host bias.
+    static task automatic complete_line_reads_case();
       localparam int PAGE = 1420;
       localparam int READS = 20;
       localparam int HOLD_AT = 54;     // lines completed when the host starts withholding its answers
@@ -2692,19 +2796,21 @@ module dcoh_tb;
       logic [15:0] host_tags [READS];
       logic [27:0] page;
       int done_lines [$];
-      int requests_before, requests;
+      int requests_before, requests, flips_before, back_before;
       longint unsigned start;
       drain();
       host_fwd_latency_min = 2;
       host_fwd_latency_max = 6;
       page = page_of_line(range0_line(PAGE, 0));
       requests_before = flip_line_requests;
+      flips_before = flips_to_device;
+      back_before = flips_back;
       start = cycle;
       device_tag = device_issue(DEV_READ_SHARED, range0_line(PAGE, 63));
 
-      // Withhold the last answers once the flip is past its seal
+      // Withhold the last answers
       while (!forwarded_lines.exists(page) || $countones(forwarded_lines[page]) < HOLD_AT) begin
-        if (cycle - start > 4000) fail("flip of the starved-seal page did not reach its last lines");
+        if (cycle - start > 4000) fail($sformatf("flip of page %h did not reach its last lines", page));
         @(posedge clk);
       end
       host_hold_forwards = 1'b1;
@@ -2723,12 +2829,62 @@ module dcoh_tb;
       for (int i = 0; i < READS; i++) wait_host(host_tags[i], 4000);
       wait_device(device_tag, 4000);
       requests = flip_line_requests - requests_before;
-      $display("note: sealed flip with M2S Req starved, device read served %0d cycles after it was queued, %0d RdOwnNoData for 64 lines",
+      $display("note: host reads of done lines during a flip, device read served %0d cycles after it was queued, %0d RdOwnNoData for 64 lines",
                cycle - start, requests);
-      if (requests <= 64)
-        fail($sformatf("held reads of a sealed flip were served without their lines being requested again (%0d RdOwnNoData)",
-                       requests));
-      if (!memory_bias(page)) fail("page of the starved-seal case not in device bias after its device read");
+      if (requests != 64)
+        fail($sformatf("host reads of done lines other than the own line during a flip of page %h gave %0d RdOwnNoData, expected 64",
+                       page, requests));
+      if (flips_to_device != flips_before + 1) fail($sformatf("page %h did not go to device bias for its device read", page));
+      for (int waited = 0; flips_back == back_before; waited++) begin
+        if (waited > 4000) fail($sformatf("page %h, whose done lines the host read, not back in host bias within 4000 cycles", page));
+        @(posedge clk);
+      end
+      wait_idle();
+      environment_defaults();
+    endtask
+
+    // A host read of a done line during a flip, with its memory read slow enough that its DRS leaves after the bias
+    // write. The device holds its answers to the flip back until then. The read was decided while the flip ran, so
+    // the page still goes back to host bias.
+    static task automatic late_read_data_case();
+      localparam int PAGE = 1421;
+      localparam int READ_LATENCY = 2000;
+      logic [7:0] device_tag;
+      logic [15:0] host_tag;
+      logic [27:0] page;
+      int flips_before, back_before;
+      longint unsigned start;
+      drain();
+      host_fwd_latency_min = 2;
+      host_fwd_latency_max = 6;
+      page = page_of_line(range0_line(PAGE, 0));
+      flips_before = flips_to_device;
+      back_before = flips_back;
+      start = cycle;
+      device_tag = device_issue(DEV_READ_SHARED, range0_line(PAGE, 63));
+      while (!line_forwarded(device_line_of(range0_line(PAGE, 0)))) begin
+        if (cycle - start > 4000) fail($sformatf("flip of page %h did not complete line 0", page));
+        @(posedge clk);
+      end
+      memory_latency_min = READ_LATENCY;
+      memory_latency_max = READ_LATENCY;
+      host_tag = host_read(range0_line(PAGE, 0));
+      while (flips_to_device == flips_before) begin
+        if (cycle - start > 4000) fail($sformatf("no bias write for page %h within 4000 cycles", page));
+        @(posedge clk);
+      end
+      device_hold_bi_rsp = 1'b1;
+      if (!host_request_open(host_tag))
+        bench_error($sformatf("read of line 0 of page %h answered before the flip's bias write", page));
+      wait_host(host_tag, 2 * READ_LATENCY);
+      memory_latency_min = 8;
+      memory_latency_max = 30;
+      device_hold_bi_rsp = 1'b0;
+      wait_device(device_tag, 2 * READ_LATENCY);
+      for (int waited = 0; flips_back == back_before; waited++) begin
+        if (waited > 4000) fail($sformatf("page %h, whose done line the host read, not back in host bias within 4000 cycles", page));
+        @(posedge clk);
+      end
       wait_idle();
       environment_defaults();
     endtask
@@ -2776,22 +2932,30 @@ module dcoh_tb;
     endtask
 
     // A device read of a host-bias page while the host reads several lines of that page in turn, as a host does that
-    // polls flags in device memory. The read must be served within a bound whatever the host's reads, and the host
-    // goes on reading for a while after it. Each case runs to its end, and the misses fail the run after the last.
+    // polls flags in device memory. The read must be served within a bound whatever the host's reads. In cases 0 to 2
+    // the host goes on reading for a while after it. In cases 3 to 7 it reads every cycle or two, as fast as M2S Req
+    // takes the reads, sends no read of a line whose RdOwnNoData it has yet to answer, and stops at the DATA or the
+    // bound. Each case runs to its end, and the misses fail the run after the last.
     static task automatic polled_page_reads(int cases [$]);
       localparam int DEVICE_FLIP_BOUND_CYCLES = 4000;  // from the device request to its DATA
       localparam int READS_AFTER = 300;
-      int lines [16], counts [3], periods [3], pages [3], worst;
-      bit past_reads [3];
+      localparam int STOPPED_LIMIT = 20000;            // for the device read once the host has stopped
+      localparam int CASES = 8;
+      int spread_lines [16], counts [CASES], periods [CASES], pages [CASES], worst;
+      bit past_reads [CASES];
+      logic [2:0] snoop_types [CASES];
       logic [7:0] device_tag;
+      host_line_t device_line;
       longint unsigned start, served;
-      string misses, completions;
-      lines = '{0, 1, 7, 8, 14, 15, 21, 22, 28, 29, 35, 36, 42, 43, 50, 57};
-      counts = '{16, 9, 12};
-      periods = '{7, 7, 5};
-      past_reads = '{1'b0, 1'b0, 1'b1};
-      pages = '{63, 1410, 1411};
+      string misses, listed, description;
+      spread_lines = '{0, 1, 7, 8, 14, 15, 21, 22, 28, 29, 35, 36, 42, 43, 50, 57};
+      counts = '{16, 9, 12, 16, 9, 9, 16, 32};
+      periods = '{7, 7, 5, 2, 2, 1, 2, 1};
+      past_reads = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+      snoop_types = '{SNP_NO_OP, SNP_NO_OP, SNP_NO_OP, SNP_NO_OP, SNP_DATA, SNP_NO_OP, SNP_NO_OP, SNP_NO_OP};
+      pages = '{63, 1410, 1411, 5122, 5123, 5124, 5125, 5126};
       misses = "";
+      listed = "";
       worst = 0;
       drain();
       foreach (cases[c]) begin
@@ -2801,43 +2965,74 @@ module dcoh_tb;
         host_fwd_latency_max = 6;
         host_forwards_past_reads = past_reads[i];
         host_forwards_past_later_reads = !past_reads[i];
+        polling_fast = i >= 3;
+        polling_snoop_type = snoop_types[i];
+
+        // Lines 0, 1, 7, 8 and on, or from line 20 in steps of 7
         polled_lines.delete();
-        for (int l = 0; l < counts[i]; l++) polled_lines.push_back(range0_line(pages[i], lines[l]));
+        for (int l = 0; l < counts[i]; l++)
+          polled_lines.push_back(range0_line(pages[i], polling_fast ? (20 + 7 * l) % 64 : spread_lines[l]));
+        device_line = polling_fast ? polled_lines[0] : range0_line(pages[i], 1);
         polling = 1'b1;
         fork
           poll_lines(periods[i]);
         join_none
         wait_cycles(100);
 
-        // Device read of line 1, then the reads go on past its DATA
+        // Device read of a polled line
         start = cycle;
-        device_tag = device_issue(DEV_READ_SHARED, range0_line(pages[i], 1));
+        device_tag = device_issue(DEV_READ_SHARED, device_line);
         while (device_requests.exists(device_tag) && cycle - start < DEVICE_FLIP_BOUND_CYCLES) @(posedge clk);
         served = cycle;
-        if (!device_requests.exists(device_tag)) wait_cycles(READS_AFTER);
+        if (!device_requests.exists(device_tag) && !polling_fast) wait_cycles(READS_AFTER);
         polling = 1'b0;
-        if (device_requests.exists(device_tag)) begin
-          wait_device(device_tag, 20000);
+        description = $sformatf("%0d lines, one read every %0d cycles", counts[i], periods[i]);
+        if (periods[i] == 1) description = $sformatf("%0d lines, about one read per cycle", counts[i]);
+        if (snoop_types[i] == SNP_DATA) description = {description, " with SnpData"};
+        if (past_reads[i]) description = {description, ", completions past open reads"};
+        else description = {description, ", completions after the DRS of earlier reads"};
+        for (int waited = 0; device_requests.exists(device_tag); waited++) begin
+          if (waited > STOPPED_LIMIT)
+            fail($sformatf("polled page reads, %s: device read of line %h not served %0d cycles after the host stopped\n%s",
+                           description, device_line, STOPPED_LIMIT, open_work()));
+          @(posedge clk);
           served = cycle;
         end
         if (int'(served - start) > worst) worst = int'(served - start);
-        completions = past_reads[i] ? "past open reads" : "after the DRS of earlier reads";
-        $display("note: device read of line 1 of page %0d served %0d cycles after it was queued, host reading %0d lines, one read every %0d cycles, completions %s",
-                 pages[i], served - start, counts[i], periods[i], completions);
-        if (served - start > DEVICE_FLIP_BOUND_CYCLES)
-          misses = {misses, $sformatf(" %0d lines every %0d cycles: %0d;", counts[i], periods[i], served - start)};
+        $display("note: device read of line %0d of page %0d served %0d cycles after it was queued, host reading %s",
+                 device_line[5:0], pages[i], served - start, description);
+        // A host that reads about once per cycle is a listed miss: its reads outrun the outbound line rate, and the
+        // device read is served only once the host stops.
+        if (served - start > DEVICE_FLIP_BOUND_CYCLES && periods[i] == 1)
+          listed = {listed, $sformatf(" case %0d, %s: %0d;", i, description, served - start)};
+        else if (served - start > DEVICE_FLIP_BOUND_CYCLES)
+          misses = {misses, $sformatf(" case %0d, %s: %0d;", i, description, served - start)};
         drain();
       end
       environment_defaults();
+      polling_fast = 1'b0;
+      polling_snoop_type = SNP_NO_OP;
       $display("FIGURE flip_poll_device_read_cycles %0d", worst);
+      if (listed != "")
+        $display("MISS polled page reads: device read not served within %0d cycles, served only after the host stopped:%s",
+                 DEVICE_FLIP_BOUND_CYCLES, listed);
       if (misses != "")
-        fail($sformatf("device read of a host-bias page not served within %0d cycles while the host reads several lines of the page (cycles to DATA, the host stopping at the bound):%s",
+        fail($sformatf("polled page reads: device read of a host-bias page not served within %0d cycles while the host reads several lines of the page (cycles to DATA, the host stopping at the bound):%s",
                        DEVICE_FLIP_BOUND_CYCLES, misses));
     endtask
 
+    // A fast host waits for its link queue to empty and skips a line whose RdOwnNoData it holds.
     static task automatic poll_lines(int period);
       for (int i = 0; polling; i = (i + 1) % polled_lines.size()) begin
-        void'(host_read(polled_lines[i]));
+        if (polling_fast) begin
+          while (polling && m2s_req_queue.size() != 0) @(posedge clk);
+          if (flip_answer_waiting(polled_lines[i])) begin
+            @(posedge clk);
+            continue;
+          end
+        end
+        if (!polling) break;
+        void'(host_read(polled_lines[i], polling_snoop_type));
         wait_cycles(random_range(period - 1, period + 1));
       end
     endtask
@@ -2911,6 +3106,7 @@ module dcoh_tb;
       drain();
       compare_probes = 1'b0;
       environment_defaults();
+      flip_end_stop_cases();
     endtask
 
     // The bias write of a flip to device waits 40 cycles on mem_wdata after the last MemRdFwd. A host read of the
@@ -3062,6 +3258,59 @@ module dcoh_tb;
       wait_device(stopped_tag, 4000);
       for (int i = 2; i < HOLDERS; i++) wait_device(reads[i], 4000);
       wait_idle();
+    endtask
+
+    // A flip to host of page A ends while a device read of host-bias page C waits for a flip to device, and device
+    // reads of two lines of device-bias page B hold both device stop registers behind host reads that wait to flip B.
+    // B's flip must still run after A's, and every request be answered. B and C are 16 and 17 pages above A, in the
+    // same table word. The device reads are swept over a period of A's INVALIDATEs, since a walker header granted
+    // between the two reads of B leaves one stop register free.
+    static task automatic flip_end_stop_cases();
+      for (int offset = 0; offset < 7; offset++) flip_end_with_stops_taken(4484 + 64 * offset, 14 + offset);
+    endtask
+
+    static task automatic flip_end_with_stops_taken(int page_number, int offset);
+      localparam int ANSWER_BOUND = 10000;     // cycles from the host read of A
+      localparam int SECOND_PAGE_OFFSET = 16;
+      localparam int WAITING_PAGE_OFFSET = 17;
+      logic [15:0] host_tags [$];
+      logic [7:0] device_tags [$];
+      logic [15:0] tag;
+      longint unsigned start;
+      drain();
+      preload_bias(page_of_line(range0_line(page_number, 0)), 1'b1);
+      preload_bias(page_of_line(range0_line(page_number + SECOND_PAGE_OFFSET, 0)), 1'b1);
+      bias_invalidate();
+      link_idle_pct = 0;
+      device_valid_delay_max = 0;
+
+      // Host reads of A, then of two lines of B
+      start = cycle + 10;
+      present_read(range0_line(page_number, 9), start, tag);
+      host_tags.push_back(tag);
+      present_read(range0_line(page_number + SECOND_PAGE_OFFSET, 3), start + 20, tag);
+      host_tags.push_back(tag);
+      present_read(range0_line(page_number + SECOND_PAGE_OFFSET, 17), start + 21, tag, SNP_INV);
+      host_tags.push_back(tag);
+      m2s_req_not_before = 0;
+
+      // Device reads of C, then of the two lines of B on consecutive cycles, once B's reads wait for A's flip
+      bi_seen.delete();
+      for (int found = 0; !found; ) begin
+        foreach (bi_seen[i]) if (bi_seen[i].addr == range0_line(page_number + SECOND_PAGE_OFFSET, 17)) found = 1;
+        if (cycle - start > 2000) fail("flip end with both device stop registers taken: no INVALIDATE for a host read of B");
+        @(posedge clk);
+      end
+      device_not_before = cycle + 64'(offset);
+      device_tags.push_back(device_issue(DEV_READ_SHARED, range0_line(page_number + WAITING_PAGE_OFFSET, 5)));
+      device_tags.push_back(device_issue(DEV_READ_SHARED, range0_line(page_number + SECOND_PAGE_OFFSET, 3)));
+      device_tags.push_back(device_issue(DEV_READ_SHARED, range0_line(page_number + SECOND_PAGE_OFFSET, 17)));
+
+      wait_answers($sformatf("flip end with both device stop registers taken, device reads %0d cycles after the INVALIDATE of B",
+                             offset), host_tags, device_tags, start, ANSWER_BOUND);
+      device_not_before = 0;
+      drain();
+      environment_defaults();
     endtask
 
     // DEVICE-TO-HOST FLIPS
@@ -3691,6 +3940,95 @@ module dcoh_tb;
       stop_room_cases();
 
       write_back_without_data_credit();
+      slow_drs_credit_cases();
+    endtask
+
+    // Host reads of four host-bias pages whose table words are cached, four kept queued, with the memory controller
+    // answering in 6 to 40 cycles and few S2M DRS credits returned late. Each read's DRS must follow its presentation
+    // within a bound that does not grow with the stream. Both cases run, and the misses fail the run after the last.
+    static task automatic slow_drs_credit_cases();
+      string misses;
+      misses = "";
+      slow_drs_credit_reads(2, 30, misses);
+      slow_drs_credit_reads(1, 12, misses);
+      if (misses != "") fail({"host reads with slow S2M DRS credits:", misses});
+    endtask
+
+    // Ahead of a read the block holds at most the M2S Req queue, the header pipeline, the memory port's request queue
+    // and the read slots of the outbound buffer. Each of those reads takes a DRS credit, which comes back after the
+    // link's delay and about four cycles through the credit and send registers. The bound takes a quarter more,
+    // since reads measured up to 1,652 cycles where four cycles alone give 1,636 at 2 credits and a delay of 30.
+    static task automatic slow_drs_credit_reads(int credits, int delay, inout string misses);
+      localparam int STREAM_CYCLES = 5000;
+      localparam int DRAIN_LIMIT = 20000;
+      localparam int HELD_READS = M2S_REQ_CREDITS + 16 + OUTBOUND_READ_SLOTS;
+      localparam int LINES = 192;
+      int pages [4], bound, worst, reads, late;
+      longint unsigned presented [logic [15:0]];
+      logic [15:0] open_tags [$];
+      longint unsigned stop, worst_cycle;
+      host_line_t line, worst_line;
+      string name;
+      name = $sformatf("%0d S2M DRS credits returned %0d cycles after use", credits, delay);
+      pages = '{5185, 5215, 5218, 5246};
+      drain();
+      outbound_initial_credits[S2M_DRS] = credits;
+      core_reset_pulse(64);
+      wait_cycles(20);
+      setup_default();
+      for (int p = 0; p < 4; p++) host_read_check(range0_line(pages[p], 63));
+      wait_idle();
+      credit_return_delay = delay;
+      link_idle_pct = 0;
+      memory_latency_min = 6;
+      memory_latency_max = 40;
+      memory_req_ready_pct = 100;
+      memory_wdata_ready_pct = 100;
+      bound = HELD_READS * (delay + 4) * 5 / (4 * credits) + memory_latency_max + 100;
+
+      // Reads of 48 lines of each page in turn, four queued at the link
+      worst = 0;
+      worst_cycle = 0;
+      worst_line = '0;
+      reads = 0;
+      late = 0;
+      stop = cycle + STREAM_CYCLES;
+      for (int i = 0; cycle < stop || open_tags.size() != 0; ) begin
+        while (cycle < stop && m2s_req_queue.size() < 4) begin
+          line = range0_line(pages[i % 4], i / 4);
+          i = (i + 1) % LINES;
+          if (!host_line_open(line)) open_tags.push_back(host_read(line));
+        end
+
+        // Time from presentation, to the DRS or to now
+        for (int k = open_tags.size() - 1; k >= 0; k--) begin
+          logic [15:0] tag;
+          tag = open_tags[k];
+          if (host_request_open(tag)) begin
+            if (!presented.exists(tag) && host_requests[tag].sent) presented[tag] = host_requests[tag].sent_cycle;
+            if (presented.exists(tag) && int'(cycle - presented[tag]) > worst) begin
+              worst = int'(cycle - presented[tag]);
+              worst_cycle = presented[tag];
+              worst_line = host_requests[tag].addr;
+            end
+          end else begin
+            if (presented.exists(tag) && int'(cycle - presented[tag]) > bound) late++;
+            presented.delete(tag);
+            open_tags.delete(k);
+            reads++;
+          end
+        end
+        if (cycle > stop + 64'(DRAIN_LIMIT))
+          fail($sformatf("host reads with %s: %0d reads not answered %0d cycles after the stream\n%s", name,
+                         open_tags.size(), DRAIN_LIMIT, open_work()));
+        @(posedge clk);
+      end
+      $display("note: %0d host reads with %s, worst %0d cycles from presentation to DRS (read of %h presented in cycle %0d), bound %0d",
+               reads, name, worst, worst_line, worst_cycle, bound);
+      if (worst > bound)
+        misses = {misses, $sformatf(" %s: %0d of %0d reads over %0d cycles, worst %0d (read of %h presented in cycle %0d);",
+                                    name, late, reads, bound, worst, worst_line, worst_cycle)};
+      environment_defaults();
     endtask
 
     // One credit on each outbound channel. A snoop's line takes the D2H Data credit and the link keeps it, so the
@@ -4127,7 +4465,19 @@ module dcoh_tb;
       random_traffic(3000);
     endtask
 
+    // SINGLE CASES
+    static task automatic run_case(string name);
+      case (name)
+        "flip_end_stop_cases": flip_end_stop_cases();
+        "polled_page_reads": polled_page_reads('{3, 4, 5, 6, 7});
+        "write_back_before_answer": write_back_before_answer(5002);
+        "slow_drs_credit_cases": slow_drs_credit_cases();
+        default: fail({"unknown case ", name});
+      endcase
+    endtask
+
     // RANDOM
+
     static task automatic test_random();
       random_setup();
       host_poison_pct = 3;
@@ -4137,8 +4487,11 @@ module dcoh_tb;
   endclass
 
   // RUN
+  string case_name = "";                 // +case=NAME runs one directed case in place of the test
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("case=%s", case_name)) test_name = {"case ", case_name};
     void'($value$plusargs("seed=%d", seed));
     trace_enabled = $value$plusargs("trace_line=%h", trace_line);
     trace_ports = $test$plusargs("trace_ports");
@@ -4158,7 +4511,8 @@ module dcoh_tb;
     bench_tasks::wait_cycles(20);
     bench_tasks::setup_default();
 
-    case (test_name)
+    if (case_name != "") bench_tasks::run_case(case_name);
+    else case (test_name)
       "workload": bench_tasks::test_workload();
       "latency": bench_tasks::test_latency();
       "order": bench_tasks::test_order();
@@ -4175,12 +4529,13 @@ module dcoh_tb;
 
     random_stop = 1'b1;
     bench_tasks::drain();
+    check_flip_backs();
     check_images();
     $display("summary: test %s seed %0d, %0d cycles, host reads %0d writes %0d other %0d, device requests %0d, snoops %0d",
              test_name, seed, core_cycle, host_reads_done, host_writes_done, host_other_done, device_requests_done,
              snoops_done);
-    $display("summary: back-invalidates %0d, flips to device %0d to host %0d, second flips to host %0d, flip line requests %0d, memory reads %0d writes %0d, ring accesses %0d",
-             back_invalidates, flips_to_device, flips_to_host, flips_to_host_repeated, flip_line_requests,
+    $display("summary: back-invalidates %0d, flips to device %0d to host %0d, flips back %0d, second flips to host %0d, flip line requests %0d, memory reads %0d writes %0d, ring accesses %0d",
+             back_invalidates, flips_to_device, flips_to_host, flips_back, flips_to_host_repeated, flip_line_requests,
              memory_reads, memory_writes, ring_accesses);
     $display("BENCH PASS");
     $finish;
