@@ -345,13 +345,13 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on every route
      - 0 router violations after 12 passes; sign-off's drc and lvs pass
      - 21,930.9 before fill
-   * - full_run_45320b0 (``make signoff`` in a clean clone of 45320b0, the flip-end repairs, at ``FLOW_THREADS=10``; in progress)
-     - detailed route in its 16th pass (4 violations) when recorded
+   * - full_run_45320b0 (``make signoff`` in a clean clone of 45320b0, the flip-end repairs, at ``FLOW_THREADS=10``; stopped in detailed routing, replaced by the RTL of 22824f3)
+     - stopped in the 16th pass of detailed routing
      - -1.9 after the clock tree, +0.7 on the last global route
      - 0.0 on the last global route
      - +0.3 ps after the clock tree, +8.0 ps on the last global route
      - 0 on every route
-     - 4 router violations after 15 passes, still routing
+     - 3 router violations after 16 passes, not finished
      - 22,050.6 after global routing
    * - clock_leaf_reroute_0b989de (ECO route stage of 1f701c7 on the ECO database of 0b989de, ``FLOW_THREADS=8``)
      - two clock leaf nets and 105 nets of their registers routed again; the final stage stopped

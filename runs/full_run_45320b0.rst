@@ -46,14 +46,15 @@ one fixed at RTL freeze, so the starting utilization rises to 52.88% against
 the specification's 52% (tolerance 0.005 in the floorplan check). That miss
 stands in ``signoff/pending`` as ``start_utilization``.
 
-Not run yet
------------
+Stopped
+-------
 
-Detailed route: when this was written (20:47 UTC) it was in its 16th pass,
-with violations after each pass of 67,669, 14,988, 12,567, 1,671, 696, 345,
-115, 94, 55, 52, 35, 29, 28, 28, 4 and 4 (0b989de: 0 after 12 passes). It ran
-beside CI runs and bench runs of four threads each.
+Detailed route reached its 16th pass with violations after each pass of
+67,669, 14,988, 12,567, 1,671, 696, 345, 115, 94, 55, 52, 35, 29, 28, 28, 4
+and 4, and 3 at the end of that pass (0b989de: 0 after 12 passes). The
+machine's session ended during the pass. The run was then stopped for good,
+because commit 22824f3 changes the RTL of the flip walker, engine, tracker
+and memory port, so this layout no longer describes the design.
 
-Not run yet: the end of the detailed route, ECO, final stage, GDS, the
-sign-off run, the project's scripts and the views. The stages are saved in
-the run's build folder, so ``make`` goes on from the last one done.
+Not run: the end of the detailed route, ECO, final stage, GDS, the sign-off
+run, the project's scripts and the views.
