@@ -526,6 +526,7 @@ module conflict_tracker
   logic waiter_flight;
   logic waiter_stopped;
   logic device_room;
+  logic device_stop_room;
   logic [SLOTS-1:0] stop_waiter_q;                // the slot holds a waiter
 
   assign waiter_flight = (replay_valid && replay_waiter_q) || waiter_compare_q || waiter_pending_q;
@@ -889,7 +890,6 @@ module conflict_tracker
   logic device_compare;
   logic device_next;
   logic [4:0] device_claims;
-  logic device_stop_room;
   header_t own_header;
   header_t stop_header;
 
