@@ -345,6 +345,14 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 on every route
      - 0 router violations after 12 passes; sign-off's drc and lvs pass
      - 21,930.9 before fill
+   * - full_run_12866fb (``make signoff`` in a clean clone of 12866fb, flip back, hold and picker changes, at ``FLOW_THREADS=10``; in progress)
+     - global placement running when recorded
+     - -3,156.3 after the floorplan, before placement
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
    * - full_run_45320b0 (``make signoff`` in a clean clone of 45320b0, the flip-end repairs, at ``FLOW_THREADS=10``; stopped in detailed routing, replaced by the RTL of 22824f3)
      - stopped in the 16th pass of detailed routing
      - -1.9 after the clock tree, +0.7 on the last global route

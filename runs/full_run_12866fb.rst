@@ -1,0 +1,41 @@
+Run of 12866fb: flip back, hold and picker changes
+==================================================
+
+Commit 12866fb holds the RTL of 22824f3 (touched lines and the flip back at
+the end of a host-to-device flip, the flip-end hold that lets a host flip
+start while a waiter lacks a device stop register, round-robin pickers in the
+engine and the memory port, 16 flip waiters). Every stage has to be built
+again, so the run is a clean clone of 12866fb beside the folder of the locked
+limits, ``FLOW_THREADS=10 SIGNOFF_FLAGS=--record make signoff`` from
+03:07 UTC, beside a ``make ci`` of twelve threads. The flow is the one of
+45320b0, with no split of long gated clock leaves, so the clock-pin slew miss
+of 0b989de may come back.
+
+This record is written while the run goes on. It holds the stages done when
+it was written, and no sign-off figure yet.
+
+Stages
+------
+
+================ ======== ========== =========== ==========================================
+Stage            Cells    Time (s)   WNS (ps)    Note
+================ ======== ========== =========== ==========================================
+Synthesis        110,570  363                    106,804 on 45320b0; 25,333 flops (24,857)
+Floorplan        110,570  282                    starting utilization 53.85% (52.88% on
+                                                 45320b0)
+Power grid       110,570  54
+================ ======== ========== =========== ==========================================
+
+The block grew by 3,766 synthesized cells over 45320b0, with the eight more
+flip waiters and their line compare in the tracker, the touched bits of the
+walker and the second priority encoder of each picker. The die is the one
+fixed at RTL freeze, so the starting utilization rises to 53.85% against the
+specification's 52% (tolerance 0.005 in the floorplan check). That miss
+stands in ``signoff/pending`` as ``start_utilization``.
+
+Not run yet
+-----------
+
+Global placement and every later stage, the sign-off run, the project's
+scripts and the views. The stages are saved in the run's build folder, so
+``make`` goes on from the last one done.

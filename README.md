@@ -20,16 +20,22 @@ table in `doc/design_review.rst`, and the notes for the top-level owner in
 
 ## Status
 
-The current design is commit 45320b0, and it is **not signed off**. It
-changes the end of a host-to-device flip in the RTL (see Closed), and commit
-8258302 after it changes only the bench. Its layout
-(runs/full_run_45320b0.rst) runs from a clean clone of 45320b0 and has not
-reached sign-off yet, so no sign-off figure below describes this RTL. The
-stages done so far are in the record, with a starting utilization of 52.88%
-against 52% (row `start_utilization`). `make ci` passes on a clean clone of 38e7dc9
-with an empty HOME (rc 0, 36 min 3 s at `FLOW_THREADS=4`): bench 15 of 15,
-coverage and mutants as in the table; the commits after it change the
-records and the README only.
+The current design is commit 12866fb, the RTL of 22824f3 with one
+declaration moved for synthesis, and it is **not signed off** and not laid
+out. It changes the end of a host-to-device flip, the flip-end hold and the
+order in which the engine and the memory port pick entries and read lines
+(see Closed), on top of the flip-end changes of 45320b0. The layout run of
+45320b0 was stopped in detailed routing, since this RTL replaces it, and no
+layout of the current RTL has been finished, so no sign-off figure below
+describes it. `make ci` on a clean clone of 12866fb with an empty HOME
+(`FLOW_THREADS=12`, beside the layout run, 40 min 18 s) passed the bench (15
+of 15), coverage (99.5% of lines, 95.9% of branches), mutants (29 of 30, 18
+of 20), the failing cases, the early sign-off on the global placement and
+the floorplan check's failing cases; its floorplan check stopped on
+`start_utilization` (0.5385), which the commit after it lists in
+`signoff/pending`, and that check then passed on the same database with the
+new row. `make model` on a clean clone of 22824f3 passes every
+configuration (doc/plan.rst, Protocol models).
 
 The last whole run is that of commit 0b989de, the RTL before the flip-end
 repairs. Its
@@ -106,13 +112,13 @@ after the ECO is +2.5 ps at SS (+2.1 ps on 011b80b).
 | Header rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6 |
 | Inbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6 |
 | Outbound line rate | 100% | 100 | bench `test=workload`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6 |
-| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss); 8 beside flip ends in either direction (15 on e49b003) | bench `test=latency`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6; flip-end cases on 8258302 |
+| Host read latency, host-bias hit | at most 8 cycles | 7 (8 with a bias fill pending, 45 on a bias miss); 8 beside flip ends in either direction (15 on e49b003) | bench `test=latency`, release run (b0b0636); the same in `make ci` on 805ce08 and f6610f6; flip-end cases on 8258302 and 22824f3 |
 | Compare latency | a new address compared with every entry in the cycle it arrives | 0 cycles; fails on its case (-1) | bench `test=latency`, release run (b0b0636); `make compare-latency-fail`; the same in `make ci` on 805ce08 and f6610f6 |
-| Coverage, all runs | 90% of lines and of branches | 99.5% of lines, 95.9% of branches on 38e7dc9; 99.4% and 95.9% on f6610f6 (99.3% and 95.6% on release 1.0) | `make ci` on clean clones of 38e7dc9, 805ce08 and f6610f6; release run (b0b0636) |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, 18 of 20 on 38e7dc9 (survivors 29, 103 and 109, see Open; 10 set aside by rule); 28 of 30 on 18e890f; 29 of 30 and 18 of 20 on f6610f6; 30 of 30 and 20 of 20 on release 1.0 | `make ci` on clean clones of 38e7dc9, 18e890f, 805ce08 and f6610f6; release run (b0b0636) |
-| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 106,804 synthesized and 115,959 placed on 45320b0 (run in progress); 105,854 synthesized and 145,648 placed before fill on 0b989de; 103,580 synthesized, 138,412 placed before fill on release 1.0, 143,065 on fd9f4cf (miss; by unit in doc/plan.rst, Size) | runs of 0b989de and fd9f4cf, release run (b0b0636) |
+| Coverage, all runs | 90% of lines and of branches | 99.5% of lines, 95.9% of branches on 22824f3 and on 38e7dc9; 99.4% and 95.9% on f6610f6 (99.3% and 95.6% on release 1.0) | `make ci` on clean clones of 22824f3, 38e7dc9, 805ce08 and f6610f6; release run (b0b0636) |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 18 of 20 on 22824f3 and on 38e7dc9 (survivors 29, 103 and 109, see Open; 10 set aside by rule); 28 of 30 on 18e890f; 29 of 30 and 18 of 20 on f6610f6; 30 of 30 and 20 of 20 on release 1.0 | `make ci` on clean clones of 22824f3, 38e7dc9, 18e890f, 805ce08 and f6610f6; release run (b0b0636) |
+| Size | about 50,000 instances (locked 100,000, sign-off bar 150,000 synthesized) | 110,570 synthesized on 12866fb (run in progress); 106,804 synthesized and 115,959 placed on 45320b0 (run stopped in detailed routing); 105,854 synthesized and 145,648 placed before fill on 0b989de; 103,580 synthesized, 138,412 placed before fill on release 1.0, 143,065 on fd9f4cf (miss; by unit in doc/plan.rst, Size) | runs of 12866fb, 45320b0, 0b989de and fd9f4cf, release run (b0b0636) |
 | Outline | 1.4 times as tall as wide, fixed at RTL freeze | 198.234 x 277.560 um die, 55,021.8 um2 (goal `die_area_um2`) | release run (b0b0636) |
-| Starting utilization | 52% | 52.88% on 45320b0 (miss, row `start_utilization`); 52.61% on 0b989de; 52.05% on release 1.0 | floorplan stage of the run of 45320b0; floorplan check in `make ci` on a clean clone of f6610f6 (the floorplan of 0b989de); release run (b0b0636) |
+| Starting utilization | 52% | 53.85% on 12866fb (miss, row `start_utilization`); 52.88% on 45320b0; 52.61% on 0b989de; 52.05% on release 1.0 | floorplan stages of the runs of 12866fb and 45320b0; floorplan check in `make ci` on a clean clone of f6610f6 (the floorplan of 0b989de); release run (b0b0636) |
 | Setup, SS, 5% OCV, 35 ps | met at sign-off | +2.9 ps at sign-off on 0b989de (-24.5 extracted before the ECO); +2.5 ps on release 1.0, +5.4 ps on fd9f4cf | run of 0b989de, release run (b0b0636), run of fd9f4cf |
 | Hold, every corner | met at sign-off | 0b989de: +2.9 ps at FF, +8.4 ps at TT, +17.2 ps at SS; release 1.0: +1.9 ps at FF; fd9f4cf: +0.19 ps at FF | run of 0b989de, release run (b0b0636), run of fd9f4cf |
 | Slew and capacitance | within the limits | none over at any corner (0b989de: worst 0.3074 ns against 0.32 at SS, 19.28 fF against 23.04; release 1.0: 0.315 ns, 20.96 fF) | run of 0b989de, release run (b0b0636) |
@@ -137,33 +143,50 @@ top-level owner's own drop to the M9 pins adds to the block's figure.
 
 ### Closed
 
-In the RTL and testbench of 45320b0 and 8258302, checked by the bench and
-`make ci` and not yet laid out to sign-off:
+In the RTL and testbench of 22824f3, checked by the bench and not laid out:
 
-- A host read that hits the bias cache reaches `mem_req` within 8 cycles also
-  when a flip of another page ends beside it. Only a host header of a line
-  that a waiting device read asks for stops until the flip-end hold ends;
-  the host channels no longer stop for four cycles at every flip end and for
-  the whole hold. The flip-end cases of the `latency` run stream host reads
-  of one page, one every 2 or 3 cycles, beside three flips to device and
-  three back to host: worst 8 cycles, against 15 and 11 on e49b003.
 - A device read of a host-bias page is served while the host keeps reading
-  several lines of that page. Once fewer than 8 lines are left to request,
-  the flip is sealed and a host read of a complete line waits for the bias
-  write instead of opening the line again. The flip-end hold now lasts until
-  the device reads queued at the flip end have entries, with no 16-cycle
-  end: while device reads wait, host headers leave two general entries free,
-  and in the hold the device channel gets no grant and no flip starts
-  except a flip to host while no waiter has room (interface specification,
-  Flips). The `flip_h2d` cases read 16 and 9 lines of a page every 7 cycles
-  and 12 lines every 5 cycles: the device read is served in 1,237, 649 and
-  662 cycles against the case's 4,000; on e49b003 only after the host
-  stops (4,145 to 4,192).
-- The bench's link model lost some of the outbound credits that the block
-  used, through a queue write in a function that Verilator dropped, and left
-  the block one S2M DRS credit of 32 late in the `flip_h2d` run. The credits
-  are now queued in the clocked block, and the device-read rate of the
-  `credits` run is 94% of the bound E / R (93% before).
+  several lines of the page. Only the line of the device read that starts
+  the flip opens again when the host reads it; a host read of any other
+  complete line leaves it complete and marks it touched, so the flip ends
+  once every line has been answered, whatever the host's read rate. After
+  the bias write the waiting device reads of untouched lines are served,
+  those of touched lines wait again, and a flip to host of the page starts
+  ahead of any other (interface specification, Flips). No host request
+  waits for a flip to device before every line is complete, which removes
+  the deadlock of a host write-back queued behind writes of a held line.
+  The `flip_h2d` polled-page cases serve the device read in 564, 575 and
+  544 cycles (16 and 9 lines every 7 cycles, 12 every 5) and in 672, 611 and
+  572 cycles (16 lines every 2 cycles, 9 lines every 2 with SnpData, 16
+  lines every 2 with answers past open reads), against the case's 4,000.
+  The message model holds the rule in every configuration, and its
+  known-bad variants 16 and 17 fail.
+- A flip-end hold no longer waits for ever when the first waiter lacks a
+  device stop register: in the hold a host access may start a flip while the
+  next waiter has no general entry or stop register, or a waiter is stopped.
+  A `flip_h2d` case with both stop registers held by device reads behind
+  host reads of a page whose flip to host is due answers every request
+  within 10,000 cycles, and fails on 1ea5572.
+- The engine's pickers and the memory port's handoff to S2M DRS and
+  `dev_rsp` take the next entry or read slot above the last one, wrapping
+  round, and the two handoffs take turns, so a read line waits for at most
+  55 handoffs to its output. A `credits` case with 2 DRS credits returned 30
+  cycles after use (and 1 after 12) streams host reads for 5,000 cycles:
+  worst 1,652 cycles from presentation to DRS against a bound of 2,010 (and
+  1,900); on 1ea5572 56 of 372 reads exceed it, worst 6,640.
+- The bench's link model returned every outbound credit in the cycle after
+  its use, whatever the delay set, because a queue lost its pops under
+  Verilator; the credits are now counted in a ring by the cycle they come
+  due.
+- The flip waiter queue holds 16 device reads: the waiter that starts a flip
+  and the device reads granted before the device channel stops overflowed
+  the 8 of 45320b0 in `flip_h2d` once the pickers changed.
+
+In the RTL and testbench of 45320b0, checked by the bench and `make ci` on a
+clean clone of 38e7dc9: a host read that hits the bias cache reaches
+`mem_req` within 8 cycles also when a flip of another page ends beside it
+(the flip-end cases of the `latency` run: worst 8 cycles, against 15 and 11
+on e49b003; the same on 22824f3).
 
 In the RTL, testbench, constraints and view scripts of 0b989de, checked by
 the bench and `make ci`, and laid out and signed off on the run of 0b989de
@@ -297,20 +320,24 @@ The rows of `signoff/pending` on the current commit: `instances`,
   1f701c7, where they were `flow/eco_route.tcl` and `flow/eco_route.sh`
   behind `make eco_route`. A split of such leaves in
   the clock-tree stage needs a new run from there, not made.
-- The flip seal holds host reads of complete lines in general entries. If
-  the host reads complete lines faster than the lines left are answered, the
-  held reads fill the entries and a MemRdFwd can queue behind a host read
-  that finds none; the guard then serves the held reads and requests their
-  lines again, so the flip is bounded only while the held reads fit (12
-  general entries at 24). A `flip_h2d` case makes the guard act (84
-  RdOwnNoData for 64 lines, device read served in 944 cycles) and hangs with
-  the guard disabled. Two waiters of one line are not tested.
-- The memory port hands finished read lines to the S2M DRS output lowest
-  slot first. When the link returns DRS credits slowly, a line in a high slot
-  can wait behind later lines in lower slots without limit; this was seen
-  with the link model's lost credits and is not covered by a case.
-- Three mutants survive the sign-off mutant run of `make ci` on a clean
-  clone of 38e7dc9 (29 of 30 and 18 of 20 caught): 103, a stop slot's
+- A device read of a page that the host reads about once per cycle is
+  served only once the host stops: in the `flip_h2d` polled-page cases of 9
+  and 32 lines at about one read per cycle it comes 4,250 and 4,564 cycles
+  after it was queued, the host stopping at 4,000. The flip stops with two
+  lines asked for, because the host answers a RdOwnNoData only after the DRS
+  of its earlier reads of the line, and some of those reads waited more than
+  600 cycles for their DRS while later ones were answered. The host's reads
+  outrun the outbound line rate of one line per two cycles; where the old
+  reads wait has not been found. The bench reports these two cases as a
+  listed miss (a MISS line) instead of failing.
+- The layout of the current RTL is under way (runs/full_run_12866fb.rst,
+  synthesis and floorplan done): no timing or sign-off figure describes the
+  round-robin pickers, the flip back or the 16 waiters yet.
+  The picker change adds a second priority encoder to each of the engine's
+  ten pick registers and to the memory port's two.
+- The bench runs only at `TRACKER_ENTRIES` 24; the 48-entry size is not run.
+- Three mutants survive the sign-off mutant run of `make ci` on clean
+  clones of 22824f3 and 38e7dc9 (29 of 30 and 18 of 20 caught): 103, a stop slot's
   waiting bit kept for a few cycles after its release, which changes only
   whether a header compared in the cycle of an entry's freeing stops, a
   cycle that the compare-latency rule leaves free; 109, the walker's closing
@@ -329,14 +356,16 @@ The rows of `signoff/pending` on the current commit: `instances`,
   INVALIDATE still open, or answered, in the cycle of the first flip's bias
   write towards the second flip, which matches the RTL's boundary cycle with
   no margin.
-- Starting utilization: 0.5261 against 52% on the die fixed at RTL freeze,
-  after the repairs grew the block to 105,854 synthesized cells; row
+- Starting utilization: 0.5385 against 52% on the floorplan of 12866fb
+  (0.5288 on 45320b0, 0.5261 on 0b989de), on the die fixed at RTL freeze,
+  after the changes grew the block to 110,570 synthesized cells; row
   `start_utilization`.
 - Trunk layers: 344 nets with 450.78 um off M6 and M7 on the run of 0b989de
   (327 and 434.57 um on fd9f4cf). Global routing holds them all on M6 and M7,
   and the detailed router, which has no layer range per net, moves wire down
   near pins (runs/trunk_layers_71b506b.rst).
-- `make ci` takes longer than the aim of 20 minutes: 36 min 3 s on
+- `make ci` takes longer than the aim of 20 minutes: 40 min 18 s on
+  12866fb at `FLOW_THREADS=12` beside a layout run, 36 min 3 s on
   38e7dc9 at `FLOW_THREADS=4` beside a layout run, and 21 min 1 s on c4d15dd
   alone on the machine at `FLOW_THREADS=8`, before the bench grew. It has not
   been measured alone since.
