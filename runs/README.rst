@@ -346,7 +346,7 @@ leaves the standard cells out, so they show the macros, pins and keep-out only.
      - 0 router violations after 12 passes; sign-off's drc and lvs pass
      - 21,930.9 before fill
    * - full_run_12866fb (``make signoff`` in a clean clone of 12866fb, flip back, hold and picker changes, at ``FLOW_THREADS=10``; in progress)
-     - global placement running when recorded
+     - global placement done (overflow 0.0988), placement running when recorded
      - -3,156.3 after the floorplan, before placement
      - not reached
      - not reached

@@ -11,6 +11,12 @@ limits, ``FLOW_THREADS=10 SIGNOFF_FLAGS=--record make signoff`` from
 45320b0, with no split of long gated clock leaves, so the clock-pin slew miss
 of 0b989de may come back.
 
+.. image:: global_place_12866fb.png
+
+The picture is the global placement, drawn by ``flow/image.tcl``. The
+macros sit as on 45320b0, and the standard cells fill the core between them
+with no empty region beyond the macro halos.
+
 This record is written while the run goes on. It holds the stages done when
 it was written, and no sign-off figure yet.
 
@@ -24,6 +30,7 @@ Synthesis        110,570  363                    106,804 on 45320b0; 25,333 flop
 Floorplan        110,570  282                    starting utilization 53.85% (52.88% on
                                                  45320b0)
 Power grid       110,570  54
+Global place     110,676  558                    overflow 0.0988
 ================ ======== ========== =========== ==========================================
 
 The block grew by 3,766 synthesized cells over 45320b0, with the eight more
@@ -36,6 +43,6 @@ stands in ``signoff/pending`` as ``start_utilization``.
 Not run yet
 -----------
 
-Global placement and every later stage, the sign-off run, the project's
+Placement (running at landing) and every later stage, the sign-off run, the project's
 scripts and the views. The stages are saved in the run's build folder, so
 ``make`` goes on from the last one done.
