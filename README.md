@@ -331,7 +331,7 @@ The rows of `signoff/pending` on the current commit: `instances`,
   reads wait has not been found. The bench reports these two cases as a
   listed miss (a MISS line) instead of failing.
 - The layout of the current RTL is under way (runs/full_run_12866fb.rst,
-  synthesis and floorplan done): no timing or sign-off figure describes the
+  stages up to global placement done): no timing or sign-off figure describes the
   round-robin pickers, the flip back or the 16 waiters yet.
   The picker change adds a second priority encoder to each of the engine's
   ten pick registers and to the memory port's two.
